@@ -1,0 +1,35 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_32x46.v
+// Behavioural model of the 32 x 46 two-clock register file
+// ----------------------------------------------------------------------------
+
+module fakeregfile_32x46 (
+  input             rclk,
+  input             ren_in,
+  input      [4:0]  raddr_in,
+  output reg [45:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [4:0]  waddr_in,
+  input      [45:0] wdata_in,
+  input      [45:0] wmask_in
+);
+
+  reg [45:0] memory [0:31];
+
+  // Write port, mask bit high writes the bit
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read port, registered on rclk; a read of the address being written on
+  // the same edge returns the old word
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
