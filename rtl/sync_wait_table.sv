@@ -1,0 +1,66 @@
+// ----------------------------------------------------------------------------
+// sync_wait_table.sv
+// Per-core wait registers, next pointers and pending set
+// ----------------------------------------------------------------------------
+
+module sync_wait_table (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         set_valid,
+  input  logic [5:0]   set_core,
+  input  logic [9:0]   set_object,
+  input  logic         set_lock,
+  input  logic         grant_valid,
+  input  logic [5:0]   grant_core,
+  input  logic         next_write,
+  input  logic [5:0]   next_index,
+  input  logic [5:0]   next_value,
+  input  logic         compare_valid,
+  input  logic [9:0]   compare_object,
+  input  logic [63:0]  clear,
+  output logic [63:0]  wait_valid,
+  output logic [63:0]  wait_lock,
+  output logic [639:0] wait_object,
+  output logic [63:0]  pending,
+  output logic [383:0] next_core
+);
+
+  logic [63:0] match;
+  logic [63:0] set_select;
+  logic [63:0] grant_select;
+
+  // Barrier compare: every core that waits on the object and is not already
+  // pending. The walker's own pick stays pending until it is sent, so it is
+  // never matched twice.
+  for (genvar c = 0; c < 64; c++) begin : g_core
+    assign match[c] = compare_valid & wait_valid[c] & ~wait_lock[c] & ~pending[c] &
+                      (wait_object[10 * c +: 10] == compare_object);
+    assign set_select[c] = set_valid && (set_core == 6'(c));
+    assign grant_select[c] = grant_valid && (grant_core == 6'(c));
+  end
+
+  // Wait and pending bits
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      wait_valid <= 64'd0;
+      pending <= 64'd0;
+    end else begin
+      wait_valid <= (wait_valid & ~clear) | set_select;
+      pending <= (pending & ~clear) | grant_select | match;
+    end
+  end
+
+  // Wait objects and next pointers
+  always_ff @(posedge clock) begin
+    for (int c = 0; c < 64; c++) begin
+      if (set_select[c]) begin
+        wait_object[10 * c +: 10] <= set_object;
+        wait_lock[c] <= set_lock;
+      end
+    end
+    if (next_write) begin
+      next_core[6 * next_index +: 6] <= next_value;
+    end
+  end
+
+endmodule
