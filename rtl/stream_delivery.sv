@@ -1,0 +1,278 @@
+// ----------------------------------------------------------------------------
+// stream_delivery.sv
+// Two delivery channels with stream slot credits
+// ----------------------------------------------------------------------------
+
+module stream_delivery
+  import hub_pkg::*;
+#(
+  parameter int SOURCES = ENGINES + 1
+) (
+  input  logic                   clock,
+  input  logic                   reset_n,
+
+  // Message heads; source 0 is the descriptor answer, source 1 + e engine e
+  input  logic [SOURCES-1:0]     source_valid,
+  input  logic [4*SOURCES-1:0]   source_type,
+  input  logic [6*SOURCES-1:0]   source_tag,
+  input  logic [64*SOURCES-1:0]  source_data,
+  input  logic [2*SOURCES-1:0]   source_kind,
+  input  logic [6*SOURCES-1:0]   source_index,
+  output logic [SOURCES-1:0]     source_pop,
+
+  // Channels toward the ports
+  output logic [1:0]             delivery_valid,
+  output logic [7:0]             delivery_type,
+  output logic [11:0]            delivery_tag,
+  output logic [127:0]           delivery_data,
+  output logic [3:0]             delivery_target_kind,
+  output logic [11:0]            delivery_target_index,
+  input  logic [CORES-1:0]       stream_slot_free,
+
+  // Failed descriptors and transfers
+  output logic                   stream_error_pulse,
+  output logic [5:0]             stream_error_core
+);
+
+  // Channel 0 carries the answers and engines 0 and 2, channel 1 engines 1
+  // and 3, so every source keeps its order on one channel.
+  localparam logic [4:0] CHANNEL_SOURCES [2] = '{5'b01011, 5'b10100};
+
+  // --------------------------------------------------------------------------
+  // Target decode
+  // --------------------------------------------------------------------------
+
+  function automatic logic hits(input logic [1:0] kind, input logic [5:0] index, input logic [5:0] core);
+    case (kind)
+      2'd0:    hits = (core == index);
+      2'd1:    hits = (core[5:3] == index[5:3]);
+      2'd2:    hits = (core[2:0] == index[2:0]);
+      default: hits = 1'b1;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Credits and target masks
+  // --------------------------------------------------------------------------
+
+  // Both channels pick on every other edge. In the cycle between, the
+  // eligibility of every source is registered from the credits that
+  // already count the last picks, which keeps the credit loop to one
+  // register stage each way.
+  logic               pick_phase;
+  logic [1:0]         credit [CORES];
+  logic [CORES-1:0]   free_pulse;
+  logic [CORES-1:0]   target_mask [SOURCES];
+  logic [CORES-1:0]   wanted_by_first;
+  logic [CORES-1:0]   usable [2];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      free_pulse <= '0;
+      pick_phase <= 1'b0;
+    end else begin
+      free_pulse <= stream_slot_free;
+      pick_phase <= !pick_phase;
+    end
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_mask
+    for (genvar p = 0; p < CORES; p++) begin : g_port
+      always_ff @(posedge clock) begin
+        target_mask[s][p] <= hits(source_kind[2*s +: 2], source_index[6*s +: 6], 6'(p));
+      end
+    end
+  end
+
+  // Channel 1 may use the last credit of a port only when no head of
+  // channel 0 wants that port, because both may be granted on one edge.
+  for (genvar p = 0; p < CORES; p++) begin : g_wanted
+    always_comb begin
+      wanted_by_first[p] = 1'b0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (CHANNEL_SOURCES[0][s] && source_valid[s] && hits(source_kind[2*s +: 2], source_index[6*s +: 6], 6'(p))) begin
+          wanted_by_first[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < CORES; p++) begin : g_usable
+    assign usable[0][p] = (credit[p] != 2'd0);
+    assign usable[1][p] = credit[p][1] || (credit[p] != 2'd0 && !wanted_by_first[p]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Channel arbitration
+  // --------------------------------------------------------------------------
+
+  logic [SOURCES-1:0] error_pending;
+  logic [5:0]         error_core [SOURCES];
+  logic [SOURCES-1:0] is_error;
+  logic [2:0]         last_source [2];
+  logic [1:0]         pick_valid;
+  logic [2:0]         pick_source [2];
+  logic [SOURCES-1:0] pick_grant  [2];
+  logic [CORES-1:0]   taken [2];
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_error_kind
+    assign is_error[s] = (source_type[4*s +: 4] == TYPE_STREAM_DONE && source_data[64*s +: 2] != DONE_OK)
+                      || (source_type[4*s +: 4] == TYPE_STREAM_ACCEPT && source_data[64*s + 1]);
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic [7:0]         row_ok;
+    logic [7:0]         column_ok;
+    logic               all_ok;
+    logic [SOURCES-1:0] eligible;
+    logic [SOURCES-1:0] eligible_held;
+
+    for (genvar r = 0; r < 8; r++) begin : g_line
+      logic [7:0] column_bits;
+      for (genvar k = 0; k < 8; k++) begin : g_bit
+        assign column_bits[k] = usable[c][8*k + r];
+      end
+      assign row_ok[r]    = &usable[c][8*r +: 8];
+      assign column_ok[r] = &column_bits;
+    end
+    assign all_ok = &usable[c];
+
+    for (genvar s = 0; s < SOURCES; s++) begin : g_source
+      logic [1:0] kind;
+      logic [5:0] index;
+      logic       ready;
+
+      assign kind  = source_kind[2*s +: 2];
+      assign index = source_index[6*s +: 6];
+
+      always_comb begin
+        case (kind)
+          2'd0:    ready = usable[c][index];
+          2'd1:    ready = row_ok[index[5:3]];
+          2'd2:    ready = column_ok[index[2:0]];
+          default: ready = all_ok;
+        endcase
+      end
+
+      // A source with an unreported error waits before it sends another.
+      assign eligible[s] = CHANNEL_SOURCES[c][s] && source_valid[s] && ready && !(is_error[s] && error_pending[s]);
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        eligible_held <= '0;
+      end else begin
+        eligible_held <= eligible;
+      end
+    end
+
+    stream_round_robin #(.WIDTH(SOURCES), .INDEX(3)) u_pick (
+      .request (eligible_held & {SOURCES{pick_phase}}),
+      .last    (last_source[c]),
+      .valid   (pick_valid[c]),
+      .grant   (pick_grant[c]),
+      .index   (pick_source[c])
+    );
+
+    // One-hot selection of the picked source
+    logic [3:0]  selected_type;
+    logic [5:0]  selected_tag;
+    logic [63:0] selected_data;
+    logic [1:0]  selected_kind;
+    logic [5:0]  selected_index;
+
+    always_comb begin
+      selected_type  = '0;
+      selected_tag   = '0;
+      selected_data  = '0;
+      selected_kind  = '0;
+      selected_index = '0;
+      taken[c]       = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        selected_type  = selected_type | (source_type[4*s +: 4] & {4{pick_grant[c][s]}});
+        selected_tag   = selected_tag | (source_tag[6*s +: 6] & {6{pick_grant[c][s]}});
+        selected_data  = selected_data | (source_data[64*s +: 64] & {64{pick_grant[c][s]}});
+        selected_kind  = selected_kind | (source_kind[2*s +: 2] & {2{pick_grant[c][s]}});
+        selected_index = selected_index | (source_index[6*s +: 6] & {6{pick_grant[c][s]}});
+        taken[c]       = taken[c] | (target_mask[s] & {CORES{pick_grant[c][s]}});
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        delivery_valid[c] <= 1'b0;
+        last_source[c]    <= '0;
+      end else begin
+        delivery_valid[c] <= pick_valid[c];
+        if (pick_valid[c]) begin
+          last_source[c] <= pick_source[c];
+        end
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (pick_valid[c]) begin
+        delivery_type[4*c +: 4]         <= selected_type;
+        delivery_tag[6*c +: 6]          <= selected_tag;
+        delivery_data[64*c +: 64]       <= selected_data;
+        delivery_target_kind[2*c +: 2]  <= selected_kind;
+        delivery_target_index[6*c +: 6] <= selected_index;
+      end
+    end
+  end
+
+  assign source_pop = pick_grant[0] | pick_grant[1];
+
+  // Credit update
+  for (genvar p = 0; p < CORES; p++) begin : g_credit
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        credit[p] <= 2'(STREAM_SLOT_DEPTH);
+      end else begin
+        credit[p] <= credit[p] - {1'b0, taken[0][p]} - {1'b0, taken[1][p]} + {1'b0, free_pulse[p]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Error reports, one per cycle
+  // --------------------------------------------------------------------------
+
+  logic [SOURCES-1:0] error_report;
+
+  always_comb begin
+    error_report = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (error_pending[s] && error_report == '0) begin
+        error_report[s] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      error_pending      <= '0;
+      stream_error_pulse <= 1'b0;
+    end else begin
+      stream_error_pulse <= (error_report != '0);
+      error_pending      <= error_pending & ~error_report;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (source_pop[s] && is_error[s]) begin
+          error_pending[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (source_pop[s] && is_error[s]) begin
+        error_core[s] <= source_index[6*s +: 6];
+      end
+      if (error_report[s]) begin
+        stream_error_core <= error_core[s];
+      end
+    end
+  end
+
+endmodule
