@@ -1,0 +1,216 @@
+=============================
+Cluster hub design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below is a fault shown by a failing case. Findings R1 to
+R12 come from that review, and cases C1 to C6 were added when the fixed plan
+was worked through again. Every fix is part of the specification.
+
+The last column names the testbench run (by its plusargs) or the layout run
+that covers the finding. Results stand in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes tied to senders, with one-entry slots and a credit loop of 4 to
+       5 cycles, give one sender-destination pair at most a quarter operand
+       per cycle. Nearest-neighbour exchange then moves 25.6 operands per
+       cycle against the rated 32.
+     - high
+     - Every lane serves every sender, each lane has its own slot at every
+       destination, slots of one bus are taken in arrival order, and the slot
+       returns its credit with the merge decision (loop of 4).
+     - ``test=workload``, ``test=bus_rules`` (neighbour exchange)
+   * - R2
+     - Two unicast streams on row 0 keep the credits for (0,3) and (0,5) out
+       of phase, so a row multicast is never eligible, as a queue head
+       either, and everything behind it waits.
+     - high
+     - A request passed over for PASSED_OVER_CYCLES reserves its
+       destinations on its lane until it has all its credits.
+     - ``test=bus_rules`` (multicast against two unicast streams, bound on
+       its wait)
+   * - R3
+     - Core (0,0) is released first and arrives again at the same barrier
+       while rows 3 and 4 wait for their release. It gets an error or is
+       released twice.
+     - medium
+     - The waiting set goes to the release walker and the count returns to
+       zero at once. An arrival beyond the target is judged within one
+       round.
+     - pipeline model (two rounds back to back), ``test=sync``
+   * - R4
+     - An operand for a receiver busy for 1,000 cycles heads a single FIFO
+       queue, and every later diverted operand of the bus waits behind it
+       until the senders block.
+     - medium
+     - One linked list per destination in the queue macros, each head
+       competing on its own. New operands for a destination join its list
+       while it is not empty.
+     - ``test=bus_rules`` (stalled receiver, other destinations keep their
+       rate)
+   * - R5
+     - Core (0,0) waits at a barrier and reads nothing. Its neighbours fill
+       its receive buffer with operands and then arrive. The release needs an
+       operand credit, which returns only after the release.
+     - high
+     - Two credit classes on every link, each with its own wire and buffer.
+       The core accepts service messages whatever operands it has not read.
+     - message model (both credit classes), ``test=sync`` (full operand
+       buffers)
+   * - R6
+     - A core-only reset moves the core read pointer from 24 to 0 while the
+       mem_clk write pointer stays at 40, so the next transfer delivers
+       40 stale words. The write buffer sends stale data the same way.
+     - high
+     - Two-way reset handshake. The side in reset freezes its Gray pointer,
+       the other side drains or discards and clears its own, and a
+       synchronized status bit releases the side in reset.
+     - ``test=core_reset``, ``test=mem_reset``
+   * - R7
+     - A lock held when core_rst_n pulses stays held, so the first acquire
+       after the reset waits forever. In gate simulation the table starts
+       random, and the first acquire can hang there too.
+     - high
+     - After every core reset the manager writes every entry FREE, four per
+       cycle for 256 cycles, and holds sync requests until then. Objects are
+       configured again after a reset.
+     - ``test=core_reset``, gate simulation from random starts
+   * - R8
+     - AXI valid outputs stay high for two or three cycles after mem_rst_n
+       falls. A hub that leaves reset one cycle before a core tile loses its
+       first credit pulse for good.
+     - medium
+     - Flops that drive valid, ready or credit outputs take the reset
+       asynchronously. Receivers return credits from the 8th cycle after
+       their reset ends.
+     - ``test=core_reset`` (outputs low as the reset asserts, core models
+       released late), ``test=mem_reset`` (AXI outputs)
+   * - R9
+     - At a 118 um core with LANES = 2, the row lanes, requests, stream
+       delivery and gather put about 3,150 wires across the middle cut,
+       against about 2,900 usable M4 and M6 tracks.
+     - high
+     - A cut budget of at most 75% of usable tracks, the core sized from the
+       flop count, two stream delivery channels, and no middle cut through
+       more than two queue macros.
+     - first global route
+   * - R10
+     - The buffers, slots and registers imply at least 43,600 flops at
+       LANES = 2, 15,900 um2, more than the 14,500 um2 planned for all
+       cells.
+     - high
+     - The area is derived from the flop count, for a first core of about
+       410 x 137 um (LANES = 1) and 450 x 150 um (LANES = 2).
+     - first synthesis
+   * - R11
+     - Hold buffers at 2,672 macro inputs, hold repair, row repeaters and
+       the clock tree add some 30,000 cells to the synthesized count, so
+       "88,000 as placed" is missed by far.
+     - medium
+     - LANES is chosen from the projected placed count, and the macro clock
+       pins hang on the register tree.
+     - first placement
+   * - R12
+     - A receive-side clock gate driving 300 slot flops adds 40 to 80 ps
+       against an ungated counter beside it, beyond the 60 ps skew target
+       and the 30 ps window at port registers.
+     - medium
+     - The tree builder balances everything below the trunk, gated branches
+       included, within 25 ps for the tree and 20 ps for gate loads.
+     - first clock tree
+   * - C1
+     - A descriptor waits in the service buffer for a free engine. The write
+       data of a running transfer sits behind it in the same buffer, so the
+       running transfer never completes and no engine frees. The hub hangs.
+     - high
+     - A descriptor is taken out of the service buffer at once and answered
+       accepted or busy. It never waits there.
+     - ``test=stream``
+   * - C2
+     - A passed-over multicast has one receiver that has stopped reading. Its
+       reservation blocks every request for its other destinations, so the
+       whole bus stops, and a barrier that needs operands on that bus can
+       deadlock.
+     - high
+     - The reservation is suspended while any of its destinations has given
+       no credit for DIVERT_CYCLES, and the multicast diverts into the
+       queue.
+     - ``test=bus_rules``
+   * - C3
+     - With a separate multicast list, a unicast and a later multicast from
+       one sender to one destination leave from different list heads and can
+       arrive out of order.
+     - high
+     - No multicast list. A diverting multicast writes one copy into each
+       destination's list, and a multicast goes direct only when all its
+       destinations' lists are empty.
+     - ``test=bus_rules``
+   * - C4
+     - After mem_rst_n ends a write transfer, the words that its cores still
+       push stay in the gather and become the data of the next transfer.
+     - high
+     - Each write transfer has a tag, sent in STREAM_START and carried by
+       every write word. Words with another tag are discarded and counted.
+     - ``test=stream``, ``test=mem_reset``
+   * - C5
+     - A second barrier completes while the walker releases the first. Its
+       set replaces the walker's set, and the cores of the first that were
+       not yet released wait forever.
+     - high
+     - The walker ORs each new set into its pending set and always releases
+       the farthest remaining core.
+     - pipeline model, ``test=sync``
+   * - C6
+     - With one lane and list heads ahead of ports by fixed priority, a
+       queue that keeps refilling wins every grant, and a port whose
+       destination is free waits without bound.
+     - medium
+     - List heads and port requests share one round-robin per lane.
+     - ``test=bus_rules``
+
+
+2 Runs
+======
+
+The testbench has the runs below, named by their plusargs.
+
+====================  ===========================================================
+Run                   Contents
+====================  ===========================================================
+``test=workload``     sustained operand workload, throughput figures and the
+                      activity for power
+``test=latency``      uncontended latency figure
+``test=bus_rules``    unicast and multicast on rows and columns, neighbour
+                      exchange, multicast against two unicast streams, stalled
+                      receiver, illegal destinations, C2, C3 and C6
+``test=sync``         lock FIFO order, barriers farthest first, back-to-back
+                      rounds, full operand buffers, errors, C5 and the model
+                      counterexamples
+``test=stream``       the seven patterns in both directions where they exist,
+                      AXI errors, 4 KB boundaries, C1 and C4
+``test=core_reset``   core_rst_n alone in mid-traffic and an access in the first
+                      cycle after it
+``test=mem_reset``    mem_rst_n alone in mid-traffic, an access in the first cycle
+                      after it, and C4
+``test=management``   registers, object writes and reads, events
+====================  ===========================================================
+
+The layout runs that cover findings are the first synthesis, the first
+placement, the first global route and the first clock tree. The protocol
+models are the message model, with both credit classes, and the pipeline
+model of the object table, with its read-after-write bypass and the release
+walker over two barrier rounds.
