@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool commands and pinned thread counts for the Makefile
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH          := gatesyn
+SYNTH_THREADS  := 8
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_CMD       = $(SYNTH) $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS)
+SYNTH_LINT      = $(SYNTH) lint --threads $(SYNTH_THREADS)
+SYNTH_LINT_RUN  = $(SYNTH_LINT) --top $(TOP) -G LANES=$(1) $(addprefix --ours ,$(LINT_MODELS)) \
+                  $(addprefix -I,$(RTL_INC)) $(RTL_FILES)
+
+# Flattened instance names join their levels with this
+SYNTH_SEPARATOR := .
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+PNR            := laypnr
+PNR_THREADS    := 8
+PNR_CMD         = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM            := poppy
+SIM_CMD         = $(SIM) sim
+
+# ----------------------------------------------------------------------------
+# Equivalence checking
+# ----------------------------------------------------------------------------
+
+EQUIV          := eqcheck
+EQUIV_THREADS  := 8
+EQUIV_WALL_S   := 1800
+EQUIV_JOB      := tools/eqcheck_job.yaml
+EQUIV_CMD       = $(EQUIV) --config
+
+# The reference that the netlist is proved against is written by synthesis
+EQUIV_REF_CMD   = $(SYNTH) ref --threads $(EQUIV_THREADS)
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder and reads copies one level below.
+define EQUIV_RECIPE
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_CMD) --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix -I,$(RTL_INC)) -o $(EQUIV_DIR)/in/reference.v \
+	  --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	golden_x=free; \
+	if grep -Eq '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; then \
+	  golden_x=dont_care; \
+	  echo "equivalence: the RTL leaves values open, so its x may take any value:"; \
+	  grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' $(EQUIV_DIR)/findings.txt; \
+	fi; \
+	sed -e 's|@TOP@|$(TOP)|g' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	    -e "s|@GOLDEN_X@|$$golden_x|" \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@# Keys that the hints ask for, such as clock gates taken as enables
+	sed -n 's/^# the job needs //p' $(EQUIV_DIR)/in/hints/hints.lec | tee -a $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CMD) job.yaml > run.log 2>&1 \
+	  || { tail -5 run.log; exit 1; }
+	tail -1 $(EQUIV_DIR)/run.log | tee $@
+endef
+
+# ----------------------------------------------------------------------------
+# Versions, part of the content stamps of the stages
+# ----------------------------------------------------------------------------
+
+SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+PNR_VERSION    := $(shell $(PNR) --version 2>/dev/null | head -1)
+EQUIV_VERSION  := $(shell $(EQUIV) --version 2>/dev/null | head -1)
