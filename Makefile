@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, layout and sign-off targets of the cluster hub
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+# The platform files of the kit, as installed with the open flow
+export FLOW_HOME ?= /opt/orfs/flow
+
+TOP       := cluster_hub
+CONFIG    := signoff/$(TOP).toml
+FUNC_SDC  := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+# build/ is a link made by hand on the team's machines and a plain folder in CI
+BUILD     ?= build
+STAMPS    := $(BUILD)/stamps
+
+# Lanes per bus, by default the RTL's own value
+LANES     ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' rtl/$(TOP).sv | head -1)
+
+# RTL files in the order design.json gives them
+RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
+RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
+
+.PHONY: all synth floorplan placement place groute layout lint bench early equivalence model \
+        signoff check-floorplan test-check-floorplan FORCE
+all: synth
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the sums of its inputs change, not their dates. Each
+# stage has a stamp that holds the settings and the sums of its inputs, and
+# the stamp is rewritten only when that text changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS   = design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files (design.json missing or empty)"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),"LANES=$(LANES)" "$(SYNTH_VERSION)")
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) top=$(TOP) lanes=$(LANES) sdc=$(FUNC_SDC) out=$(SYNTH_DIR) \
+	  $(addprefix include=,$(RTL_INC)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Each stage is one script in flow/, run in a fresh session from the root.
+# Scripts in flow/ that are no stage of their own are read by every stage.
+REVISION      ?= full
+LAYOUT_DIR    := $(BUILD)/$(REVISION)
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,floorplan place groute clock route final eco picture))
+FLOW_COMMON    = $(sort $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)))
+
+LAYOUT_ENV     = REVISION=$(REVISION) NUM_THREADS=$(PNR_THREADS) NETLIST=$(SYNTH_NETLIST) \
+                 SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+                 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports
+
+FLOORPLAN_DB  := $(LAYOUT_DIR)/1_floorplan.odb
+PLACE_DB      := $(LAYOUT_DIR)/2_place.odb
+GROUTE_DB     := $(LAYOUT_DIR)/3_groute.odb
+PLACED_DEF    := $(LAYOUT_DIR)/2_place.def
+
+# place runs the flow through placement and the first global route,
+# placement stops after placement
+floorplan: $(FLOORPLAN_DB)
+placement: $(PLACE_DB)
+place: $(GROUTE_DB)
+groute: $(GROUTE_DB)
+layout: $(GROUTE_DB)
+
+# One line below for each stage: its name, the database it writes, the
+# database or netlist it reads, and other inputs
+define layout_stage
+$(STAMPS)/$(REVISION)/$(1).sha: $(3) FORCE
+	$$(call stamp,$(3) $$(FLOW_COMMON) flow/$(1).tcl $(4),"$$(PNR_VERSION)")
+
+$(2): $(STAMPS)/$(REVISION)/$(1).sha
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$$(LAYOUT_ENV) $$(PNR_CMD) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_DB),$(SYNTH_NETLIST),$(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,place,$(PLACE_DB),$(FLOORPLAN_DB)))
+$(eval $(call layout_stage,groute,$(GROUTE_DB),$(PLACE_DB)))
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DB)
+	$(LAYOUT_ENV) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The check must fail on a design with a pin moved off its edge
+test-check-floorplan: $(PLACE_DB)
+	@mkdir -p $(LAYOUT_DIR)/check_test
+	$(LAYOUT_ENV) CASE_DB=$(PLACE_DB) CASE_DEF=$(LAYOUT_DIR)/check_test/pin_moved.def \
+	  $(PNR_CMD) -log $(LAYOUT_DIR)/check_test/make_case.log tests/cases/floorplan_pin_moved.tcl
+	@if $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/check_test/pin_moved.def openroad -exit -no_init \
+	      scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_test/check.log 2>&1; then \
+	   echo "check-floorplan passed a design with a moved pin"; exit 1; \
+	 fi
+	@grep -q "MISS pin_side" $(LAYOUT_DIR)/check_test/check.log || \
+	   { echo "check-floorplan failed without MISS pin_side"; exit 1; }
+	@echo "check-floorplan fails the moved pin, as it must"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Macros and the clock gate cell are read from the project's own models
+VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
+LINT_MODELS    := $(wildcard models/*.v)
+
+lint:
+	@test -n "$(RTL_FILES)" || { echo "lint: no RTL files"; exit 1; }
+	for lanes in 1 2; do \
+	  $(VERILATOR_LINT) --top-module $(TOP) -GLANES=$$lanes $(addprefix -I,$(RTL_INC)) \
+	    $(LINT_MODELS) $(RTL_FILES); \
+	  $(call SYNTH_LINT_RUN,$$lanes); \
+	done
+	yosys -q -p "read_slang $(LINT_MODELS) $(RTL_FILES); hierarchy -top $(TOP); proc; check -assert"
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run $(CONFIG) --only $(BENCH_CHECKS)
+
+early: $(PLACE_DB)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized netlist and the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR   := $(BUILD)/equivalence
+EQUIV_LIBS   = $(shell cat $(SYNTH_DIR)/libraries.txt)
+
+equivalence: $(EQUIV_DIR)/passed
+
+$(STAMPS)/equivalence.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,"LANES=$(LANES)" "$(EQUIV_VERSION)")
+
+# The recipe holds the checker's own options, so it stands with the tools
+$(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha
+	$(EQUIV_RECIPE)
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+
+# Outside CI. Each Murphi model is compiled and must finish its search
+# within five minutes. model/model.mk may add models or options.
+MODELS       ?= $(wildcard model/*.m)
+MODEL_DIR    := $(BUILD)/model
+RUMUR_FLAGS  ?= --threads 4
+MODEL_CFLAGS ?= -O2 -mcx16
+MODEL_LIMIT  ?= 300
+
+-include model/model.mk
+
+model: $(patsubst model/%.m,$(MODEL_DIR)/%.log,$(MODELS))
+
+$(STAMPS)/model/%.sha: FORCE
+	$(call stamp,model/$*.m,"$(RUMUR_FLAGS)" "$(MODEL_CFLAGS)" "$(MODEL_LIMIT)")
+
+$(MODEL_DIR)/%.log: $(STAMPS)/model/%.sha
+	@mkdir -p $(MODEL_DIR)
+	rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/$*.c model/$*.m
+	cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout $(MODEL_LIMIT) $(MODEL_DIR)/$* > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+	@tail -3 $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the layout from the netlist, then runs every check. It takes a
+# whole sign-off run: start one at a time on a shared machine.
+signoff: layout check-floorplan
+	signoff run $(CONFIG)
