@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl
+# Taps, rails, M8 and M9 straps and macro grids
+# -----------------------------------------------------------------------------
+
+# Taps
+# Rows shorter than 14 um beside a macro are cut, since they get no tap.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_min
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# A stack of cuts from an 18 nm rail cannot reach M9 in one, so the rails
+# climb to M5 ladders under the M9 straps, and those climb to the M8 straps.
+#
+# The budget is 3% of 0.70 V, 21 mV. At about 150 mW (1.5 W/mm2 and the
+# macros' 42 mW) a VDD rail carries about 1.6 uA/um. The M1 and M2 rails in
+# parallel have 28 ohm/um, so rails fed every 21.6 um drop j r P^2/8 =
+# 2.6 mV, the single-cut stack to M5 (46 ohm) 1.6 mV and the 0.312 um ladder
+# between M8 straps 10.8 um apart another 1.5 mV. That is under 1%, and the
+# rest is left to the level above, which feeds the M9 straps.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $ladder_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2 - $ladder_width}] -offset [expr {$m9_offset + ($strap_width - $ladder_width) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2 - $strap_width}] -offset [frame_offset $m8_frame_offset $m8_pitch $core_ly]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2 - $strap_width}] -offset $m9_offset
+
+# V6 and V8 arrays need wider cut pitches than pdngen's own
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# -----------------------------------------------------------------------------
+# Macro grids
+# -----------------------------------------------------------------------------
+
+# The macros' supply pins run along M4. M5 straps cross them and reach the
+# M8 straps, which pass over every macro at least once per net.
+define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
+  -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 0.300
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+pdngen

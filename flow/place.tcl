@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# place.tcl
+# Global placement, scan stitching and detailed placement
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set input_database $results_dir/1_floorplan.odb
+source flow/setup.tcl
+source flow/scan.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains by location
+stitch_scan_chains $reports_dir/scan_chains.rpt
+global_connect
+
+# Electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 > $reports_dir/place_timing.rpt
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
+
+write_db      $results_dir/2_place.odb
+write_def     $results_dir/2_place.def
+write_verilog $results_dir/2_place.v

@@ -1,0 +1,153 @@
+# -----------------------------------------------------------------------------
+# settings.tcl
+# Layout settings of the cluster hub, by stage
+# -----------------------------------------------------------------------------
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# -----------------------------------------------------------------------------
+# Design and run
+# -----------------------------------------------------------------------------
+
+set design_name    cluster_hub
+set revision       [env_or REVISION full]
+set thread_count   [env_or NUM_THREADS 4]
+set platform_dir   [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist_file   [env_or NETLIST build/synth/cluster_hub.v]
+set sdc_file       [env_or SDC_FILE constraints/cluster_hub_func.sdc]
+set results_dir    [env_or RESULTS_DIR build/$revision]
+set reports_dir    [env_or REPORTS_DIR $results_dir/reports]
+
+if {$revision ni {full short}} {
+  error "REVISION must be full or short, not $revision"
+}
+file mkdir $results_dir $reports_dir
+set_thread_count $thread_count
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters  {fakeregfile_32x46 fakeregfile_128x64 fakeram7_256x34}
+set lib_dir        $platform_dir/lib/NLDM
+set cell_lib_kinds {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                    OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                    SIMPLE_%s_%s_nldm_211120.lib.gz}
+set threshold_flavors {RVT LVT SLVT}
+set corners        {ss SS ff FF}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+set utilization      0.52
+set aspect_ratio     3.0
+set core_margin      1.080
+set width_step       0.432
+set short_height_cut 0.07
+
+# The height cut is a multiple of 2.16 um (8 rows, 45 M4 tracks), so rows
+# keep their parity and macros their M4 pin tracks on both sides of it.
+set height_grid      2.160
+
+# Flops that the scan swap replaces, with their scan twins
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# Track offsets and pitches in the cluster frame (die origin of revision
+# full). Revision short converts them to its own die origin.
+set track_grid {
+  M1 {0.009 0.036 0.009 0.036}
+  M3 {0.009 0.036 0.009 0.036}
+  M4 {0.009 0.036 0.012 0.048}
+  M5 {0.012 0.048 0.012 0.048}
+  M6 {0.012 0.048 0.016 0.064}
+  M7 {0.016 0.064 0.016 0.064}
+  M8 {0.116 0.080 0.116 0.080}
+  M9 {0.116 0.080 0.116 0.080}
+}
+set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# A channel between macros is zero or holds a 14 um tapped row, two halos
+# and a site of snapping at each end
+set macro_halo       1.080
+set channel_width    16.740
+set column_slices    8
+set macro_y_grid     2.160
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set north_south_layers {M5 M7}
+set east_west_layers   {M4 M6}
+set pin_track_step     2
+set pin_depth          0.240
+set side_pin_height    0.72
+
+# -----------------------------------------------------------------------------
+# Power grid and taps
+# -----------------------------------------------------------------------------
+
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set tap_row_min      14.0
+set rail_width       0.018
+set strap_width      1.600
+set ladder_width     0.312
+set m9_pitch         21.600
+set m9_offset        4.320
+set m8_pitch         10.800
+set m8_frame_offset  2.700
+set macro_strap_width 0.120
+set macro_strap_pitch 1.536
+set supply_volts     0.70
+set ir_budget        0.03
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chain_limit   1000
+set scan_mux_master    AO22x1_ASAP7_75t_R
+set scan_inverter      INVx1_ASAP7_75t_R
+set synchronizer_first first_stage
+set synchronizer_second second_stage
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density    0.62
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_signal_layer M7
+set layer_adjustment 0.25
