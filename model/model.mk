@@ -12,7 +12,7 @@ RUMUR_FLAGS += --deadlock-detection stuck
 # responses on the operand class) and must end in a counterexample.
 NEGATIVE_DIR      := $(MODEL_DIR)/negative
 PIPELINE_SWITCHES := BYPASS_WRITE BYPASS_WRITTEN BANK_STALL COMPARE_PENDING \
-                     WALKER_OR WALKER_INFLIGHT
+                     WALKER_OR WALKER_INFLIGHT BYPASS_NEXT COMPARE_SELF
 
 .PHONY: model-negative
 

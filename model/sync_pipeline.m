@@ -4,10 +4,13 @@
 -- ----------------------------------------------------------------------------
 
 -- One rule firing is one core_clk edge. Stages: gather register, issue (table
--- read), read (macro output), modify (bypass and update), write-back (table
--- write, barrier compare), answer (error response). The walker picks in one
--- cycle and sends in the next. Object 0 is a lock in bank 0, objects 1 and 2
--- are barriers that share bank 1.
+-- read), read (macro output), modify (bypass and decision), write-back (table
+-- write, wait-register and next-pointer writes, lock grants and barrier
+-- compare into the pending set), answer (error response). The in-flight bit
+-- is set at the take, which is what the RTL's flag and its gather-register
+-- term give together. The walker picks in one cycle and sends in the next.
+-- Object 0 is a lock in bank 0, objects 1 and 2 are barriers that share
+-- bank 1.
 
 const
   CORES          : 3;
@@ -25,6 +28,8 @@ const
   COMPARE_PENDING: true;
   WALKER_OR      : true;
   WALKER_INFLIGHT: true;
+  BYPASS_NEXT    : true;
+  COMPARE_SELF   : true;
 
 type
   core_t    : 0..CORES-1;
@@ -86,6 +91,14 @@ var
   slot_busy    : array [core_t] of boolean;
 
   -- walker pick register
+  -- wait-table writes decided in the modify stage, made in write-back
+  wb_set        : boolean;
+  wb_grant      : boolean;
+  wb_grant_core : core_t;
+  wb_next       : boolean;
+  wb_next_index : core_t;
+  wb_next_value : core_t;
+
   walker_valid : boolean;
   walker_core  : core_t;
 
@@ -266,6 +279,9 @@ var e           : entry_t;
 var r           : stage_t;
 var grant       : boolean;
 var grant_core  : core_t;
+var set         : boolean;
+var next        : boolean;
+var next_index  : core_t;
 var take        : pick_t;
 begin
   -- gather pick
@@ -297,11 +313,15 @@ begin
 
   stall := modify.valid & gather.valid & bank(modify.object) = bank(gather.object) & BANK_STALL;
 
-  -- write-back stage: barrier compare against this cycle's wait registers
+  -- write-back stage: barrier compare against this cycle's wait registers;
+  -- the last arrival's own wait is written in this cycle, so it joins
+  -- directly
   compare := writeback.valid & writeback.release;
   for c : core_t do
-    match[c] := compare & wait_valid[c] & !is_lock(wait_object[c]) &
-                wait_object[c] = writeback.object & (!pending[c] | !COMPARE_PENDING);
+    match[c] := compare &
+                ((COMPARE_SELF & c = writeback.core) |
+                 (wait_valid[c] & !is_lock(wait_object[c]) &
+                  wait_object[c] = writeback.object & (!pending[c] | !COMPARE_PENDING)));
   end;
 
   -- slot freed by the port
@@ -345,6 +365,8 @@ begin
   -- modify stage: bypass, then update
   r := modify;
   grant := false;
+  set := false;
+  next := false;
   if modify.valid then
     e := modify.entry;
     if BYPASS_WRITTEN & answer.valid & answer.object = modify.object then
@@ -370,7 +392,8 @@ begin
         grant_core := modify.core;
       else
         if e.queued then
-          next_core[e.tail] := modify.core;
+          next := true;
+          next_index := e.tail;
         else
           e.head := modify.core;
           e.queued := true;
@@ -378,8 +401,7 @@ begin
         e.tail := modify.core;
       end;
       if r.fault = 0 then
-        wait_valid[modify.core] := true;
-        wait_object[modify.core] := modify.object;
+        set := true;
       end;
     case RELEASE:
       if !is_lock(modify.object) then
@@ -395,7 +417,13 @@ begin
           e.head := 0;
           e.tail := 0;
         else
-          e.head := next_core[e.head];
+          -- the pointer of an append in the previous cycle is still in
+          -- the write-back stage
+          if BYPASS_NEXT & wb_next & wb_next_index = e.head then
+            e.head := wb_next_value;
+          else
+            e.head := next_core[e.head];
+          end;
         end;
       else
         clear_entry(e);
@@ -406,8 +434,7 @@ begin
       elsif is_lock(modify.object) then
         r.fault := 4;
       else
-        wait_valid[modify.core] := true;
-        wait_object[modify.core] := modify.object;
+        set := true;
         if e.count + 1 = target(modify.object) then
           e.count := 0;
           r.release := true;
@@ -420,10 +447,20 @@ begin
       reference(modify.core, modify.kind, modify.object);
     end;
     r.entry := e;
-    if grant then
-      assert !old_pending[grant_core] "grant to a core already answered";
-      pending[grant_core] := true;
-    end;
+  end;
+
+  -- write-back stage: wait register, next pointer and lock grant decided in
+  -- the previous cycle
+  if wb_set then
+    wait_valid[writeback.core] := true;
+    wait_object[writeback.core] := writeback.object;
+  end;
+  if wb_next then
+    next_core[wb_next_index] := wb_next_value;
+  end;
+  if wb_grant then
+    assert !old_pending[wb_grant_core] "grant to a core already answered";
+    pending[wb_grant_core] := true;
   end;
 
   -- table write at the end of the write-back cycle
@@ -440,6 +477,21 @@ begin
     writeback := r;
   else
     clear_stage(writeback);
+  end;
+  wb_set := r.valid & set;
+  wb_grant := r.valid & grant;
+  if wb_grant then
+    wb_grant_core := grant_core;
+  else
+    undefine wb_grant_core;
+  end;
+  wb_next := r.valid & next;
+  if wb_next then
+    wb_next_index := next_index;
+    wb_next_value := modify.core;
+  else
+    undefine wb_next_index;
+    undefine wb_next_value;
   end;
   modify := read;
   if issue.valid then
@@ -541,6 +593,12 @@ begin
   clear_stage(answer);
   walker_valid := false;
   undefine walker_core;
+  wb_set := false;
+  wb_grant := false;
+  undefine wb_grant_core;
+  wb_next := false;
+  undefine wb_next_index;
+  undefine wb_next_value;
   undefine ghost_queue;
   ghost_length := 0;
 end;
@@ -553,6 +611,11 @@ invariant "at most one core holds the lock"
 invariant "a holding core is the holder of record"
   forall c : core_t do
     phase[c] = HOLD -> (ghost_table[0].held & ghost_table[0].holder = c)
+  end;
+
+invariant "the cores of a completed round are pending"
+  forall c : core_t do
+    ghost_release[c] -> (pending[c] | (writeback.valid & writeback.release))
   end;
 
 liveness "every waiting core is answered"

@@ -34,6 +34,7 @@ module sync_manager (
   output logic         sync_sweep_busy
 );
 
+  logic         reset_n;
   logic         sweep_busy;
   logic [7:0]   sweep_row;
   logic         mgmt_valid;
@@ -60,23 +61,24 @@ module sync_manager (
   logic [63:0]  pending;
   logic [383:0] next_core;
   logic         set_valid;
-  logic [5:0]   set_core;
-  logic [9:0]   set_object;
+  logic [7:0]   set_row;
+  logic [7:0]   set_column;
+  logic [79:0]  set_object;
   logic         set_lock;
   logic         grant_valid;
   logic [5:0]   grant_core;
   logic         next_write;
   logic [5:0]   next_index;
-  logic [5:0]   next_value;
+  logic [47:0]  next_value;
   logic         compare_valid;
-  logic [9:0]   compare_object;
   logic         error_valid;
   logic [5:0]   error_core;
   logic [3:0]   error_code;
   logic [9:0]   error_object;
   logic         error_suppress;
   logic         done_valid;
-  logic [5:0]   done_core;
+  logic [7:0]   done_row;
+  logic [7:0]   done_column;
   logic         pipeline_busy;
   logic         pick_valid;
   logic [63:0]  pick;
@@ -84,9 +86,14 @@ module sync_manager (
   logic         wait_clock;
   logic         wait_clock_enable;
 
+  // Local copy of the reset, so that its fan-out starts beside the manager
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_reset_n;
+  end
+
   // Table sweep after reset: four entries a cycle, requests held meanwhile
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       sweep_busy <= 1'b1;
       sweep_row <= 8'd0;
     end else if (sweep_busy) begin
@@ -103,7 +110,7 @@ module sync_manager (
   assign object_request_ready = !mgmt_valid && !sweep_busy;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       mgmt_valid <= 1'b0;
     end else if (object_request_valid && object_request_ready) begin
       mgmt_valid <= 1'b1;
@@ -123,29 +130,30 @@ module sync_manager (
 
   // Request gather
   sync_gather u_gather (
-    .clock               (core_clk),
-    .reset_n             (core_reset_n),
-    .enable              (!sweep_busy),
-    .sync_request_valid  (sync_request_valid),
-    .sync_request_kind   (sync_request_kind),
-    .sync_request_object (sync_request_object),
-    .sync_request_take   (sync_request_take),
-    .slot_busy           (slot_busy),
-    .pending             (pending),
-    .inflight_clear      (done_valid),
-    .inflight_clear_core (done_core),
-    .inflight            (inflight),
-    .gather_valid        (gather_valid),
-    .gather_core         (gather_core),
-    .gather_kind         (gather_kind),
-    .gather_object       (gather_object),
-    .gather_accept       (gather_accept)
+    .clock                 (core_clk),
+    .reset_n               (reset_n),
+    .enable                (!sweep_busy),
+    .sync_request_valid    (sync_request_valid),
+    .sync_request_kind     (sync_request_kind),
+    .sync_request_object   (sync_request_object),
+    .sync_request_take     (sync_request_take),
+    .slot_busy             (slot_busy),
+    .pending               (pending),
+    .inflight_clear        (done_valid),
+    .inflight_clear_row    (done_row),
+    .inflight_clear_column (done_column),
+    .inflight              (inflight),
+    .gather_valid          (gather_valid),
+    .gather_core           (gather_core),
+    .gather_kind           (gather_kind),
+    .gather_object         (gather_object),
+    .gather_accept         (gather_accept)
   );
 
   // Object table and its pipeline
   sync_pipeline u_pipeline (
     .clock                 (core_clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (reset_n),
     .hold                  (sweep_busy),
     .gather_valid          (gather_valid),
     .gather_core           (gather_core),
@@ -167,7 +175,8 @@ module sync_manager (
     .wait_valid            (wait_valid),
     .next_core             (next_core),
     .set_valid             (set_valid),
-    .set_core              (set_core),
+    .set_row               (set_row),
+    .set_column            (set_column),
     .set_object            (set_object),
     .set_lock              (set_lock),
     .grant_valid           (grant_valid),
@@ -176,14 +185,14 @@ module sync_manager (
     .next_index            (next_index),
     .next_value            (next_value),
     .compare_valid         (compare_valid),
-    .compare_object        (compare_object),
     .error_valid           (error_valid),
     .error_core            (error_core),
     .error_code            (error_code),
     .error_object          (error_object),
     .error_suppress        (error_suppress),
     .done_valid            (done_valid),
-    .done_core             (done_core),
+    .done_row              (done_row),
+    .done_column           (done_column),
     .sync_error_pulse      (sync_error_pulse),
     .sync_error_core       (sync_error_core),
     .object_response_valid (object_response_valid),
@@ -205,7 +214,7 @@ module sync_manager (
 
   // Wait table clock: runs only while the pipeline or walker can change it,
   // and through reset so that the synchronous reset takes effect.
-  assign wait_clock_enable = pipeline_busy | pick_valid | !core_reset_n;
+  assign wait_clock_enable = pipeline_busy | pick_valid | !reset_n;
 
   hub_clock_gate u_wait_clock_gate (
     .clock       (core_clk),
@@ -216,9 +225,10 @@ module sync_manager (
 
   sync_wait_table u_wait_table (
     .clock          (wait_clock),
-    .reset_n        (core_reset_n),
+    .reset_n        (reset_n),
     .set_valid      (set_valid),
-    .set_core       (set_core),
+    .set_row        (set_row),
+    .set_column     (set_column),
     .set_object     (set_object),
     .set_lock       (set_lock),
     .grant_valid    (grant_valid),
@@ -227,7 +237,6 @@ module sync_manager (
     .next_index     (next_index),
     .next_value     (next_value),
     .compare_valid  (compare_valid),
-    .compare_object (compare_object),
     .clear          (pick),
     .wait_valid     (wait_valid),
     .wait_lock      (wait_lock),
@@ -239,7 +248,7 @@ module sync_manager (
   // Responses
   sync_release_walker u_walker (
     .clock               (core_clk),
-    .reset_n             (core_reset_n),
+    .reset_n             (reset_n),
     .pending             (pending),
     .inflight            (inflight),
     .suppress            (error_suppress),

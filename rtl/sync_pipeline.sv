@@ -37,16 +37,16 @@ module sync_pipeline
   input  logic [63:0]  wait_valid,
   input  logic [383:0] next_core,
   output logic         set_valid,
-  output logic [5:0]   set_core,
-  output logic [9:0]   set_object,
+  output logic [7:0]   set_row,
+  output logic [7:0]   set_column,
+  output logic [79:0]  set_object,
   output logic         set_lock,
   output logic         grant_valid,
   output logic [5:0]   grant_core,
   output logic         next_write,
   output logic [5:0]   next_index,
-  output logic [5:0]   next_value,
+  output logic [47:0]  next_value,
   output logic         compare_valid,
-  output logic [9:0]   compare_object,
 
   // Answers
   output logic         error_valid,
@@ -55,7 +55,8 @@ module sync_pipeline
   output logic [9:0]   error_object,
   output logic         error_suppress,
   output logic         done_valid,
-  output logic [5:0]   done_core,
+  output logic [7:0]   done_row,
+  output logic [7:0]   done_column,
   output logic         sync_error_pulse,
   output logic [5:0]   sync_error_core,
   output logic         object_response_valid,
@@ -93,9 +94,13 @@ module sync_pipeline
   logic [1:0]  modify_kind;
   logic [9:0]  modify_object;
   logic [6:0]  modify_target;
-  logic        modify_from_writeback;
-  logic        modify_from_answer;
+  logic [1:0]  modify_from_writeback;
+  logic [1:0]  modify_from_answer;
+  logic [1:0]  modify_from_read;
   logic        modify_waiting;
+  logic [7:0]  modify_row;
+  logic [7:0]  modify_column;
+  logic [3:0]  modify_bank;
 
   // Write-back stage
   logic        writeback_valid;
@@ -105,6 +110,17 @@ module sync_pipeline
   logic [33:0] writeback_entry;
   logic [3:0]  writeback_error;
   logic        writeback_release;
+  logic [7:0]  writeback_row;
+  logic [7:0]  writeback_column;
+  logic [79:0] writeback_row_object;
+  logic        writeback_set;
+  logic        writeback_lock;
+  logic        writeback_grant;
+  logic [5:0]  writeback_grant_core;
+  logic        writeback_next_write;
+  logic [5:0]  writeback_next_index;
+  logic [5:0]  writeback_next_value;
+  logic [47:0] writeback_row_next_value;
 
   // Answer stage
   logic        answer_valid;
@@ -113,15 +129,18 @@ module sync_pipeline
   logic [9:0]  answer_object;
   logic [33:0] answer_entry;
   logic [3:0]  answer_error;
+  logic [7:0]  answer_row;
+  logic [7:0]  answer_column;
 
   // Issue: management first; a request waits while the modify stage holds
   // an entry of its bank, because that entry is written back next cycle
-  // through the same single port.
+  // through the same single port. The modify stage's bank is decoded one
+  // stage ahead.
   logic mgmt_bank_busy;
   logic gather_bank_busy;
 
-  assign mgmt_bank_busy = modify_valid && (modify_object[1:0] == mgmt_object[1:0]);
-  assign gather_bank_busy = modify_valid && (modify_object[1:0] == gather_object[1:0]);
+  assign mgmt_bank_busy = modify_bank[mgmt_object[1:0]];
+  assign gather_bank_busy = modify_bank[gather_object[1:0]];
   assign mgmt_accept = !hold && mgmt_valid && !mgmt_bank_busy;
   assign gather_accept = !hold && gather_valid && !mgmt_accept && !gather_bank_busy;
 
@@ -162,11 +181,24 @@ module sync_pipeline
     if (!reset_n) begin
       read_stage_valid <= 1'b0;
       modify_valid <= 1'b0;
+      modify_bank <= 4'd0;
     end else begin
       read_stage_valid <= issue_valid;
       modify_valid <= read_stage_valid;
+      modify_bank <= 4'd0;
+      if (read_stage_valid) begin
+        modify_bank[read_stage_object[1:0]] <= 1'b1;
+      end
     end
   end
+
+  // The entry source is chosen one-hot, with one copy of the choice for
+  // each half of the entry
+  logic same_as_writeback;
+  logic same_as_answer;
+
+  assign same_as_writeback = modify_valid && (modify_object == read_stage_object);
+  assign same_as_answer = writeback_valid && (writeback_object == read_stage_object);
 
   always_ff @(posedge clock) begin
     read_mgmt <= issue_mgmt;
@@ -182,9 +214,12 @@ module sync_pipeline
     modify_kind <= read_kind;
     modify_object <= read_stage_object;
     modify_target <= read_target;
-    modify_from_writeback <= modify_valid && (modify_object == read_stage_object);
-    modify_from_answer <= writeback_valid && (writeback_object == read_stage_object);
+    modify_from_writeback <= {2{same_as_writeback}};
+    modify_from_answer <= {2{same_as_answer && !same_as_writeback}};
+    modify_from_read <= {2{!same_as_writeback && !same_as_answer}};
     modify_waiting <= wait_valid[read_core];
+    modify_row <= 8'd1 << read_core[5:3];
+    modify_column <= 8'd1 << read_core[2:0];
   end
 
   // Modify stage
@@ -201,10 +236,19 @@ module sync_pipeline
   logic [6:0]  barrier_count_next;
   logic [3:0]  error_next;
   logic        release_next;
+  logic        set_next;
+  logic        lock_next;
+  logic        grant_next;
+  logic [5:0]  grant_core_next;
+  logic        next_write_next;
+  logic [5:0]  head_next;
 
-  assign entry = modify_from_writeback ? writeback_entry :
-                 modify_from_answer ? answer_entry :
-                 read_entry;
+  assign entry[16:0] = ({17{modify_from_writeback[0]}} & writeback_entry[16:0]) |
+                       ({17{modify_from_answer[0]}} & answer_entry[16:0]) |
+                       ({17{modify_from_read[0]}} & read_entry[16:0]);
+  assign entry[33:17] = ({17{modify_from_writeback[1]}} & writeback_entry[33:17]) |
+                        ({17{modify_from_answer[1]}} & answer_entry[33:17]) |
+                        ({17{modify_from_read[1]}} & read_entry[33:17]);
 
   assign entry_kind = entry[33:32];
   assign lock_held = entry[19];
@@ -216,17 +260,21 @@ module sync_pipeline
   assign barrier_count = entry[6:0];
   assign barrier_count_next = barrier_count + 7'd1;
 
+  // Next pointers are written from the write-back stage, one cycle after
+  // the append that sets them, so a release right behind that append takes
+  // the pointer from the write-back stage.
+  assign head_next = (writeback_next_write && writeback_next_index == lock_head) ?
+                     writeback_next_value : next_core[6 * lock_head +: 6];
+
   always_comb begin
     entry_next = entry;
     error_next = 4'd0;
     release_next = 1'b0;
-    set_valid = 1'b0;
-    set_lock = 1'b0;
-    grant_valid = 1'b0;
-    grant_core = modify_core;
-    next_write = 1'b0;
-    next_index = lock_tail;
-    next_value = modify_core;
+    set_next = 1'b0;
+    lock_next = 1'b0;
+    grant_next = 1'b0;
+    grant_core_next = modify_core;
+    next_write_next = 1'b0;
 
     if (!modify_valid) begin
       entry_next = entry;
@@ -246,15 +294,15 @@ module sync_pipeline
           end else if (modify_waiting || (lock_held && lock_holder == modify_core)) begin
             error_next = SYNC_ERROR_WAITING;
           end else begin
-            set_valid = 1'b1;
-            set_lock = 1'b1;
+            set_next = 1'b1;
+            lock_next = 1'b1;
             if (!lock_held) begin
               entry_next[19] = 1'b1;
               entry_next[18:13] = modify_core;
-              grant_valid = 1'b1;
+              grant_next = 1'b1;
             end else begin
               if (lock_queued) begin
-                next_write = 1'b1;
+                next_write_next = 1'b1;
               end else begin
                 entry_next[11:6] = modify_core;
                 entry_next[12] = 1'b1;
@@ -271,14 +319,14 @@ module sync_pipeline
             error_next = SYNC_ERROR_NOT_HOLDER;
           end else if (lock_queued) begin
             entry_next[18:13] = lock_head;
-            grant_valid = 1'b1;
-            grant_core = lock_head;
+            grant_next = 1'b1;
+            grant_core_next = lock_head;
             if (lock_head == lock_tail) begin
               entry_next[12] = 1'b0;
               entry_next[11:6] = 6'd0;
               entry_next[5:0] = 6'd0;
             end else begin
-              entry_next[11:6] = next_core[6 * lock_head +: 6];
+              entry_next[11:6] = head_next;
             end
           end else begin
             entry_next[19] = 1'b0;
@@ -294,7 +342,7 @@ module sync_pipeline
           end else if (barrier_target == 7'd0 || barrier_target > 7'd64) begin
             error_next = SYNC_ERROR_BEYOND;
           end else begin
-            set_valid = 1'b1;
+            set_next = 1'b1;
             if (barrier_count_next == barrier_target) begin
               entry_next[6:0] = 7'd0;
               release_next = 1'b1;
@@ -311,18 +359,22 @@ module sync_pipeline
     end
   end
 
-  assign set_core = modify_core;
-  assign set_object = modify_object;
 
   // Write-back stage
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       writeback_valid <= 1'b0;
+      writeback_set <= 1'b0;
+      writeback_grant <= 1'b0;
+      writeback_next_write <= 1'b0;
       answer_valid <= 1'b0;
       object_response_valid <= 1'b0;
       sync_error_pulse <= 1'b0;
     end else begin
       writeback_valid <= modify_valid;
+      writeback_set <= set_next;
+      writeback_grant <= grant_next;
+      writeback_next_write <= next_write_next;
       answer_valid <= writeback_valid;
       object_response_valid <= modify_valid && modify_mgmt && !modify_write;
       sync_error_pulse <= writeback_valid && !writeback_mgmt && (writeback_error != 4'd0);
@@ -336,22 +388,45 @@ module sync_pipeline
     writeback_entry <= entry_next;
     writeback_error <= error_next;
     writeback_release <= release_next;
+    writeback_row <= modify_row;
+    // One copy of the object and the next pointer per row of the wait
+    // table, to keep the fan-out of each register low
+    writeback_row_object <= {8{modify_object}};
+    writeback_column <= modify_column;
+    writeback_lock <= lock_next;
+    writeback_grant_core <= grant_core_next;
+    writeback_next_index <= lock_tail;
+    writeback_next_value <= modify_core;
+    writeback_row_next_value <= {8{modify_core}};
 
     answer_mgmt <= writeback_mgmt;
     answer_core <= writeback_core;
     answer_object <= writeback_object;
     answer_entry <= writeback_entry;
     answer_error <= writeback_error;
+    answer_row <= writeback_row;
+    answer_column <= writeback_column;
 
     object_response_entry <= entry;
     sync_error_core <= writeback_core;
   end
 
+  // Wait table writes, one cycle after the decision
+  assign set_valid = writeback_set;
+  assign set_row = writeback_row;
+  assign set_column = writeback_column;
+  assign set_object = writeback_row_object;
+  assign set_lock = writeback_lock;
+  assign grant_valid = writeback_grant;
+  assign grant_core = writeback_grant_core;
+  assign next_write = writeback_next_write;
+  assign next_index = writeback_next_index;
+  assign next_value = writeback_row_next_value;
+
   assign write_valid = writeback_valid;
   assign write_object = writeback_object;
   assign write_entry = writeback_entry;
   assign compare_valid = writeback_valid && writeback_release;
-  assign compare_object = writeback_object;
 
   // Answer stage
   assign error_suppress = writeback_valid && !writeback_mgmt && (writeback_error != 4'd0);
@@ -360,7 +435,8 @@ module sync_pipeline
   assign error_code = answer_error;
   assign error_object = answer_object;
   assign done_valid = answer_valid && !answer_mgmt;
-  assign done_core = answer_core;
+  assign done_row = answer_row;
+  assign done_column = answer_column;
 
   assign busy = issue_valid | read_stage_valid | modify_valid | writeback_valid;
 
