@@ -440,14 +440,15 @@ module operand_bus
   logic [LANES-1:0][ITEMS-1:0] pick;
   logic [LANES-1:0][ITEMS-1:0] choice;
   logic [LANES-1:0][ITEMS-1:0] final_grant;
-  logic [LANES-1:0]            favored;
 
   // Both lanes search from one anchor, lane 0 upward and lane 1 downward,
   // so they meet on one item only when a single item is eligible. The anchor
   // follows the lane 0 pick, or the lane 1 pick when lane 0 has none. It
-  // moves even where the bus overrides or drops a pick, which keeps its
-  // enable off the arbitration path.
+  // moves even where the bus drops a lane 1 pick, which keeps the final
+  // grant out of its enable. It stays put where a reserved request took the
+  // lane in place of the pick, so the picked item keeps its turn.
   logic [ITEMS-1:0] anchor;
+  logic [LANES-1:0] favored;
 
   for (genvar l = 0; l < LANES; l++) begin : g_arbiter
     lane_arbiter #(
@@ -464,9 +465,13 @@ module operand_bus
     if (!core_reset_n) begin
       anchor <= '0;
     end else if (|eligible[0]) begin
-      anchor <= pick[0];
+      if (!favored[0]) begin
+        anchor <= pick[0];
+      end
     end else if (|eligible[LANES-1]) begin
-      anchor <= pick[LANES-1];
+      if (!favored[LANES-1]) begin
+        anchor <= pick[LANES-1];
+      end
     end
   end
 
