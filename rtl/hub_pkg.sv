@@ -22,7 +22,6 @@ package hub_pkg;
   localparam int TAG_BITS              = 6;
 
   // Buffers
-  localparam int OPERAND_BUFFER_DEPTH  = 2;
   localparam int SERVICE_BUFFER_DEPTH  = 2;
   localparam int QUEUE_ENTRIES         = 32;
   localparam int STREAM_SLOT_DEPTH     = 2;
