@@ -29,6 +29,10 @@ module stream_engine
   input  logic [5:0]   load_remainder,
   output logic         idle,
 
+  // Write STARTs go out one transfer at a time, in acceptance order
+  input  logic         start_allowed,
+  output logic         start_pending,
+
   // Messages toward the delivery channels
   output logic         message_valid,
   output logic [3:0]   message_type,
@@ -69,7 +73,6 @@ module stream_engine
     START   = 3'd1,
     RUN     = 3'd2,
     FINISH  = 3'd3,
-    RELEASE = 3'd4,
     ABORT   = 3'd5
   } state_t;
 
@@ -202,7 +205,7 @@ module stream_engine
                     || (words_low == 16'd0 && (start_index + 6'd1) >= remainder);
 
   assign deliver       = (state == RUN) && !hold_write && beat_valid && queue_room;
-  assign finish_ready  = (state == FINISH) && transfer_done && queue_room;
+  assign finish_ready  = (state == FINISH) && transfer_request && transfer_done && queue_room;
   assign finish_status = transfer_error ? DONE_AXI_ERROR : DONE_OK;
 
   always_comb begin
@@ -218,7 +221,7 @@ module stream_engine
       push_kind  = 2'd0;
       push_index = requester;
     end else if (state == START) begin
-      push       = queue_room;
+      push       = queue_room && (start_allowed || !hold_write);
       push_type  = TYPE_STREAM_START;
       push_data  = {31'd0, hold_write, start_words, scratchpad};
       push_kind  = broadcast ? broadcast_kind : 2'd0;
@@ -255,11 +258,17 @@ module stream_engine
       beat_valid       <= 1'b0;
       read_pending     <= 1'b0;
     end else begin
+      // The memory side sees a transfer as a request that rises and falls.
+      // An engine is free once its STREAM_DONE has left, so the next
+      // request waits here until the done bit of the last one has fallen.
+      if (!transfer_request && !transfer_done && (state == START || state == RUN || state == FINISH)) begin
+        transfer_request <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (load) begin
-            state            <= START;
-            transfer_request <= 1'b1;
+            state <= START;
           end
         end
         START: begin
@@ -274,13 +283,8 @@ module stream_engine
         end
         FINISH: begin
           if (finish_ready) begin
-            state            <= RELEASE;
+            state            <= IDLE;
             transfer_request <= 1'b0;
-          end
-        end
-        RELEASE: begin
-          if (!transfer_done) begin
-            state <= IDLE;
           end
         end
         default: begin
@@ -292,12 +296,9 @@ module stream_engine
 
       // A reset of the memory side ends every transfer that has not yet
       // sent its completion.
-      if (abort_request && state != IDLE && state != RELEASE && state != ABORT) begin
+      if (abort_request && state != IDLE && state != ABORT) begin
         state            <= ABORT;
         transfer_request <= 1'b0;
-      end
-      if (abort_request && state == RELEASE) begin
-        state <= IDLE;
       end
 
       // Beat register
@@ -417,5 +418,8 @@ module stream_engine
   assign gather_core   = core_of(pattern, target, block_index);
 
   assign idle = (state == IDLE) && (queue_count == 2'd0);
+
+  // A write in RUN has only STARTs in its queue
+  assign start_pending = (state == START) || (state == RUN && queue_count != 2'd0);
 
 endmodule

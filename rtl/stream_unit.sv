@@ -373,6 +373,52 @@ module stream_unit
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Write START order
+  // --------------------------------------------------------------------------
+
+  // Cores push write words in the order of their STARTs, and each write
+  // takes its words block by block. If two writes over the same cores
+  // reached two cores in opposite orders, each would wait for the other,
+  // so write STARTs go out one transfer at a time, in acceptance order.
+  logic [1:0]         order_engine [ENGINES];
+  logic [2:0]         order_count;
+  logic [1:0]         order_head;
+  logic [1:0]         order_tail;
+  logic               order_push;
+  logic               order_pop;
+  logic [ENGINES-1:0] start_allowed;
+  logic [ENGINES-1:0] start_pending;
+
+  assign order_push = answer_pop && answer_accepted && write;
+  assign order_pop  = (order_count != 3'd0) && !start_pending[order_engine[order_head]];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      order_count   <= '0;
+      order_head    <= '0;
+      order_tail    <= '0;
+      start_allowed <= '0;
+    end else begin
+      order_count <= order_count + {2'd0, order_push} - {2'd0, order_pop};
+      if (order_push) begin
+        order_tail <= order_tail + 2'd1;
+      end
+      if (order_pop) begin
+        order_head <= order_head + 2'd1;
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        start_allowed[e] <= (order_count != 3'd0) && !order_pop && order_engine[order_head] == e[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (order_push) begin
+      order_engine[order_tail] <= answer_engine;
+    end
+  end
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_sequence
     assign engine_load[e] = answer_pop && answer_accepted && answer_engine == e[1:0];
 
@@ -440,6 +486,8 @@ module stream_unit
       .load_words_high   (words_high[15:0]),
       .load_remainder    (remainder),
       .idle              (engine_idle[e]),
+      .start_allowed     (start_allowed[e]),
+      .start_pending     (start_pending[e]),
       .message_valid     (message_valid[e]),
       .message_type      (message_type[4*e +: 4]),
       .message_tag       (message_tag[6*e +: 6]),
