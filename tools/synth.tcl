@@ -71,6 +71,11 @@ foreach folder $includes {
 }
 read_rtl {*}$read_options {*}$sources
 
+# Every module keeps its border for the names of its cells, which the
+# layout's placement regions find by query. Logic is still optimised across
+# the borders before the cells are grouped, so the netlist is the flat one.
+set_keep_hierarchy -all -across
+
 # Registers keep their names and polarity, so that the RTL check and the
 # equivalence check pair them one to one
 set_register_policy keep
@@ -96,7 +101,7 @@ synthesize -stages $out_dir/stages
 # Results
 # ----------------------------------------------------------------------------
 
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # Stages and hints on gated registers for the equivalence check
 write_hints $out_dir/hints
