@@ -11,8 +11,21 @@ source flow/scan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# Core ports in regions at their pins
+source flow/regions.tcl
+
+# Global placement. Its own repair passes wait for the second pass, since
+# their buffers would belong to no region.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
+
+# The regions are removed and placement goes on from there, so that the
+# cells piled against a region's edge spread out. Hard edges leave a line
+# of congestion along each port band.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Scan chains by location
 stitch_scan_chains $reports_dir/scan_chains.rpt

@@ -188,18 +188,30 @@ proc stitch_scan_chains {report_file} {
     dict lappend units $domain [list $x $y $members]
   }
 
-  # Chains per domain, in proportion to its cells
+  # Chains per domain: each domain first gets the chains that its cells
+  # need at the limit, then every spare chain goes to the domain whose
+  # chains are longest, so the longest chain is as short as it can be
   set total [dict size $cells]
+  set size_of [dict create]
   set chains_of [dict create]
-  set given 0
   dict for {domain list} $units {
-    set size [llength [concat {*}[lmap unit $list {lindex $unit 2}]]]
-    dict set chains_of $domain [expr {max(1, int(round(double($scan_chain_count) * $size / $total)))}]
-    incr given [dict get $chains_of $domain]
+    dict set size_of $domain [llength [concat {*}[lmap unit $list {lindex $unit 2}]]]
+    dict set chains_of $domain [expr {int(ceil(double([dict get $size_of $domain]) / $scan_chain_limit))}]
   }
-  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $chains_of] 0]
-  dict incr chains_of $largest [expr {$scan_chain_count - $given}]
-  if {$total > $scan_chain_count * $scan_chain_limit} {
+  set given [tcl::mathop::+ {*}[dict values $chains_of]]
+  for {} {$given < $scan_chain_count} {incr given} {
+    set longest ""
+    set length 0.0
+    dict for {domain count} $chains_of {
+      set average [expr {double([dict get $size_of $domain]) / $count}]
+      if {$average > $length} {
+        set longest $domain
+        set length $average
+      }
+    }
+    dict incr chains_of $longest
+  }
+  if {$given > $scan_chain_count} {
     puts "Scan stitch: $total cells do not fit $scan_chain_count chains of $scan_chain_limit"
   }
 
@@ -212,9 +224,18 @@ proc stitch_scan_chains {report_file} {
     set list  [dict get $units $domain]
     set count [dict get $chains_of $domain]
     set list  [lsort -integer -decreasing -index 1 $list]
-    set size  [llength $list]
+    set size  [dict get $size_of $domain]
+    set first 0
+    set cells_before 0
     for {set chain 0} {$chain < $count} {incr chain} {
-      set band  [lrange $list [expr {$chain * $size / $count}] [expr {($chain + 1) * $size / $count - 1}]]
+      # Bands are cut by cells, since a synchronizer's two stages are one unit
+      set last $first
+      while {$last < [llength $list] && $cells_before < ($chain + 1) * $size / $count} {
+        incr cells_before [llength [lindex $list $last 2]]
+        incr last
+      }
+      set band  [lrange $list $first [expr {$last - 1}]]
+      set first $last
       set half  [expr {[llength $band] / 2}]
       set east  [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
       set west  [lsort -integer -decreasing -index 0 [lrange $band $half end]]

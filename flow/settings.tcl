@@ -143,6 +143,9 @@ set synchronizer_second second_stage
 set place_density    0.62
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# Share of a port band's box that its ports fill in the first pass
+set port_band_density 0.70
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

@@ -387,6 +387,37 @@ verdict routing_layers [expr {$signal_top eq $top_signal_layer && $top_signal_la
   "signals up to $signal_top, special wiring on signal nets: [llength $special], supply layers: $supply_layers"
 
 # -----------------------------------------------------------------------------
+# Port logic by its pins
+# -----------------------------------------------------------------------------
+
+# A figure, not a target: placement holds the ports in regions at their pins
+# for its first pass only, so cells may drift out of their slice after it
+set far_limit 50.0
+set outside_slice 0
+set far_cells     0
+set other_half    0
+set middle_y [expr {($core_ly + $core_uy) / 2}]
+foreach inst [$block getInsts] {
+  if {![regexp {^g_port\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> port]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set low  [expr {$core_lx + ($port % 8) * $slice}]
+  set away [expr {max(0.0, $low - $x0, $x1 - $low - $slice)}]
+  if {$away > 0.001} {
+    incr outside_slice
+  }
+  if {$away > $far_limit} {
+    incr far_cells
+  }
+  if {($port / 8 < 4) != ($y0 > $middle_y)} {
+    incr other_half
+  }
+}
+puts [format "NOTE port_spread: %d port cells outside their slice, %d of them over %.0f um, %d in the other half" \
+  $outside_slice $far_cells $far_limit $other_half]
+
+# -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
 
