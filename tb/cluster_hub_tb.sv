@@ -326,6 +326,17 @@ module cluster_hub_tb;
 
   bit trace_management;
 
+  // Operand deliveries in pin order, kept while record_deliveries is set
+  typedef struct {
+    longint     cycle;
+    int         destination;
+    int         source;
+    logic [3:0] kind;
+  } delivery_t;
+
+  bit         record_deliveries;
+  delivery_t  delivery_log [$];
+
   // The handshakes use the models' own copies of what they drive, so that no
   // process reads a value that another one writes in the same clock.
   always @(posedge core_clk) begin
@@ -357,6 +368,8 @@ module cluster_hub_tb;
       source = int'(core_out_src[6*p +: 6]);
       cores[p].take(cycle, !core_model_rst_n, core_out_valid[p], kind, 6'(source),
                     core_out_data[64*p +: 64], core_in_credit[2*p +: 2]);
+      if (record_deliveries && core_out_valid[p] && kind[3:2] == 2'b00)
+        delivery_log.push_back('{cycle: cycle, destination: p, source: source, kind: kind});
       if (measuring && core_out_valid[p] && kind[3:2] == 2'b00) begin
         if (kind == TYPE_OPERAND)
           measured_unicasts++;
@@ -583,10 +596,8 @@ module cluster_hub_tb;
     return {KIND_BARRIER, 18'd0, 7'(target), 7'(count)};
   endfunction
 
-  task automatic expect_object(int object, logic [33:0] expected, string label);
-    logic [33:0] entry;
+  function automatic bit object_matches(logic [33:0] entry, logic [33:0] expected);
     logic [33:0] mask;
-    object_read(object, entry);
     mask = '1;
     if (expected[33:32] == KIND_LOCK) begin
       if (!expected[19])
@@ -594,7 +605,13 @@ module cluster_hub_tb;
       if (!expected[12])
         mask[11:0] = 0;
     end
-    if ((entry & mask) !== (expected & mask))
+    return (entry & mask) === (expected & mask);
+  endfunction
+
+  task automatic expect_object(int object, logic [33:0] expected, string label);
+    logic [33:0] entry;
+    object_read(object, entry);
+    if (!object_matches(entry, expected))
       report_error($sformatf("%s: object %0d reads %h, expected %h", label, object, entry, expected));
   endtask
 
@@ -1076,6 +1093,240 @@ module cluster_hub_tb;
   localparam int slow_service_cores [10] = '{21, 24, 25, 26, 27, 28, 29, 30, 31, 22};
   localparam logic [3:0] reserved_service_kinds [6] = '{4'h7, 4'hA, 4'hB, 4'hD, 4'hE, 4'hF};
 
+  // --------------------------------------------------------------------------
+  // Drop events in round-robin order of the ports
+  // --------------------------------------------------------------------------
+
+  // no event packet for 30 cycles, so that a batch counts only its own
+  task automatic wait_events_quiet();
+    int quiet;
+    int count;
+    quiet = 0;
+    count = mgmt.events.size();
+    while (quiet < 30) begin
+      tick();
+      quiet = mgmt.events.size() == count ? quiet + 1 : 0;
+      count = mgmt.events.size();
+    end
+  endtask
+
+  // Port whose drop event left last, or -1 while no drop event was seen
+  function automatic int last_drop_event_port();
+    for (int i = mgmt.events.size() - 1; i >= 0; i--)
+      if (mgmt.events[i].header[7:0] == EVENT_DROPPED_OPERAND)
+        return int'(mgmt.events[i].header[21:16]);
+    return -1;
+  endfunction
+
+  // Every port of the batch dropped an operand in one cycle, so all their
+  // waiting places are taken at once. The events must then leave one for each
+  // port, each port the next waiting one after the port served before it.
+  task automatic check_drop_batch(string label, int ports [$], int first_event, int last_port);
+    int sorted [$];
+    int seen [$];
+    int expected;
+    int start;
+    int waited;
+    seen.delete();
+    sorted = ports;
+    sorted.sort();
+    waited = 0;
+    while (mgmt.events.size() - first_event < ports.size() && waited < 400) begin
+      tick();
+      waited++;
+    end
+    tick(30);
+    for (int i = first_event; i < mgmt.events.size(); i++)
+      if (mgmt.events[i].header[7:0] == EVENT_DROPPED_OPERAND)
+        seen.push_back(int'(mgmt.events[i].header[21:16]));
+    if (seen.size() != sorted.size()) begin
+      report_error($sformatf("%s: %0d drop events for %0d ports that dropped one operand each",
+                             label, seen.size(), sorted.size()));
+      return;
+    end
+    start = -1;
+    if (last_port >= 0) begin
+      foreach (sorted[i])
+        if (start < 0 && sorted[i] > last_port)
+          start = i;
+      if (start < 0)
+        start = 0;
+    end
+    else begin
+      foreach (sorted[i])
+        if (sorted[i] == seen[0])
+          start = i;
+      if (start < 0) begin
+        report_error($sformatf("%s: drop event of port %0d, which dropped nothing", label, seen[0]));
+        return;
+      end
+    end
+    foreach (seen[i]) begin
+      expected = sorted[(start + i) % sorted.size()];
+      if (seen[i] != expected) begin
+        report_error($sformatf("%s: drop event %0d of the batch names port %0d, round-robin order after port %0d gives port %0d",
+                               label, i, seen[i], i == 0 ? last_port : seen[i - 1], expected));
+        return;
+      end
+    end
+  endtask
+
+  // Every port sends one operand to a core outside its row and column whose
+  // index differs from its own in one bit, for each of the six index bits
+  task automatic illegal_destination_sweep();
+    int ports [$];
+    int first_event;
+    int last_port;
+    for (int p = 0; p < CORES; p++)
+      ports.push_back(p);
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      int row;
+      int column;
+      wait_events_quiet();
+      first_event = mgmt.events.size();
+      last_port = last_drop_event_port();
+      for (int p = 0; p < CORES; p++) begin
+        row = p / 8;
+        column = p % 8;
+        if (bit_index < 3) begin
+          column = column ^ (1 << bit_index);
+          row = (row + 1 + bit_index) % 8;
+        end
+        else begin
+          row = row ^ (1 << (bit_index - 3));
+          column = (column + bit_index - 2) % 8;
+        end
+        send_operand(p, TYPE_OPERAND, row * 8 + column);
+      end
+      check_drop_batch($sformatf("illegal destinations, index bit %0d", bit_index), ports, first_event,
+                       last_port);
+      settle($sformatf("illegal destinations, index bit %0d", bit_index));
+      check_counters($sformatf("illegal destinations, index bit %0d", bit_index));
+    end
+    check_credits("illegal destinations");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Round-robin fairness of every lane
+  // --------------------------------------------------------------------------
+
+  // With all eight senders of a bus eligible in every cycle, each of them
+  // takes exactly one of every 8 x LANES consecutive grants.
+  function automatic void check_bus_fairness(int bus, int cycles, string label);
+    int senders [$];
+    int window;
+    bit column_bus;
+    window = 8 * lanes;
+    senders.delete();
+    foreach (delivery_log[i]) begin
+      delivery_t delivery;
+      delivery = delivery_log[i];
+      column_bus = delivery.kind == TYPE_COLUMN_MULTICAST || delivery.source / 8 != delivery.destination / 8;
+      if (bus < 8 && !column_bus && delivery.destination / 8 == bus)
+        senders.push_back(delivery.source % 8);
+      if (bus >= 8 && column_bus && delivery.destination % 8 == bus - 8)
+        senders.push_back(delivery.source / 8);
+    end
+    if (real'(senders.size()) < 0.95 * real'(cycles * lanes)) begin
+      report_error($sformatf("%s: bus %0d delivered %0d operands in %0d cycles with every sender offering",
+                             label, bus, senders.size(), cycles));
+      return;
+    end
+    for (int last = window - 1; last < senders.size(); last++) begin
+      bit present [8];
+      foreach (present[s])
+        present[s] = 0;
+      for (int i = last - window + 1; i <= last; i++)
+        present[senders[i]] = 1;
+      for (int s = 0; s < 8; s++)
+        if (!present[s]) begin
+          report_error($sformatf("%s: bus %0d granted %0d operands in a row without sender %0d (grants %0d to %0d of the window)",
+                                 label, bus, window, s, last - window + 1, last));
+          return;
+        end
+    end
+  endfunction
+
+  // Row buses: every core sends to itself. Column buses: every core sends to
+  // the core below it. Each destination then hears one sender only, at a
+  // rate far below its slot's, so every sender is eligible in every cycle.
+  task automatic fairness_phase(bit column_phase);
+    string label;
+    int cycles;
+    label = column_phase ? "fairness of the column buses" : "fairness of the row buses";
+    cycles = 240;
+    feed_clear();
+    for (int p = 0; p < CORES; p++) begin
+      feed_destinations[p].push_back(column_phase ? ((p / 8 + 1) % 8) * 8 + p % 8 : p);
+      feed_remaining[p] = -1;
+    end
+    tick(60);
+    delivery_log.delete();
+    record_deliveries = 1;
+    tick(cycles);
+    record_deliveries = 0;
+    feed_clear();
+    settle(label);
+    for (int bus = 0; bus < 8; bus++)
+      check_bus_fairness(column_phase ? bus + 8 : bus, cycles, label);
+    delivery_log.delete();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Queue lists of every bus, with multicasts joining lists that are busy
+  // --------------------------------------------------------------------------
+
+  // On each bus three receivers stop reading. Every member sends operands to
+  // them until their lists hold entries, then two members send multicasts
+  // and more unicasts, whose copies join the busy lists. The receivers then
+  // read again, and the reference model checks data and order per sender.
+  task automatic queue_lists_phase(bit column_phase);
+    string label;
+    int stalled [3];
+    label = column_phase ? "queue lists of the column buses" : "queue lists of the row buses";
+    for (int line = 0; line < 8; line++) begin
+      stalled = '{(line + 1) % 8, (line + 4) % 8, (line + 6) % 8};
+      foreach (stalled[i])
+        cores[bus_member(column_phase, line, stalled[i])].stall_operands = 1;
+    end
+    tick(2);
+    for (int line = 0; line < 8; line++) begin
+      stalled = '{(line + 1) % 8, (line + 4) % 8, (line + 6) % 8};
+      for (int k = 0; k < 8; k++)
+        foreach (stalled[i])
+          if (!column_phase || k != stalled[i])
+            send_operand(bus_member(column_phase, line, k), TYPE_OPERAND,
+                         bus_member(column_phase, line, stalled[i]));
+    end
+    tick(40);
+    for (int line = 0; line < 8; line++) begin
+      int first;
+      int second;
+      logic [3:0] kind;
+      int index;
+      stalled = '{(line + 1) % 8, (line + 4) % 8, (line + 6) % 8};
+      first = bus_member(column_phase, line, (line + 2) % 8);
+      second = bus_member(column_phase, line, (line + 5) % 8);
+      kind = column_phase ? TYPE_COLUMN_MULTICAST : TYPE_ROW_MULTICAST;
+      index = column_phase ? line : line * 8;
+      send_operand(first, kind, index);
+      foreach (stalled[i])
+        send_operand(first, TYPE_OPERAND, bus_member(column_phase, line, stalled[i]));
+      send_operand(second, kind, index);
+      send_operand(second, TYPE_OPERAND, bus_member(column_phase, line, stalled[0]));
+      send_operand(first, kind, index);
+    end
+    tick(80);
+    for (int p = 0; p < CORES; p++)
+      cores[p].stall_operands = 0;
+    settle(label);
+    reference.check_operands_drained(label);
+  endtask
+
+  function automatic int bus_member(bit column_bus, int line, int local_index);
+    return column_bus ? local_index * 8 + line : line * 8 + local_index;
+  endfunction
+
   task automatic test_bus_rules();
     real rate;
     real baseline;
@@ -1179,6 +1430,9 @@ module cluster_hub_tb;
     check_counters("bus rules: illegal transfers");
     check_credits("bus rules: illegal transfers");
 
+    // illegal destinations at every port, one index bit from legal at a time
+    illegal_destination_sweep();
+
     // review case 2: a passed-over multicast with a stalled receiver
     cores[12].stall_operands = 1;
     for (int c = 1; c < 8; c++)
@@ -1230,6 +1484,14 @@ module cluster_hub_tb;
       report_error($sformatf("case 6: a free port's operand took %0d cycles beside busy list heads", waited));
     feed_clear();
     settle("bus rules: case 6");
+
+    // round-robin order on every lane
+    fairness_phase(0);
+    fairness_phase(1);
+
+    // queue lists and multicast copies on every bus
+    queue_lists_phase(0);
+    queue_lists_phase(1);
     end_run("bus rules");
   endtask
 
@@ -1827,6 +2089,7 @@ module cluster_hub_tb;
 
     // the management core asks in the first cycle; the core tiles follow 5 cycles later
     mgmt.register_read(REG_RESET_STATUS);
+    mgmt.object_read(2);
     repeat (5) @(posedge core_clk);
     core_model_rst_n = 1;
     generators_on = 1;
@@ -1854,6 +2117,21 @@ module cluster_hub_tb;
     else if (reference.last_sync_response_cycle[0] < released_at + 256)
       report_error($sformatf("R7: sync answer at cycle %0d, before the 256-cycle sweep from cycle %0d ended",
                              reference.last_sync_response_cycle[0], released_at));
+
+    // an object read sent with the first register read waits for the sweep,
+    // and finds the lock that object 2 was before the reset FREE
+    begin
+      mgmt_packet_t packet;
+      bit ok;
+      wait_response("OBJECT_READ after core reset", packet, ok);
+      if (ok && (packet.header[63:60] != MGMT_OBJECT_RESPONSE || packet.header[9:0] != 10'd2))
+        report_error($sformatf("core reset: OBJECT_READ 2 answered with header %h", packet.header));
+      else if (ok && packet.data !== 64'd0)
+        report_error($sformatf("core reset: object 2 reads %h after the sweep, not FREE", packet.data));
+      else if (ok && packet.cycle < released_at + 256)
+        report_error($sformatf("core reset: OBJECT_READ answered at cycle %0d, before the sweep from cycle %0d ended",
+                               packet.cycle, released_at));
+    end
     mgmt.object_write(1, KIND_LOCK, 0);
     tick(5);
     cores[0].send(TYPE_LOCK_ACQUIRE, 0, 1);
@@ -2011,6 +2289,92 @@ module cluster_hub_tb;
   // Test: management
   // ==========================================================================
 
+  // Objects 1, 5, 9 and 13 are locks in heavy use, all in bank 1 and in
+  // table rows 0 to 3. Other objects of those rows, of bank 1 and of the
+  // other banks stay as written, and are read four at a time meanwhile.
+  task automatic object_reads_beside_sync();
+    int object_list [12];
+    logic [33:0] expected [12];
+    int reads;
+    object_list = '{17, 21, 25, 29, 16, 18, 19, 1021, 4, 6, 11, 12};
+    for (int i = 0; i < 4; i++)
+      mgmt.object_write(1 + 4 * i, KIND_LOCK, 0);
+    mgmt.object_write(17, KIND_BARRIER, 4);
+    mgmt.object_write(21, KIND_LOCK, 0);
+    mgmt.object_write(25, 3, 0);
+    mgmt.object_write(29, KIND_BARRIER, 64);
+    mgmt.object_write(16, KIND_BARRIER, 9);
+    mgmt.object_write(18, KIND_LOCK, 0);
+    mgmt.object_write(19, KIND_BARRIER, 2);
+    mgmt.object_write(1021, KIND_LOCK, 0);
+    mgmt.object_write(4, KIND_BARRIER, 5);
+    mgmt.object_write(6, KIND_LOCK, 0);
+    mgmt.object_write(11, 3, 0);
+    mgmt.object_write(12, KIND_BARRIER, 63);
+    tick(20);
+    for (int c = 0; c < 3; c++)
+      cores[50 + c].send(TYPE_BARRIER_ARRIVE, 0, 17);
+    cores[53].send(TYPE_LOCK_ACQUIRE, 0, 21);
+    cores[54].send(TYPE_LOCK_ACQUIRE, 0, 1021);
+    cores[56].send(TYPE_BARRIER_ARRIVE, 0, 19);
+    wait_sync("management: quiet objects");
+    expected[0] = barrier_entry(4, 3);
+    expected[1] = lock_entry(1, 53, -1, -1);
+    expected[2] = {2'd3, 32'd0};
+    expected[3] = barrier_entry(64, 0);
+    expected[4] = barrier_entry(9, 0);
+    expected[5] = lock_entry(0, 0, -1, -1);
+    expected[6] = barrier_entry(2, 1);
+    expected[7] = lock_entry(1, 54, -1, -1);
+    expected[8] = barrier_entry(5, 0);
+    expected[9] = lock_entry(0, 0, -1, -1);
+    expected[10] = {2'd3, 32'd0};
+    expected[11] = barrier_entry(63, 0);
+
+    reference.lock_tie_cycles = 1000000;
+    for (int p = 0; p < 16; p++) begin
+      lock_object[p] = 1 + 4 * (p % 4);
+      lock_rounds[p] = 6;
+      lock_state[p] = 0;
+    end
+    lock_hold = 1;
+    lock_gap = 2;
+    reads = 0;
+    while (!feeds_done() && reads < 400) begin
+      for (int i = 0; i < 4; i++)
+        mgmt.object_read(object_list[(reads + i) % 12]);
+      for (int i = 0; i < 4; i++) begin
+        mgmt_packet_t packet;
+        bit ok;
+        int index;
+        index = (reads + i) % 12;
+        wait_response("OBJECT_READ beside lock traffic", packet, ok);
+        if (!ok)
+          break;
+        if (packet.header[63:60] != MGMT_OBJECT_RESPONSE || packet.header[9:0] != 10'(object_list[index]))
+          report_error($sformatf("object read %0d beside lock traffic: header %h, expected object %0d",
+                                 reads + i, packet.header, object_list[index]));
+        else if (!object_matches(packet.data[33:0], expected[index]) || packet.data[63:34] != 0)
+          report_error($sformatf("object read %0d beside lock traffic: object %0d reads %h, expected %h",
+                                 reads + i, object_list[index], packet.data, expected[index]));
+      end
+      reads += 4;
+    end
+    $display("management: %0d object reads beside lock traffic", reads);
+    if (reads < 16)
+      report_error($sformatf("management: only %0d object reads went beside the lock traffic", reads));
+    wait_sync("management: lock traffic in bank 1");
+    for (int i = 0; i < 12; i++)
+      expect_object(object_list[i], expected[i], "quiet object after the lock traffic");
+
+    cores[53].send(TYPE_BARRIER_ARRIVE, 0, 17);
+    cores[53].send(TYPE_LOCK_RELEASE, 0, 21);
+    cores[54].send(TYPE_LOCK_RELEASE, 0, 1021);
+    cores[57].send(TYPE_BARRIER_ARRIVE, 0, 19);
+    wait_sync("management: quiet objects released");
+    reference.lock_tie_cycles = 8;
+  endtask
+
   task automatic test_management();
     logic [31:0] value;
     logic [33:0] entry;
@@ -2092,6 +2456,55 @@ module cluster_hub_tb;
     settle("management: a drop at every port");
     check_counters("management: a drop at every port");
 
+    // drops of a few ports at once leave in round-robin order of the ports
+    begin
+      int state;
+      int list [$];
+      int ports [$];
+      int batch;
+      // batches follow one another in one list, each closed by -1. After a
+      // batch that ends at port 63 the next one starts over at its lowest
+      // port, and after one that ends at port 1 it starts beyond it.
+      for (int low = 26; low < 58; low += 4)
+        list = {list, 63, -1, low, low + 5, 63, -1, 1, -1, low, low + 3, -1};
+      list = {list, 63, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21,
+              26, 31, 45, -1, 40, -1, 24, 25, 26, 27, 28, 29, 30, 38, 39, -1};
+      state = 12345;
+      for (int random_batch = 0; random_batch < 8; random_batch++) begin
+        bit chosen [64];
+        foreach (chosen[p])
+          chosen[p] = 0;
+        for (int i = 0; i < 3 + random_batch * 3; i++) begin
+          state = (state * 1103515245 + 12345) & 32'h7FFF_FFFF;
+          chosen[(state >> 8) % 64] = 1;
+        end
+        foreach (chosen[p])
+          if (chosen[p])
+            list.push_back(p);
+        list.push_back(-1);
+      end
+      batch = 0;
+      ports.delete();
+      foreach (list[i]) begin
+        int first_event;
+        int last_port;
+        if (list[i] >= 0) begin
+          ports.push_back(list[i]);
+          continue;
+        end
+        wait_events_quiet();
+        first_event = mgmt.events.size();
+        last_port = last_drop_event_port();
+        foreach (ports[k])
+          send_operand(ports[k], TYPE_OPERAND, (ports[k] + 9) % 64);
+        check_drop_batch($sformatf("management: drop batch %0d", batch), ports, first_event, last_port);
+        settle("management: drop batches");
+        ports.delete();
+        batch++;
+      end
+      check_counters("management: drop batches");
+    end
+
     // events and responses with the management core slow to take them
     mgmt.ready_pattern = 1;
     for (int p = 0; p < 8; p++)
@@ -2149,6 +2562,9 @@ module cluster_hub_tb;
     cores[37].send(TYPE_BARRIER_ARRIVE, 0, 504);
     wait_sync("management: kind 3 and target 65");
     check_counters("management: objects");
+
+    // object reads of quiet entries while locks of the same bank are busy
+    object_reads_beside_sync();
     expect_register(REG_RESET_STATUS, 32'h2, "RESET_STATUS at the end");
     end_run("management");
   endtask
