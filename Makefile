@@ -29,7 +29,7 @@ LANES     ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' 
 RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
-.PHONY: all synth floorplan placement place groute layout lint bench early equivalence model \
+.PHONY: all synth floorplan placement place groute layout pictures lint bench early equivalence model \
         signoff check-floorplan test-check-floorplan FORCE
 all: synth
 
@@ -128,6 +128,18 @@ test-check-floorplan: $(PLACE_DB)
 	@grep -q "MISS pin_side" $(LAYOUT_DIR)/check_test/check.log || \
 	   { echo "check-floorplan failed without MISS pin_side"; exit 1; }
 	@echo "check-floorplan fails the moved pin, as it must"
+
+# Pictures in doc/images: the placed layout and the router's overflow map of
+# the first global route. Both files are written here and committed.
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_32x46.lef fakeregfile_128x64.lef fakeram7_256x34.lef)
+
+pictures: $(GROUTE_DB)
+	$(LAYOUT_ENV) STAGE=2_place QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	python3 scripts/congestion_map.py $(LAYOUT_DIR)/reports/congestion.rpt $(LAYOUT_DIR)/3_groute.def \
+	  $(LAYOUT_DIR)/reports/3_groute_overflow.png $(MACRO_LEFS)
+	@mkdir -p doc/images
+	convert $(LAYOUT_DIR)/reports/2_place.png -resize 1000x -colors 64 doc/images/$(TOP)_place.png
+	cp $(LAYOUT_DIR)/reports/3_groute_overflow.png doc/images/$(TOP)_groute_overflow.png
 
 # ----------------------------------------------------------------------------
 # Checks
