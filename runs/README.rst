@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too, with a
+record of its cause and fix in the file named in the last column. Timing is
+at SS with 5% derates and 10% on the macros; "est." is the synthesis tool's
+own estimate with wires and buffers. Hold, DRC and routed figures are not
+run until the first full pass. Cells exclude the 44 macros.
+
+Table of runs
+=============
+
+The table holds one row for each run, newest last.
+
+=================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
+Run                Commit    Stage reached    WNS ps     TNS ps        Hold    Overflow    DRC    Area um2    Cells                    Record
+=================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
+synth-trial-1      none      synthesis        -565 est.  not read      --      --          --     46,633      281,433 (LANES = 1)      size-decision
+synth-trial-2      none      synthesis        -404 est.  not read      --      --          --     34,010      205,740 (LANES = 1)      size-decision
+synth-complete-1   none      synthesis        -413 est.  not read      --      --          --     35,330      213,264 (LANES = 1)      size-decision
+synth-complete-1   none      synthesis        -338 est.  not read      --      --          --     49,148      294,571 (LANES = 2)      size-decision
+synth-complete-2   none      synthesis        -158 est.  not read      --      --          --     34,927      208,867 (LANES = 1)      size-decision
+place-trial        none      global route     not read   not read      --      308,000     --     46,633      281,433 synth.           first-placement
+place-0            none      global route     -267       -90,298       --      46,363      --     not read    258,637 placed           first-placement
+place-1, 2a        none      placement        -782       -5,063,446    --      stopped     --     not read    246,278 placed           first-placement
+place-2b, 3d       none      global route     -869       -7,019,939    --      60,108      --     not read    246,324 placed           first-placement
+place-3e           none      global route     -586       -1,672,850    --      18,089      --     not read    241,350 placed           first-placement
+place-5h           none      global route     -218       -122,908      --      18,473      --     not read    not read                 first-placement
+place-release      9187ba4   global route     -246       -98,336       --      22,218      --     51,000      265,419 placed, with     first-placement
+                                                                                                              10,828 taps
+=================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
+
+Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
+written; their figures steered the work and are not reproducible from a
+commit. place-release is the make flow (``make place``) on the commit named,
+and gives the figures of the README.
+
+Verification runs
+=================
+
+The verification runs below are sign-off's own checks on the commit named.
+
+=====================  ========  ==========================================================
+Run                    Commit    Result
+=====================  ========  ==========================================================
+bench-release          6703bfd   lock, design and bench pass; 8 runs, 16.0 s of simulation; operands_per_lane_cycle 0.9974, uncontended_latency_cycles 4
+mutants-1              306dec1   26 of 30 and 18 of 20 caught; survivors got tests (mutants record)
+mutants-release        6703bfd   29 of 30 and 19 of 20 caught in 590 s; survivors 22 and 98 (mutants record)
+early-release          9187ba4   @EARLY@
+equivalence-release    9187ba4   EQUIVALENT, 78 s (synthesized netlist against the RTL)
+models                 492231c   both Murphi models finish with no error (3,591,648 and
+                                 1,972,722 states, 83 s and 158 s); 9 negative runs each
+                                 give a counterexample
+=====================  ========  ==========================================================
+
+Records
+=======
+
+* 2026-12-20-size-decision.rst: cell and flip-flop counts, buffer depths, clock gating and LANES.
+* 2026-12-20-first-placement.rst: port regions, middle cut, overflow and the worst placed paths.
+* 2026-12-20-mutants.rst: the survivors of the first mutant run and the tests that followed.
