@@ -47,7 +47,7 @@ Run                    Commit    Result
 bench-release          6703bfd   lock, design and bench pass; 8 runs, 16.0 s of simulation; operands_per_lane_cycle 0.9974, uncontended_latency_cycles 4
 mutants-1              306dec1   26 of 30 and 18 of 20 caught; survivors got tests (mutants record)
 mutants-release        6703bfd   29 of 30 and 19 of 20 caught in 590 s; survivors 22 and 98 (mutants record)
-early-release          9187ba4   @EARLY@
+early-release          9187ba4   SIGNOFF PARTIAL: lock, placement (taps), sdc 23/23, constrained 19/19 and exceptions 3/3 pass, 303,170 timed endpoints, 33 min
 equivalence-release    9187ba4   EQUIVALENT, 78 s (synthesized netlist against the RTL)
 models                 492231c   both Murphi models finish with no error (3,591,648 and
                                  1,972,722 states, 83 s and 158 s); 9 negative runs each
