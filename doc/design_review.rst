@@ -12,8 +12,10 @@ hazards. Each finding below is a fault shown by a failing case. Findings R1 to
 R12 come from that review, and cases C1 to C6 were added when the fixed plan
 was worked through again. Every fix is part of the specification.
 
-The last column names the testbench run (by its plusargs) or the layout run
-that covers the finding. Results stand in the run records.
+The last column names the testbench run, as the testbench names it by its
+plusargs, the protocol model or the layout run that covers the finding.
+Section 2 gives the result of each. The synthesis and layout runs are those
+of section 16.1 of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ that covers the finding. Results stand in the run records.
      - The waiting set goes to the release walker and the count returns to
        zero at once. An arrival beyond the target is judged within one
        round.
-     - pipeline model (two rounds back to back), ``test=sync``
+     - pipeline model (two rounds back to back), ``test=sync`` (R3)
    * - R4
      - An operand for a receiver busy for 1,000 cycles heads a single FIFO
        queue, and every later diverted operand of the bus waits behind it
@@ -69,8 +71,8 @@ that covers the finding. Results stand in the run records.
      - high
      - Two credit classes on every link, each with its own wire and buffer.
        The core accepts service messages whatever operands it has not read.
-     - message model (both credit classes), ``test=sync`` (full operand
-       buffers)
+     - message model (both credit classes), ``test=sync`` (R5 and T1, full
+       operand buffers)
    * - R6
      - A core-only reset moves the core read pointer from 24 to 0 while the
        mem_clk write pointer stays at 40, so the next transfer delivers
@@ -88,7 +90,7 @@ that covers the finding. Results stand in the run records.
      - After every core reset the manager writes every entry FREE, four per
        cycle for 256 cycles, and holds sync requests until then. Objects are
        configured again after a reset.
-     - ``test=core_reset``, gate simulation from random starts
+     - ``test=core_reset`` (R7), gate simulation from random starts
    * - R8
      - AXI valid outputs stay high for two or three cycles after mem_rst_n
        falls. A hub that leaves reset one cycle before a core tile loses its
@@ -107,7 +109,7 @@ that covers the finding. Results stand in the run records.
      - A cut budget of at most 75% of usable tracks, the core sized from the
        flop count, two stream delivery channels, and no middle cut through
        more than two queue macros.
-     - first global route
+     - place-0 and place-release (global route)
    * - R10
      - The buffers, slots and registers imply at least 43,600 flops at
        LANES = 2, 15,900 um2, more than the 14,500 um2 planned for all
@@ -115,7 +117,7 @@ that covers the finding. Results stand in the run records.
      - high
      - The area is derived from the flop count, for a first core of about
        410 x 137 um (LANES = 1) and 450 x 150 um (LANES = 2).
-     - first synthesis
+     - synth-complete-1, place-release
    * - R11
      - Hold buffers at 2,672 macro inputs, hold repair, row repeaters and
        the clock tree add some 30,000 cells to the synthesized count, so
@@ -123,7 +125,7 @@ that covers the finding. Results stand in the run records.
      - medium
      - LANES is chosen from the projected placed count, and the macro clock
        pins hang on the register tree.
-     - first placement
+     - place-0, place-release, first clock tree
    * - R12
      - A receive-side clock gate driving 300 slot flops adds 40 to 80 ps
        against an ungated counter beside it, beyond the 60 ps skew target
@@ -139,7 +141,7 @@ that covers the finding. Results stand in the run records.
      - high
      - A descriptor is taken out of the service buffer at once and answered
        accepted or busy. It never waits there.
-     - ``test=stream``
+     - ``test=stream`` (case 1)
    * - C2
      - A passed-over multicast has one receiver that has stopped reading. Its
        reservation blocks every request for its other destinations, so the
@@ -149,7 +151,7 @@ that covers the finding. Results stand in the run records.
      - The reservation is suspended while any of its destinations has given
        no credit for DIVERT_CYCLES, and the multicast diverts into the
        queue.
-     - ``test=bus_rules``
+     - ``test=bus_rules`` (case 2)
    * - C3
      - With a separate multicast list, a unicast and a later multicast from
        one sender to one destination leave from different list heads and can
@@ -158,14 +160,14 @@ that covers the finding. Results stand in the run records.
      - No multicast list. A diverting multicast writes one copy into each
        destination's list, and a multicast goes direct only when all its
        destinations' lists are empty.
-     - ``test=bus_rules``
+     - ``test=bus_rules`` (case 3)
    * - C4
      - After mem_rst_n ends a write transfer, the words that its cores still
        push stay in the gather and become the data of the next transfer.
      - high
      - Each write transfer has a tag, sent in STREAM_START and carried by
        every write word. Words with another tag are discarded and counted.
-     - ``test=stream``, ``test=mem_reset``
+     - ``test=stream`` (case 4), ``test=mem_reset``
    * - C5
      - A second barrier completes while the walker releases the first. Its
        set replaces the walker's set, and the cores of the first that were
@@ -173,17 +175,106 @@ that covers the finding. Results stand in the run records.
      - high
      - The walker ORs each new set into its pending set and always releases
        the farthest remaining core.
-     - pipeline model, ``test=sync``
+     - pipeline model, ``test=sync`` (case 5 and T6)
    * - C6
      - With one lane and list heads ahead of ports by fixed priority, a
        queue that keeps refilling wins every grant, and a port whose
        destination is free waits without bound.
      - medium
-     - List heads and port requests share one round-robin per lane.
-     - ``test=bus_rules``
+     - List heads and port requests share one round-robin per lane, and a
+       reserved grant leaves the round-robin pointer in place. The wait is
+       bounded at LANES = 1 (specification, section 5.2).
+     - ``test=bus_rules`` (case 6)
 
 
-2 Runs
+2 Results
+=========
+
+The testbench results below come from run bench-release, the lock, design
+and bench checks of sign-off, in which all eight runs passed at LANES = 1.
+The model results come from run models. The testbench builds the hub with its default
+of LANES = 1, so no finding is checked at LANES = 2 by the testbench. A
+finding is marked open while a run that covers it is missing or misses its
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - R1
+     - Passes in ``test=workload``, with operands_per_lane_cycle 0.9974
+       against at least 0.98, and in ``test=bus_rules``, where neighbour
+       exchange moves 1.000 operands per lane and cycle.
+   * - R2
+     - Passes in ``test=bus_rules``. The row multicast waited at most 28
+       cycles against two unicast streams, within the testbench's bound of
+       48.
+   * - R3
+     - Passes in the pipeline model (1,972,722 states, no error) and in
+       ``test=sync`` (three rounds back to back, and T5).
+   * - R4
+     - Passes in ``test=bus_rules``. With one receiver stalled, its row bus
+       keeps 0.950 of its rate, against at least 0.9.
+   * - R5
+     - Passes in the message model (3,591,648 states, no error) and in
+       ``test=sync`` (R5 and T1).
+   * - R6
+     - Passes in ``test=core_reset`` and ``test=mem_reset``.
+   * - R7
+     - Passes in ``test=core_reset``. Open for gate simulation from random
+       starts, which has not been run.
+   * - R8
+     - Passes in ``test=core_reset`` and ``test=mem_reset``.
+   * - R9
+     - Open. Without placement regions (place-0) the global route puts
+       3,647 routes across the middle cut on M4 (100% of its tracks) and
+       2,238 on M6 (82%), with an overflow of 46,363 tracks. With the ports
+       held in regions for the first pass of placement (place-release) it
+       puts 3,141 on M4 (86%) and 2,059 on M6 (75%), with an overflow of
+       22,218 tracks. The target of 75% is missed on M4. No more than two
+       macros lie on any vertical cut.
+   * - R10
+     - Passes in place-release. The core is sized from the netlist's area,
+       524.4 x 175.0 um, and the placed utilization is 55.6% against the 52%
+       planned. synth-complete-1 has 69,369 flops at LANES = 1, and the
+       netlist of place-release 70,733.
+   * - R11
+     - Open. place-0 placed 258,593 cells and place-release 265,375 at
+       LANES = 1, against the 88,000 planned, so the planned size is
+       corrected to the measured one and LANES = 1 is kept. The hold buffers
+       and the macro clock pins wait for the first clock tree run.
+   * - R12
+     - Open. No clock tree has been built yet.
+   * - C1
+     - Passes in ``test=stream``. Eight descriptors from four cores are all
+       answered, four accepted and four busy.
+   * - C2
+     - Passes in ``test=bus_rules``. Behind a passed-over multicast with a
+       stalled receiver, the bus keeps 1.003 of its rate, against at least
+       0.8.
+   * - C3
+     - Passes in ``test=bus_rules``.
+   * - C4
+     - Passes in ``test=stream`` and ``test=mem_reset``, where 1,012 write
+       words of the ended transfers were discarded.
+   * - C5
+     - Passes in the pipeline model and in ``test=sync``. In case 5, 6
+       releases of the first barrier went before the second joined, and 42
+       after it.
+   * - C6
+     - Passes in ``test=bus_rules`` at LANES = 1. The free port's operand
+       took 10 cycles beside busy list heads, within the testbench's limit
+       of 26. The design's bound is 44 cycles beyond the uncontended grant.
+       Open at LANES = 2, where no bound is derived and the testbench does
+       not run.
+
+The models were run with ``make model`` and ``make model-negative``, and
+all nine switched-off checks gave a counterexample.
+
+
+3 Runs
 ======
 
 The testbench has the runs below, named by their plusargs.
@@ -196,21 +287,24 @@ Run                   Contents
 ``test=latency``      uncontended latency figure
 ``test=bus_rules``    unicast and multicast on rows and columns, neighbour
                       exchange, multicast against two unicast streams, stalled
-                      receiver, illegal destinations, C2, C3 and C6
+                      receiver, illegal destinations from every port,
+                      round-robin fairness of every lane, queue lists with
+                      multicasts on every bus, C2, C3 and C6
 ``test=sync``         lock FIFO order, barriers farthest first, back-to-back
                       rounds, full operand buffers, errors, C5 and the model
                       counterexamples
 ``test=stream``       the seven patterns in both directions where they exist,
                       AXI errors, 4 KB boundaries, C1 and C4
-``test=core_reset``   core_rst_n alone in mid-traffic and an access in the first
-                      cycle after it
+``test=core_reset``   core_rst_n alone in mid-traffic, an access in the first
+                      cycle after it, and an object read after the sweep
 ``test=mem_reset``    mem_rst_n alone in mid-traffic, an access in the first cycle
                       after it, and C4
-``test=management``   registers, object writes and reads, events
+``test=management``   registers, object writes and reads beside lock traffic,
+                      events and the round-robin order of drop events
 ====================  ===========================================================
 
-The layout runs that cover findings are the first synthesis, the first
-placement, the first global route and the first clock tree. The protocol
-models are the message model, with both credit classes, and the pipeline
-model of the object table, with its read-after-write bypass and the release
-walker over two barrier rounds.
+The layout runs that cover findings are synth-complete-1, place-0 and
+place-release with their global routes, and the first clock tree run, which
+has not been made yet. The protocol models are the message model, with both credit
+classes, and the pipeline model of the object table, with its bypasses and
+the release walker over two barrier rounds.

@@ -101,14 +101,14 @@ transfer. A sender starts with no credit. A receiver returns its buffer depth
 in each class as one credit pulse per cycle, starting in the 8th cycle after
 its synchronized reset releases, and afterwards one pulse each time it frees
 an entry. The hub's operand buffer holds 2 x LANES entries
-(OPERAND_BUFFER_DEPTH) and its service buffer 2 (SERVICE_BUFFER_DEPTH), so
-after every core reset it returns that many pulses on each wire. SIZES gives
-both depths. The synchronized reset releases at the
+(operand_buffer_depth in the package) and its service buffer 2
+(SERVICE_BUFFER_DEPTH), so after every core reset it returns that many pulses
+on each wire. SIZES gives both depths. The synchronized reset releases at the
 second rising edge of core_clk after core_rst_n rises, and core_in_credit is
-first high after the 8th rising edge after that, the 10th after the pin
-rises. When two entries free in one cycle, the second pulse follows in the
-next cycle. A transfer on core_in without a credit is a protocol error of the
-core, and the testbench checks that it never happens.
+first high after the 8th rising edge after that, the 10th after the pin rises.
+When two entries free in one cycle, the second pulse follows in the next
+cycle. A transfer on core_in without a credit is a protocol error of the core,
+and the testbench checks that it never happens.
 
 The hub counts up to 15 credits in each class of core_out_credit, so a core's
 receive buffer may hold at most 15 entries in each class. A core returns its
@@ -217,6 +217,19 @@ Code  Case
 The checks are made in the order of code 4, then 1 or 2, then 3, and the
 first that applies gives the code.
 
+A sync request takes effect when the manager takes it into its pipeline. It
+is judged against the state left by every request taken before it, and not
+against the state at the cycle in which the core sent it. A request waits in
+its port's service buffer behind that core's earlier service messages, and
+stream write words there wait until the transfer reaches their block
+(section 5.4). Requests from different ports can therefore be taken in any
+order, however far apart they were sent. Among requests that become ready in
+the same few cycles, the order of taking is the manager's round-robin order
+and is free. A core's request that was sent before its own grant or release
+arrived can be taken after it. For example, a release sent while the core
+still waits in the lock's list is a correct release if the grant goes out
+first.
+
 A lock is granted in the order in which the manager took the acquires. When
 a barrier's last arrival is taken, the count returns to 0 and every core
 waiting on that object becomes pending. LOCK_GRANT and BARRIER_RELEASE leave
@@ -236,10 +249,28 @@ Order  Rows
 =====  ===============
 
 The manager sends a response to a port only when that port's one-entry sync
-slot is free, and takes a new request from a port only while its slot is
-free and no earlier request of that port is still in the manager. The walker
-skips a core whose slot is still busy and releases it once the slot frees, so
-the order above holds among the cores whose slots are free.
+slot is free. The walker skips a core whose slot is still busy and releases
+it once the slot frees, so the order above holds among the cores whose slots
+are free.
+
+The grants of one lock reach the pins in the order in which the manager took
+its acquires. One lock never has two grants waiting at once, because the
+next hand-over needs the holder's release, and the manager judges no request
+of a core whose grant is pending or not yet read. Grants of different locks,
+and grants against barrier releases, leave in the farthest-first order
+above, so their order at the pins is free against the order in which the
+requests were taken. The only exception is an OBJECT_WRITE to a lock in use,
+which section 9 forbids.
+
+The manager judges a port's request only while that port's sync slot is
+free, its core is not pending a grant or release, and no earlier request of
+that port is still in the manager. It takes requests in two steps. The
+register of the port's column takes the request out of the service buffer,
+and returns its service credit, even while the port does not meet these
+conditions. The request then waits beside the manager until they are met,
+and the other seven ports of that column (ports c, 8 + c, ..., 56 + c) wait
+behind it. A core that leaves a sync response unread therefore delays the
+sync requests of the other cores of its column until it reads it.
 
 
 5 Stream transfers
@@ -363,13 +394,17 @@ of one tag arrive in address order and follow that core's STREAM_START. A
 core placed by a broadcast pattern receives every word.
 
 For a write, each source core pushes its words as STREAM_WRITE_DATA after its
-STREAM_START, in scratchpad order, with the tag in core_in_dest. A core must
-push without waiting on another core, because the hub takes the words of the
-blocks in memory order and the other cores' words wait in their own service
-buffers until their block is reached. A word whose tag names no running write
-transfer is discarded, and DISCARDED_WORDS counts it. A word with the tag of a
-running write transfer waits at the head of its port's service buffer until
-the transfer takes words from that port. If the transfer ends first, the word
+STREAM_START, in scratchpad order, with the tag in core_in_dest. The
+STREAM_STARTs of write transfers are sent one transfer at a time, in the order
+in which the writes were accepted. A core that takes part in several writes
+must push their words in the order of their STREAM_STARTs. A core must push
+without waiting on another core, because the hub takes the words of the blocks
+in memory order and the other cores' words wait in their own service buffers
+until their block is reached. A word whose tag names no running write transfer
+is discarded, and DISCARDED_WORDS counts it. A word with the tag of a running
+write transfer waits at the head of its port's service buffer until the
+transfer takes words from that port, and the port's later service messages,
+sync requests included, wait behind it. If the transfer ends first, the word
 is then discarded. Words beyond a core's word count are handled the same way.
 
 The transfer ends with one STREAM_DONE to the requester, after the last
@@ -557,13 +592,13 @@ given below, or it is stated that the order is free.
    * - Row and column bus operands are ready for one port
      - The merge alternates between the two buses. Their order is free.
    * - Two acquires of one lock in one cycle
-     - The manager takes one request a cycle, ports in round-robin order. The first taken gets the lock if it is free, and the second joins the wait list. Which port goes first is free.
+     - The manager takes one request a cycle, in the round-robin order of its gather. The first taken gets the lock if it is free, and the second joins the wait list. Which port goes first is free.
    * - A release and an acquire of one lock in one cycle
      - They are taken one after the other in round-robin order. If the release is taken first and the wait list is empty, the acquire is granted. Otherwise the acquire joins the wait list.
    * - The last arrival and another arrival at one barrier in one cycle
      - They are taken one after the other. The first completes the round, and the second counts in the next round.
    * - An arrival at a barrier during its release walk
-     - It counts in the new round. A request of a core that is still pending waits in its service buffer until the core's release has left the sync slot, and then counts in the new round too. If the new round completes during the walk, its cores join the walk.
+     - It counts in the new round. A request of a core that is still pending waits, in its service buffer or beside the manager (section 4), until the core's release has left the sync slot, and then counts in the new round too. If the new round completes during the walk, its cores join the walk.
    * - Two barriers complete during one walk
      - Their cores are merged into one pending set and released farthest first.
    * - A management write to an object in use

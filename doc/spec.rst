@@ -9,8 +9,8 @@ The cluster hub (``cluster_hub``) is the operand, synchronization and stream
 hub of one compute cluster. It is placed once per cluster, as a long strip
 between core rows 3 and 4, and serves the 64 compute cores of an 8 x 8 array
 and the cluster's management core. It is built in ASAP7 for 1.47 GHz at the
-SS corner (0.63 V, 100 C) as one flat level of about 88,000 cells and 44 SRAM
-macros.
+SS corner (0.63 V, 100 C) as one flat level of about 213,000 synthesized
+cells (265,000 placed) and 44 SRAM macros, at LANES = 1 (section 16.1).
 
 The hub has four functions:
 
@@ -29,15 +29,19 @@ Core port p serves the core at row ``p[5:3]`` and column ``p[2:0]``
 buffers, so that sync responses and stream traffic never wait behind operands
 that a core has not read.
 
-The sizing parameter ``LANES`` (1 or 2) sets the lanes of every bus, and
-every unit is written for both values. One lane halves the bus throughput.
-The first estimate gave about 88,000 placed cells at LANES = 2 and 59,000 at
-LANES = 1, and LANES was to take the value whose placed count comes nearest
-88,000. The first trial synthesis of the whole hub gave far more cells than
-estimated at either value, so LANES = 1 is the value built, and the size is
-taken from the first synthesis run. Two revisions are built from the same
-RTL and netlist. Revision ``full`` has the full height, and revision
-``short`` gives up the south 7% of the height to the next core tile.
+The sizing parameter ``LANES`` (1 or 2) sets the lanes of every bus, and every
+unit is written for both values. One lane halves the bus throughput. The first
+estimate gave about 88,000 placed cells at LANES = 2 and 59,000 at LANES = 1,
+and LANES was to take the value whose placed count comes nearest 88,000. That
+size is not reached at either value with the buffers that this specification
+requires. The first complete synthesis (synth-complete-1) gave 213,264 cells
+at LANES = 1 and 294,571 at LANES = 2, and the placed count adds about a
+quarter. The planned size is therefore replaced by the measured one. LANES = 1
+is the value built, because LANES = 2 gives 289,578 to 294,571 synthesized
+cells, over the 264,000 that sign-off accepts for the synthesized netlist. The
+figures are derived in section 16.1. Two revisions are built from the same RTL
+and netlist. Revision ``full`` has the full height, and revision ``short``
+gives up the south 7% of the height to the next core tile.
 
 
 2 Units
@@ -142,8 +146,8 @@ run of the testbench prints this figure as ``uncontended_latency_cycles``.
 4.2 Core link credit loop and input buffers
 -------------------------------------------
 
-Each port has an operand input buffer of 2 x LANES entries
-(OPERAND_BUFFER_DEPTH, 2 at LANES = 1 and 4 at LANES = 2) and a service input
+Each port has an operand input buffer of 2 x LANES entries (2 at LANES = 1
+and 4 at LANES = 2, operand_buffer_depth in the package) and a service input
 buffer of 2 entries (SERVICE_BUFFER_DEPTH). An entry is reused after the
 credit loop below, traced for an operand that is granted at once.
 
@@ -248,10 +252,10 @@ and 3, so the messages of one engine keep their order.
 Each receive port has a one-entry sync slot for LOCK_GRANT, BARRIER_RELEASE
 and SYNC_ERROR. The manager keeps a busy bit for each port, sets it when it
 sends a response and clears it when the port reports that the entry has left
-on core_out. It sends a response only to a port whose slot is free, and takes
-no new request from that port meanwhile (section 6.1). One entry is enough,
-because a core waits on at most one object and so has at most one response
-outstanding. The merge takes the sync slot ahead of the stream slot within
+on core_out. It sends a response only to a port whose slot is free, and its
+gather takes no new request from that port meanwhile (section 6.1). One entry
+is enough, because a core waits on at most one object and so has at most one
+response outstanding. The merge takes the sync slot ahead of the stream slot within
 the service class.
 
 4.6 Bus queue
@@ -299,9 +303,9 @@ in the order sent.
 The list heads of the queue and the port entries are in one round-robin per
 lane, 16 requests in all. A list head has no fixed priority over the ports,
 so a long list does not starve a sender, and a busy sender does not starve a
-list (case C6). Lane 1 searches in the opposite direction to lane 0, so the two lanes
-seldom pick the same request, and it takes no list head in a cycle where
-lane 0 took one.
+list (case C6, with the bound of section 5.2). Lane 1 searches in the
+opposite direction to lane 0, so the two lanes seldom pick the same request,
+and it takes no list head in a cycle where lane 0 took one.
 
 5.2 Passed-over requests
 ------------------------
@@ -321,6 +325,44 @@ while one of its destinations has a busy list, since the request must then
 divert. Traffic to the other destinations then passes, so a multicast with
 one stalled receiver does not stop its whole bus, and the multicast itself
 diverts into the queue (section 5.3, case C2).
+
+A reserved request that takes the lane in place of the round-robin pick
+leaves the round-robin pointer where it is, so the passed-over pick keeps its
+turn. This gives the bound of case C6 at LANES = 1. It applies to a port
+request whose destinations have their credits and are needed by no other
+request or list of the bus, so that no list, stall or reservation holds it.
+Such a request is granted at most 44 cycles after the cycle in which it
+would be granted uncontended, with PASSED_OVER_CYCLES at its reset value of
+16, and at most 65 cycles after it at any setting. At the pins this is at
+most 5 + 44 cycles from core_in_valid to core_out_valid at the reset value.
+The bound follows from the steps below.
+
+* The request is eligible in every cycle except the hold cycle after a list
+  grant, and a lane with an eligible item always grants one. Every cycle
+  before its grant is therefore a grant to another item or a hold cycle.
+* The round-robin pointer moves only on round-robin grants, and then toward
+  the request. Each other item gets at most one round-robin grant first:
+  7 ports and at most 7 list heads, since the list of the request's
+  destination is empty. With the hold cycles this is at most
+  7 + 2 x 7 = 21 cycles.
+* Reserved grants go ahead of the round-robin. One reservation is held at a
+  time, and the next is loaded two cycles after a reserved grant, so reserved
+  grants are at least 3 cycles apart. A reserved list head takes 2 cycles
+  with its hold cycle, and a reserved port 1.
+* In the first 16 cycles at most 6 reserved grants take at most 12 cycles,
+  so at least 4 of the 21 round-robin cycles are spent. From cycle 16 the
+  request is overdue itself. Ports come before list heads in the reservation
+  order, so only the reservation already held (2 cycles) and ports (1 cycle
+  in every 3) can be reserved before it. The other 17 round-robin cycles then
+  take at most 26 cycles, and 16 + 2 + 26 = 44.
+* At any setting, reserved list grants every 3 cycles leave the round-robin
+  1 cycle in 3, and T - 2 x ceil(T / 3) >= 21 first holds at T = 65.
+
+No bound is derived for LANES = 2. The two lanes search from one pointer in
+opposite directions, and lane 1 moves the pointer when lane 0 has nothing
+eligible. A unit test of one row bus, with busy list heads and a free port
+beside them, measured at most 29 extra cycles at LANES = 1 and 25 at
+LANES = 2, with PASSED_OVER_CYCLES = 16.
 
 5.3 Divert
 ----------
@@ -388,33 +430,67 @@ A request passes the stages below, one request a cycle.
 =============  ================================================================
 Stage          Work
 =============  ================================================================
-Column group   one request of each column of eight ports, in round-robin
-               order, registered beside its column
+Column group   the valids of the eight ports of a column are registered, one
+               port is chosen in round-robin order, and its request is copied
+               into a register beside the column in the next cycle, while the
+               take pulse goes to the port
 Near register  a copy of each column's register beside the manager, since
                the wire from the far columns takes the whole cycle
-Gather         one of the eight near registers, in round-robin order
+Gather         one of the eight near registers, in round-robin order, whose
+               port's sync slot is free, whose core is not pending and which
+               has no request in the pipeline. The core is marked in flight
 Issue          the request, or a management object request ahead of it, is
                issued and the bank is read
-Read           the macro's registered output is captured
-Modify         the entry is updated, with a bypass from the two later stages
-               when the previous requests named the same object
-Write-back     the entry is written to its bank, and a completed barrier is
-               compared against the wait registers
-Answer         an error response leaves, and the port may send again
+Read           the macro's output is registered, with the choice of bypass
+               and the requester's wait bit
+Modify         the entry is taken from the write-back stage, the answer stage
+               or the read data, and the decision is made: the new entry, the
+               error code, and whether to set the requester's wait register,
+               write a next pointer or grant the lock
+Write-back     the entry is written to its bank, the wait register, the next
+               pointer and the lock grant decided in the modify stage are
+               written, and a completed barrier is compared against the wait
+               registers
+Answer         an error response leaves, and the in-flight mark is cleared
 =============  ================================================================
 
-The pipeline takes one request per cycle, and each column group takes one
-request every three cycles. A request waits at issue while the modify stage
+The pipeline takes one request per cycle. A column group takes one request
+every 4 cycles, because its register is cleared only in the cycle after the
+near register has loaded it. A request waits at issue while the modify stage
 holds an entry of the same bank, because that entry is written back through
-the single port in the next cycle. The requester's own grant or release
-leaves through the walker once its request has passed the answer stage, and
-the other cores of a completed barrier can go from the cycle after the
-write-back, one per cycle. The gather takes no request from a port whose sync slot is busy, whose
-core is pending a response or which already has a request in the pipeline.
-Each port therefore has at most one request in the manager, and its error
-answer always finds the slot free. The pipeline model of the object table
-follows these stages cycle by cycle, with the bypass, the walker and two
-barrier rounds back to back (finding R3 and case C5).
+the single port in the next cycle. A request issued one cycle after another on
+the same object takes the entry from the write-back stage, and one issued two
+cycles after takes it from the answer stage, since the table was read before
+that write.
+
+The next pointer of an append is written one cycle after the append was
+decided. When a release of the same lock follows that append in the next
+cycle and needs the pointer just appended, it takes the new head from the
+write-back stage (the next-pointer bypass). The wait register of the last arrival
+at a barrier is written in the same cycle as the compare, so the compare
+adds the last arrival itself to the pending set directly.
+
+The requester's own grant or release leaves through the walker once its
+request has passed the answer stage, and the other cores of a completed
+barrier can go from the cycle after the write-back, one per cycle. At an
+idle manager, an acquire of a free lock, or the arrival that completes a
+barrier of target 1, raises sync_response_valid 14 cycles after the port
+raises sync_request_valid (measured on the sync manager alone).
+
+A request takes effect when the gather takes it into the pipeline. It is
+judged against the state left by every request taken before it, and not at
+the cycle in which the core sent it. The gather never takes a request of a
+port whose sync slot is busy, whose core is pending or which already has a
+request in the pipeline. Each port therefore has at most one request in the
+pipeline, and its error answer always finds the slot free. The column group
+does not look at these conditions. It may take a port's next request out of
+the service buffer while the port is still blocked, and the request then
+waits in the near register until the port is free. Meanwhile the near
+register holds back the other seven ports of that column (section 17).
+
+The pipeline model of the object table follows these stages cycle by cycle,
+with the bypasses, the walker and two barrier rounds back to back (finding
+R3 and case C5).
 
 6.2 Locks
 ---------
@@ -426,6 +502,15 @@ the next pointers. A release by the holder hands the lock to the head of the
 list and sets that core pending for LOCK_GRANT, or frees the lock when the
 list is empty. The lock thus grants in the order in which the manager took
 the acquires. The releasing core gets no response.
+
+The grants of one lock also reach the pins in that order. One lock never has
+two grants waiting in the walker, because the next hand-over needs the
+holder's release, and the gather takes no request of a core whose grant is
+pending or not yet read. Grants of different locks, and grants against
+barrier releases, leave in the walker's order (section 6.3), so their order
+at the pins is free against the order in which the requests were taken. An
+object write to a lock in use is the only exception, and it is not allowed
+(interface specification, section 9).
 
 6.3 Barriers and the release walker
 -----------------------------------
@@ -496,17 +581,18 @@ be configured again after a core reset (finding R7).
 6.6 Protocol models
 -------------------
 
-The lock and barrier protocol was model-checked in Murphi before the sync
-manager's RTL was written, in two models at the smallest size at which
-requests collide. ``make model`` runs both, and the figures below come from
-its run on the project's machine with two threads.
+The lock and barrier protocol is model-checked in Murphi, in two models at
+the smallest size at which requests collide. The message model was written
+before the sync manager's RTL, and the pipeline model follows the RTL's
+stages and was changed with them. ``make model`` runs both, and the figures
+below come from run models, made on the project's machine with two threads.
 
 ==============  ===========================================  ==========  ======  ========
 Model           Size                                         States      Time    Result
 ==============  ===========================================  ==========  ======  ========
-Messages        3 cores, 1 lock, 1 barrier of target 2,      3,591,648   96 s    no error
+Messages        3 cores, 1 lock, 1 barrier of target 2,      3,591,648   83 s    no error
                 one-entry buffers in both credit classes
-Pipeline        3 cores, 1 lock, 2 barriers in one bank      1,971,332   146 s   no error
+Pipeline        3 cores, 1 lock, 2 barriers in one bank      1,972,722   158 s   no error
                 (targets 2 and 1), every stage, bypass and
                 mask of section 6.1, the walker
 ==============  ===========================================  ==========  ======  ========
@@ -519,11 +605,12 @@ overruns, and that no state is stuck and every state can reach one with no
 waiting core. The pipeline model checks, cycle by cycle, that the entry seen
 by the modify stage equals a reference table applied in pipeline order, that
 no bank is read and written in one cycle, that no response meets a busy slot
-or another response, and that no core is released twice (finding R3).
+or another response, and that no core is released twice (finding R3). Its
+invariant also requires every core of a completed round to be pending from
+the cycle after the write-back of the last arrival.
 
-Each stall, bypass and mask was switched off once, and each run gave a
-counterexample, as listed below. Each counterexample is a directed case of
-the ``test=sync`` run.
+Each stall, bypass and mask was switched off once with ``make
+model-negative``, and each run gave a counterexample, as listed below.
 
 =====================================  =============================================
 Switched off                           First error found
@@ -534,9 +621,16 @@ Bypass from the write-back stage       stale entry, same object one cycle apart
 Bypass from the answer stage           stale entry, same object two cycles apart
 Bank stall                             read and write in one bank in one cycle
 Pending mask of the barrier compare    release of a core without a wait (R3)
-OR into the pending set                response to a busy sync slot (case C5)
+OR into the pending set                a core of a completed round is not pending
+                                       (case C5)
 In-flight mask of the walker           response to a busy sync slot
+Next-pointer bypass                    stale entry, release right behind an append
+Last arrival joining directly          a core of a completed round is not pending
 =====================================  =============================================
+
+The first seven counterexamples are directed cases of the ``test=sync`` run.
+The last arrival of every barrier round in that run needs the direct join.
+A release right behind an append to the same lock has no directed case.
 
 The models leave out the hub's operand input buffer and the buses, credit
 return latency and the first credit pulses, stream traffic on the service
@@ -624,6 +718,15 @@ memory order. A core pushes only after its START, in scratchpad order, and
 without waiting on other cores, whose words wait in their own service buffers
 until their block comes.
 
+The STREAM_STARTs of write transfers are sent one transfer at a time, in the
+order in which the writes were accepted. A write's STARTs begin only after
+every START of the write accepted before it has left its engine for a
+delivery channel. Reads are not held. A core that takes part in several
+writes pushes their words in the order of their STREAM_STARTs, so the oldest
+write always finds its words at the head of each of its ports. Without this
+order, two writes over the same cores could reach two of them in opposite
+orders, and each would wait for the other for good.
+
 A write word whose tag names no running write transfer is discarded and
 counted in DISCARDED_WORDS. A word with the tag of a running write waits
 until that transfer takes words from its port, and is discarded once the
@@ -676,8 +779,9 @@ core_clk. A packet is a header word followed by no data word or one. The hub
 answers register and object reads with a response packet, and sends event
 packets for dropped operands, sync errors and stream errors. Configuration
 registers set DIVERT_CYCLES, PASSED_OVER_CYCLES and which events are sent.
-Status counters clear on read. The packet formats and the register map are
-in the interface specification.
+Status counters clear on read. The output side holds up to two words, and
+mgmt_out_ready reaches only its pointer, fill and valid flops. The packet
+formats and the register map are in the interface specification.
 
 
 9 Memories
@@ -828,7 +932,12 @@ scan_out[79:0]), each in one clock domain, of about 1,000 flops at most, and
 none ends on a synchronizer's first stage. The chains are stitched by
 location in the layout, so scan_out is tied low in the RTL. Scan flops of the
 PDK have no asynchronous reset, so the flops with an asynchronous reset take
-it through a mux.
+it through a mux. The 80 chains hold the 70,733 flops of place-release at
+about 885 flops each. In place-0 the stitching by location left the
+longest chain at 1,122 cells, over the limit of 1,000. The layout scripts
+now give each clock domain its chains by cell count, and in place-release
+the longest chain holds 891 cells (77 core_clk chains of at most 891 and 3
+mem_clk chains of 731).
 
 Clock gates are the PDK's integrated clock gate (ICGx1_ASAP7_75t_R) behind a
 wrapper. The RTL gives every data register group that loads on an enable its
@@ -849,7 +958,9 @@ Total                                        673         945
 ===========================================  ==========  ==========
 
 Synthesis infers further gates for the other register groups with an enable.
-Their count is to be filled from the first synthesis run.
+The netlist of place-release (section 16.1) has 2,863 gates at LANES = 1,
+the 673 above and 2,190 inferred. synth-complete-1 had 2,816 at LANES = 1 and
+3,856 at LANES = 2.
 
 scan_en drives the test enable of every gate, so shift mode clocks every
 register. Mode ``shift`` holds scan_en at 1 and ``func`` holds it at 0.
@@ -866,10 +977,11 @@ builder still balances every branch.
 
 The core is a rectangle of about 3:1, sized so that cells and macros fill
 52% of it at the floorplan stage. Scan flops dominate the area. The first
-estimate is a core of about 410 x 137 um at LANES = 1 and 450 x 150 um at
-LANES = 2, derived in section 16. The floorplan script computes the core
-from the netlist's cell area and the macro area, at 52% and 3:1, so the size
-is fixed by the first synthesis.
+estimate was a core of about 410 x 137 um at LANES = 1 and 450 x 150 um at
+LANES = 2. The floorplan script computes the core from the netlist's cell
+area, with scan flops, and the macro area, at 52% and about 3:1. For the
+netlist of place-release it gave a core of 524.4 x 175.0 um (section
+16.1).
 
 The block is read as eight column slices, each under its core column, west
 to east. The bands are listed from north to south.
@@ -901,9 +1013,10 @@ Revision ``short`` keeps the width, every north, east and west pin at its
 position in the cluster's frame, and every south pin at its x position and in
 its order. Its height is that of revision ``full`` less 7%, with the cut
 rounded to a multiple of 2.16 um (8 rows and 45 M4 tracks), so that rows keep
-their parity and macros their M4 pin tracks. The south edge moves north by
-the cut, and since bands and macros are placed from the north and south
-edges, the height is taken out of the middle band. The same cells then fill about 52 / 0.93 = 56% at the
+their parity and macros their M4 pin tracks. For the core of place-release
+the cut is 12.96 um. The south edge moves north by the cut, and since bands
+and macros are placed from the north and south edges, the height is taken
+out of the middle band. The same cells then fill about 52 / 0.93 = 56% at the
 floorplan stage, within the revision's target of about 58%.
 
 So that both revisions share their pins, the east and west pins and core_clk
@@ -954,7 +1067,8 @@ are the block's supply pins. The static drop budget is 3% per rail at the
 corner where the drop is analysed, 21 mV of 0.7 V. It is the block's own
 share, since the cluster grid above the M9 straps adds its own drop.
 
-The macro powers are given below. The logic power is to be measured at the
+The macro powers are given below. The macros have a typical view only, so
+these figures are estimates. The logic power is to be measured at the
 first workload run.
 
 ==================  =====  ==========  ============  ==========
@@ -1018,64 +1132,115 @@ take about 3% of the M5 tracks.
 16.1 Cells, flops and area
 --------------------------
 
-The first cell estimates are given below for both values of LANES. The
-measured counts are to be filled from the first synthesis run.
+The figures of this section come from the runs below. All cell counts
+exclude the 44 macros.
 
-====================================  ==========  ==========  ==========================
-Unit                                  LANES = 1   LANES = 2   Measured
-====================================  ==========  ==========  ==========================
-core_port, 64                         67,000      83,000      first synthesis run
-operand_bus, 16                       14,000      24,000      first synthesis run
-sync_manager                          4,000       4,000       first synthesis run
-stream engines, buffers and AXI       5,000       5,000       first synthesis run
-mgmt_unit, resets and clock gates     2,000       2,000       first synthesis run
-Synthesized total                     92,000      118,000     first synthesis run
-====================================  ==========  ==========  ==========================
+=================  ============================================================
+Run                Input
+=================  ============================================================
+synth-complete-1   synthesis of the first complete RTL, LANES = 1 and 2
+synth-complete-2   synthesis of the RTL after the stream engines' timing
+                   changes, LANES = 1 and 2
+place-0            the first placement and global route, without placement
+                   regions, on a netlist of an earlier RTL with the sync
+                   manager's shortened modify stage, LANES = 1
+place-release      synthesis, placement and global route of the RTL of this
+                   specification, LANES = 1, with the ports held in regions for
+                   the first pass of global placement
+=================  ============================================================
 
-The placed count adds hold buffers at the 2,672 macro inputs, repeaters on
-the row lanes and the clock tree (finding R11). It is to be filled from the
-first placement run.
+The cell and flop counts of these runs are listed below. The placed cell
+area is that of the placed cells, repair buffers included.
 
-The area follows from the flops. The first estimate counts about 52,000
-flops at LANES = 1 and 64,000 at LANES = 2, at 0.36 um2 each for a scan
-flop, and about 0.09 um2 for each other cell.
+==========================  =====  =========  ==========  ===========  ==============
+Run                         LANES  Cells      Flip-flops  Clock gates  Cell area
+==========================  =====  =========  ==========  ===========  ==============
+synth-complete-1            1      213,264    69,369      2,816        35,330 um2
+synth-complete-1            2      294,571    92,537      3,856        49,148 um2
+synth-complete-2            1      208,867    69,568      2,816        34,927 um2
+synth-complete-2            2      289,578    92,608      3,856        48,840 um2
+place-0, netlist            1      211,965    70,730      2,863        35,436 um2
+place-0, placed             1      258,593                             43,652 um2
+place-release, netlist      1      213,358    70,733      2,863        35,532 um2
+place-release, placed       1      265,375                             43,984 um2
+==========================  =====  =========  ==========  ===========  ==============
 
-====================================  ==========  ==========
-Area                                  LANES = 1   LANES = 2
-====================================  ==========  ==========
-Scan flops                            18,700 um2  23,000 um2
-Other cells                           3,600 um2   4,900 um2
-Macros                                7,016 um2   7,016 um2
-Total                                 29,300 um2  34,900 um2
-Core at 52%                           56,400 um2  67,100 um2
-Core at about 3:1                     410 x 137   450 x 150
-====================================  ==========  ==========
+The first estimate of the cells of each unit is compared below with the
+flops of each unit in synth-complete-1.
 
-These figures rest on that first flop count. The first trial synthesis of
-the whole hub gave far more flops than that, so the core size is fixed from
-the first synthesis run. Cell and flop counts, area and utilization are to be
-filled from the first synthesis and placement runs (finding R10).
+====================================  ==========  ==========  ==========  ==========
+Unit                                  Estimated   Estimated   Flops       Flops
+                                      cells,      cells,      measured,   measured,
+                                      LANES = 1   LANES = 2   LANES = 1   LANES = 2
+====================================  ==========  ==========  ==========  ==========
+core_port, 64                         67,000      83,000      46,720      67,712
+operand_bus, 16                       14,000      24,000      12,528      14,704
+sync_manager                          4,000       4,000       2,109       2,109
+stream engines, buffers and AXI       5,000       5,000       6,980       6,980
+mgmt_unit, resets and clock gates     2,000       2,000       1,028       1,028
+Total                                 92,000      118,000     69,369      92,537
+====================================  ==========  ==========  ==========  ==========
+
+The flops alone come to three quarters of the cells that were estimated at
+LANES = 1. A port has 730 flops at LANES = 1 and 1,058 at LANES = 2, held
+mostly by its input buffers, crosspoint slots, stream slot and output
+register, and most flops of the netlist also drive an inverter. A trial
+synthesis of the sync manager alone gave about 9,100 cells, against 4,000
+estimated.
+
+The plan's 88,000 placed cells is therefore not reached at either value of
+LANES with the buffers that this specification requires, and the planned
+size is corrected to the measured one, about 213,000 synthesized and 265,000
+placed cells at LANES = 1 (place-release). LANES = 1 is chosen, because
+LANES = 2 gives 289,578 to 294,571 synthesized cells in synth-complete-1 and
+synth-complete-2, over the 264,000 cells that sign-off accepts for the
+synthesized netlist. The placed count adds the cells of placement to the
+netlist, 24% in place-release: 10,828 tap cells, the scan muxes and the
+repair buffers. Hold buffers at the 2,672 macro inputs and the clock
+tree (finding R11) come on top, and their count is to be measured at the
+first clock tree run.
+
+The area is compared below. The first estimate counted about 52,000 flops at
+LANES = 1 and 64,000 at LANES = 2, at 0.36 um2 for a scan flop and about
+0.09 um2 for each other cell. The measured cell area is that of the netlist
+at the floorplan stage, after the flops were turned into scan flops.
+
+====================================  ==========  ==========  ================
+Area                                  Estimate,   Estimate,   place-release,
+                                      LANES = 1   LANES = 2   LANES = 1
+====================================  ==========  ==========  ================
+Scan flops and other cells            22,300 um2  27,900 um2  40,631 um2
+Macros                                7,016 um2   7,016 um2   7,016 um2
+Total                                 29,300 um2  34,900 um2  47,647 um2
+Core at 52%                           56,400 um2  67,100 um2  91,757 um2
+Core at about 3:1                     410 x 137   450 x 150   524.4 x 175.0
+Utilization after placement                                   55.6%
+====================================  ==========  ==========  ================
+
+The core is sized from the netlist by the floorplan script, so it follows
+the measured area (finding R10). The placed utilization of 55.6% is within
+the floorplan check's window of 51% to 56%.
 
 16.2 Pins per edge
 ------------------
 
-The pins of each edge are counted below.
+The pins of each edge are counted below for the core of place-release.
 
 ======  =====================================================  =====  ============================
 Edge    Pins                                                   Count  Places offered
 ======  =====================================================  =====  ============================
-North   32 ports of 154 pins (77 in and 77 out)                4,928  about 7,400 on M5 and M7
-South   32 ports of 154 pins                                   4,928  about 7,400 on M5 and M7
-East    AXI (424 out, 274 in), mem_clk, mem_rst_n              700    about 2,500 on M4 and M6
-West    management link (132), core_rst_n, scan (161)          294    about 2,500 on M4 and M6
+North   32 ports of 154 pins (77 in and 77 out)                4,928  about 9,500 on M5 and M7
+South   32 ports of 154 pins                                   4,928  about 9,500 on M5 and M7
+East    AXI (424 out, 274 in), mem_clk, mem_rst_n              700    about 3,200 on M4 and M6
+West    management link (132), core_rst_n, scan (161)          294    about 3,200 on M4 and M6
 ======  =====================================================  =====  ============================
 
 Places are counted at twice the track pitch of each layer, along an edge of
-about 410 um or a height of about 137 um.
+524.4 um or a height of 175.0 um.
 
-On the north and south edges, 4,928 pins over about 410 um give one pin every
-83 nm. The short revision keeps all of them, and its east and west pins fit
-in the northern 93% of the height.
+On the north and south edges, 4,928 pins over 524.4 um give one pin every
+106 nm. The short revision keeps all of them, and its east and west pins fit
+in the northern 93% of the height, about 2,950 places.
 
 16.3 Middle cut
 ---------------
@@ -1083,13 +1248,14 @@ in the northern 93% of the height.
 Long horizontal wires cross every vertical cut of the block, and only M4 and
 M6 carry them. Each row lane is a full-width bus of about 73 bits in each
 direction (data, type, destination column, source column and valid), so each
-lane puts about 146 wires across a cut. Usable tracks are those left after
-two macros' blockage on M4 and a tenth for via stacks, about 3,850 at a
-137 um core and 4,300 at 150 um. The target is at most 75% of the usable
-tracks, checked at the first global route (finding R9).
+lane puts about 146 wires across a cut. The target is at most 75% of the
+usable tracks, checked at the first global route (finding R9). The first
+estimate of the wires is given below. It counted about 3,850 usable tracks at
+a 137 um core and 4,300 at 150 um, after two macros' blockage on M4 and a
+tenth for via stacks.
 
 ============================================  ==========  ==========
-Wires across the middle cut                   LANES = 1   LANES = 2
+Wires across the middle cut, estimate         LANES = 1   LANES = 2
 ============================================  ==========  ==========
 Row lanes                                     1,170       2,340
 Requests, grants and slot credits             250         450
@@ -1098,6 +1264,26 @@ Sync and register bus                         80          80
 Total                                         1,720       3,090
 Share of usable tracks                        45%         72%
 ============================================  ==========  ==========
+
+The global routes of place-0 and place-release are compared below with
+the router's track count at the middle of the width.
+
+=============  =====  ======================  ======  =====
+Run            Layer  Routes across the cut   Tracks  Share
+=============  =====  ======================  ======  =====
+place-0        M4     3,647                   3,633   100%
+place-0        M6     2,238                   2,725   82%
+place-release  M4     3,141                   3,645   86%
+place-release  M6     2,059                   2,733   75%
+=============  =====  ======================  ======  =====
+
+Without placement regions the ports' logic spreads toward the middle of the
+width, and the cut carries about 5,900 routes, more than three times the
+estimate. Holding the ports in regions for the first pass of placement
+brings it to about 5,200 in place-release, where the row buses' own nets
+are the largest share. The 75% target is still missed on M4. The global
+route ends with an overflow of 46,363 tracks in place-0 and 22,218 in
+place-release. The cut and the overflow are open items of the layout.
 
 16.4 Timing at the ports
 ------------------------
@@ -1113,9 +1299,67 @@ Management link     680 ps    370 ps        20 ps        290 ps
 AXI4                909 ps    410 ps        27 ps        472 ps
 ==================  ========  ============  ===========  ============
 
-Every port meets its budget with one register next to its pins. The row
-arbitration cycle carries a request over at most half the width (about
-210 um, near 120 ps with repeaters at SS), a round-robin with credit check,
-and the grant register's setup, inside 680 ps less 20 ps of uncertainty and a
-5% derate. Slack at each stage is to be filled from the first synthesis and
-placement runs.
+Every port meets its budget with one register next to its pins. The one
+exception is mgmt_out_data, which leaves through a 2:1 select of the two words
+of the management output buffer, so that mgmt_out_ready reaches only a few
+flops. The row arbitration cycle carries a request over at most half the
+width, a round-robin with credit check, and the grant register's setup, inside
+680 ps less 20 ps of uncertainty and a 5% derate. The first estimate took half
+the width as about 210 um and 120 ps with repeaters at SS. At the core of
+place-release it is 262 um, about 150 ps at the same rate.
+
+The slack measured so far at core_clk is listed below. The paths into and
+out of the macros use the typical-only macro models with the derate of
+section 9, so every figure is an estimate.
+
+=========================================================  ===========  ===============
+Run and analysis                                           Worst slack  Total negative
+=========================================================  ===========  ===============
+place-release netlist, synthesis's own layout estimate     -113 ps
+place-release netlist, the same with its clock trees       -25 ps
+place-release netlist, ideal clocks                        -188 ps      -89,919 ps
+place-0 placed, SS, ideal clocks                           -267 ps      -90,298 ps
+place-release placed, SS, ideal clocks                     -246 ps      -98,336 ps
+=========================================================  ===========  ===============
+
+The worst group of place-release is the grant loop of the row buses (-246 ps
+on 502 endpoints).
+
+Timing is not closed. The clock tree, hold repair and routing are not run
+yet.
+
+
+17 Known limitations
+====================
+
+The behaviours below are part of the design as built. Each is a known
+weakness, and software or the system must allow for it.
+
+* A sync request that the column group has taken waits in its column's near
+  register while its own port is blocked, because that core's sync response is
+  still unread, its response is pending or its previous request is still in
+  the pipeline (section 6.1). The other seven ports of that column wait behind
+  it. A core that leaves its sync response unread therefore delays the sync
+  requests of the other cores of its column until it reads it. In a unit test
+  of the sync manager, core 0 left a BARRIER_RELEASE unread for 300 cycles and
+  sent another arrival meanwhile. An acquire of a free lock by core 8 (same
+  column) was then answered after 303 cycles, and one by core 9 (another
+  column) after 14 cycles. Skipping blocked ports at the column group would
+  need the 64 block bits at each column.
+* The service buffer of a port is a FIFO. A stream write word waits at its
+  head until the transfer reaches that word's block (section 7.3), and a
+  later sync request of the same core waits behind it. Software must not
+  arrive at a barrier while it still has write words queued for a block
+  that other cores' words precede. If one of those cores waits at the
+  barrier before it pushes its own words, neither can go on. The same holds
+  for a lock release that those cores wait for.
+* A core's operands to itself keep no order between the row bus (unicasts
+  and row multicasts) and the column bus (column multicasts), as section 5.4
+  states.
+* The hub counts at most 15 core_out credits in each class, so a core's
+  receive buffer may hold at most 15 entries in each class.
+* The event queue keeps one waiting place for each kind of event (one for
+  each port for dropped operands). A repeat of an event whose place is still
+  taken is not sent. The counters stay exact.
+* At LANES = 2 no bound is derived for the wait of a port request (section
+  5.2). Only the measured figure of 25 extra cycles in a unit test is known.

@@ -6,7 +6,7 @@ The first syntheses of the whole top were made to count cells and
 flip-flops for LANES = 1 and LANES = 2, as the plan asks, with the project's
 synthesis script (SS libraries, LVT, RVT and SLVT, registers kept, same
 polarity), 680 ps on core_clk and 909 ps on mem_clk. Cell counts exclude the
-44 macros (6,301 um2).
+44 macros (6,301 um2 by their Liberty views, 7,016 um2 by their outlines).
 
 Runs
 ====
@@ -59,8 +59,8 @@ Neither value is near the mission's 88,000 (LANES = 2) or 59,000
 plan's budget table is therefore corrected to the measured size. The
 design is neither padded nor cut.
 
-The placed count of the first placement (run place-hier-0 of the placement
-record) is 258,637 cells before the clock tree and hold repair, so the
+The placed count of the first placement (run place-0 of the placement
+record) is 258,593 cells before the clock tree and hold repair, so the
 placed count will exceed twice the plan's figure. Sign-off is known to fit
 about 110,000 synthesized cells in one level on this machine, so a whole
 sign-off run at this size may not fit in memory; that is open for the

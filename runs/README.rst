@@ -6,7 +6,8 @@ Every run that decided something is listed below, failed ones too, with a
 record of its cause and fix in the file named in the last column. Timing is
 at SS with 5% derates and 10% on the macros; "est." is the synthesis tool's
 own estimate with wires and buffers. Hold, DRC and routed figures are not
-run until the first full pass. Cells exclude the 44 macros.
+run until the first full pass. Cells exclude the 44 macros, whose area is
+6,301 um2 by their Liberty views and 7,016 um2 by their outlines.
 
 Table of runs
 =============
@@ -22,12 +23,12 @@ synth-complete-1   none      synthesis        -413 est.  not read      --      -
 synth-complete-1   none      synthesis        -338 est.  not read      --      --          --     49,148      294,571 (LANES = 2)      size-decision
 synth-complete-2   none      synthesis        -158 est.  not read      --      --          --     34,927      208,867 (LANES = 1)      size-decision
 place-trial        none      global route     not read   not read      --      308,000     --     46,633      281,433 synth.           first-placement
-place-0            none      global route     -267       -90,298       --      46,363      --     not read    258,637 placed           first-placement
+place-0            none      global route     -267       -90,298       --      46,363      --     not read    258,593 placed           first-placement
 place-1, 2a        none      placement        -782       -5,063,446    --      stopped     --     not read    246,278 placed           first-placement
 place-2b, 3d       none      global route     -869       -7,019,939    --      60,108      --     not read    246,324 placed           first-placement
 place-3e           none      global route     -586       -1,672,850    --      18,089      --     not read    241,350 placed           first-placement
 place-5h           none      global route     -218       -122,908      --      18,473      --     not read    not read                 first-placement
-place-release      9187ba4   global route     -246       -98,336       --      22,218      --     51,000      265,419 placed, with     first-placement
+place-release      9187ba4   global route     -246       -98,336       --      22,218      --     51,000      265,375 placed, with     first-placement
                                                                                                               10,828 taps
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 

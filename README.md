@@ -51,7 +51,7 @@ objects, 4 engines, 256-bit AXI, all 44 macros behind wrappers), the
 specification, interface and review table, the two Murphi models, the
 reference model and the self-checking bench with all eight runs passing,
 the six later review cases C1 to C6 (each fixed in the design and tested,
-doc/design_review.rst), the size decision (LANES = 1), constraints for both
+C6 at LANES = 1 only; doc/design_review.rst), the size decision (LANES = 1), constraints for both
 modes, synthesis with equivalence, and the flow through placement and a
 first global route with its own floorplan check.
 
