@@ -71,6 +71,12 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   110,000 synthesized cells in one level on the project's machine, so a
   whole sign-off run at 213,000 cells may not fit in memory.
 
+The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
+through M5 and M6 ladders and M5 straps over the macros, because the grid
+generator did not build the plan's direct via stacks. Supply wiring
+therefore takes a small share of two signal layers (flow/pdn.tcl); static
+IR drop has not been measured yet.
+
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
 runs/2026-12-20-mutants.rst. The hierarchy is flat, so the level's own
