@@ -50,6 +50,8 @@ mutants-1              306dec1   26 of 30 and 18 of 20 caught; survivors got tes
 mutants-release        6703bfd   29 of 30 and 19 of 20 caught in 590 s; survivors 22 and 98 (mutants record)
 early-release          9187ba4   SIGNOFF PARTIAL: lock, placement (taps), sdc 23/23, constrained 19/19 and exceptions 3/3 pass, 303,170 timed endpoints, 33 min
 equivalence-release    9187ba4   EQUIVALENT, 78 s (synthesized netlist against the RTL)
+ci-clean-clone         a402da3   .ci/run on a fresh clone with its own HOME: 8 passed, 0 failed in
+                                 about 40 minutes (bench and mutants 508 s, early 1,270 s)
 models                 492231c   both Murphi models finish with no error (3,591,648 and
                                  1,972,722 states, 83 s and 158 s); 9 negative runs each
                                  give a counterexample
