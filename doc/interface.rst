@@ -695,7 +695,7 @@ uncontended_latency_cycles         cycles from the edge that samples core_in_val
                                    most 5
 =================================  ==================================================
 
-The hub's uncontended latency is 4 cycles. A testbench that drives
+The hub's uncontended latency is 5 cycles. A testbench that drives
 core_in_valid from edge k and first samples core_out_valid high at edge m
-prints m - k - 2. At the pins, core_out_valid is high 5 cycles after the
+prints m - k - 2. At the pins, core_out_valid is high 6 cycles after the
 cycle in which core_in_valid was high.

@@ -130,18 +130,27 @@ longer than half the width of the block.
 Edge   Register                                  Wire crossed in the cycle before
 =====  ========================================  ==============================================
 n      input buffer entry at the send port       pin to port logic
-n+1    lane grant at the bus arbiter             port to bus midpoint, at most half the width
-n+2    lane register at the midpoint             grant back to the port and data to the midpoint
-n+3    crosspoint slot at the receive port       midpoint to the destination port
-n+4    core_out output register                  slot merge to pin
+n+1    request copy at the bus arbiter           port to bus midpoint, at most half the width
+n+2    lane grant at the bus arbiter             none, the arbitration starts from flops
+n+3    lane register at the midpoint             grant to the port, and the port's oldest
+                                                 operand to the midpoint
+n+4    crosspoint slot at the receive port       midpoint to the destination port
+n+5    core_out output register                  slot merge to pin
 =====  ========================================  ==============================================
 
-An operand sampled at edge n is on core_out after edge n+4, so the
-uncontended latency from the send port to the receive port is 4 cycles,
-against a limit of 5. At the pins, core_out_valid is high 5 cycles after the
-cycle in which core_in_valid was high. The spare cycle is kept for a repeater
-register on the longest row segment, in case placement needs one. The latency
-run of the testbench prints this figure as ``uncontended_latency_cycles``.
+An operand sampled at edge n is on core_out after edge n+5, so the
+uncontended latency from the send port to the receive port is 5 cycles,
+which is the limit. At the pins, core_out_valid is high 6 cycles after the
+cycle in which core_in_valid was high. The latency run of the testbench
+prints this figure as ``uncontended_latency_cycles``.
+
+The request copy is the cycle that the first plan kept spare. Each bus keeps
+its own copy of every port's order of operands for that bus (section 5.1),
+so that the single-cycle arbitration never waits for a wire from a port.
+The ports announce each new operand from flops, and each port drives the
+data of its oldest operands toward the midpoint from its entry flops,
+whatever the grant. The bus selects the granted port's word there, so the
+grant and the data do not cross the block one after the other in one cycle.
 
 4.2 Core link credit loop and input buffers
 -------------------------------------------
@@ -155,20 +164,21 @@ credit loop below, traced for an operand that is granted at once.
 Edge   Step
 =====  ==========================================================
 n      the operand is written into an input buffer entry
-n+1    the arbiter grants it
-n+2    it leaves for the lane register, the entry is freed and the
+n+1    the bus has it in its request copy
+n+2    the arbiter grants it
+n+3    it leaves for the lane register, the entry is freed and the
        credit register pulses core_in_credit
-n+3    the core counts the credit and launches its next transfer
-n+4    the hub writes that transfer into the freed entry
+n+4    the core counts the credit and launches its next transfer
+n+5    the hub writes that transfer into the freed entry
 =====  ==========================================================
 
-The loop is 4 cycles, so D entries sustain D / 4 transfers per cycle. The
+The loop is 5 cycles, so D entries sustain D / 5 transfers per cycle. The
 throughput workload gives every port an equal share of the lanes' rate,
 16 x LANES operands per cycle over 64 ports, or LANES / 4 operands per cycle
-per port. The operand buffer of 2 x LANES entries sustains LANES / 2, twice
-that share, and keeps the share while the operands wait up to 4 cycles on
-average for their grant, since 2 x LANES entries at LANES / 4 per cycle
-allow a loop of 8 cycles.
+per port. The operand buffer of 2 x LANES entries sustains 2 x LANES / 5,
+1.6 times that share, and keeps the share while the operands wait up to 3
+cycles on average for their grant, since 2 x LANES entries at LANES / 4 per
+cycle allow a loop of 8 cycles.
 
 The values are listed below.
 
@@ -176,14 +186,15 @@ The values are listed below.
 Operand buffer                          LANES = 1   LANES = 2
 ======================================  ==========  ==========
 Entries                                 2           4
-Sustained rate, operands per cycle      0.50        1.00
+Sustained rate, operands per cycle      0.40        0.80
 Workload share, operands per cycle      0.25        0.50
-Margin                                  2           2
-Average wait covered                    4 cycles    4 cycles
+Margin                                  1.6         1.6
+Average wait covered                    3 cycles    3 cycles
 ======================================  ==========  ==========
 
-The service buffer has the same loop, so its 2 entries sustain 0.5 messages
-per cycle. Sync requests are one per core at a time, since a core waits on
+The service buffer is emptied by the sync and stream gathers, with no
+request copy in its loop, which stays at 4 cycles, so its 2 entries sustain
+0.5 messages per cycle. Sync requests are one per core at a time, since a core waits on
 at most one object, and descriptors are rare. Stream write data is limited
 by the gather, which takes a port at most every third cycle and one word per
 cycle over all 64 ports (section 7.5), so the service buffer never limits it.
@@ -194,8 +205,9 @@ cycle over all 64 ports (section 7.5), so the service buffer never limits it.
 Each receive port has one crosspoint slot for each lane of its row bus and of
 its column bus, 4 slots at LANES = 2 and 2 at LANES = 1. A slot holds one
 operand. The arbiter keeps one credit bit for each lane and destination,
-and the slot returns its credit with the merge decision. The loop is traced
-below for one slot.
+and the slot returns its credit with the merge decision, which leaves the
+port without a register and is registered at the midpoint. The loop is
+traced below for one slot.
 
 =====  ====================================================================
 Edge   Step
@@ -294,8 +306,10 @@ senders, goes direct and keeps its rate. That is the case of finding R4.
 Every lane of a bus serves every sender of the bus, so neighbour exchange
 spreads over all lanes (finding R1). A lane grants a request only if that
 lane's slot at every destination of the operand has a credit, all eight for
-a multicast. Each port presents two request entries per bus,
-its oldest and its next operand for that bus, each with its destination. The
+a multicast. Each port announces every new operand for a bus with its
+destination, and the bus keeps these in a copy of the port's order, from
+which it removes the operands that it grants. The arbiter looks at two
+request entries per port, its oldest and its next operand for that bus. The
 oldest can be granted on any lane. The next is granted only on lane 1 in the
 same cycle as the oldest on lane 0, so the operands of one port leave a bus
 in the order sent.
@@ -334,7 +348,7 @@ request or list of the bus, so that no list, stall or reservation holds it.
 Such a request is granted at most 44 cycles after the cycle in which it
 would be granted uncontended, with PASSED_OVER_CYCLES at its reset value of
 16, and at most 65 cycles after it at any setting. At the pins this is at
-most 5 + 44 cycles from core_in_valid to core_out_valid at the reset value.
+most 6 + 44 cycles from core_in_valid to core_out_valid at the reset value.
 The bound follows from the steps below.
 
 * The request is eligible in every cycle except the hold cycle after a list
@@ -1302,11 +1316,14 @@ AXI4                909 ps    410 ps        27 ps        472 ps
 Every port meets its budget with one register next to its pins. The one
 exception is mgmt_out_data, which leaves through a 2:1 select of the two words
 of the management output buffer, so that mgmt_out_ready reaches only a few
-flops. The row arbitration cycle carries a request over at most half the
-width, a round-robin with credit check, and the grant register's setup, inside
-680 ps less 20 ps of uncertainty and a 5% derate. The first estimate took half
-the width as about 210 um and 120 ps with repeaters at SS. At the core of
-place-release it is 262 um, about 150 ps at the same rate.
+flops. The first plan put a request wire of at most half the width, a
+round-robin with credit check and the grant register's setup into one cycle
+of 680 ps less 20 ps of uncertainty and a 5% derate. It took half the width
+as about 210 um and 120 ps with repeaters at SS. At the core of place-release
+it is 262 um, about 150 ps at the same rate, and that cycle missed by 246 ps.
+The arbitration cycle now starts and ends in flops beside the arbiter (the
+request copy, the registered slot credits and the grants), and each wire
+from or to a port has a cycle of its own (section 4.1).
 
 The slack measured so far at core_clk is listed below. The paths into and
 out of the macros use the typical-only macro models with the derate of

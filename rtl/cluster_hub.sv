@@ -153,8 +153,8 @@ module cluster_hub
   logic                                    memory_side_ready;
 
   // Operand buses, indexed by bus
-  logic [2*BUS_PORTS-1:0]                  bus_request_valid [BUSES];
-  logic [2*BUS_PORTS*BUS_PORTS-1:0]        bus_request_mask  [BUSES];
+  logic [BUS_PORTS-1:0]                    bus_request_valid [BUSES];
+  logic [BUS_PORTS*BUS_PORTS-1:0]          bus_request_mask  [BUSES];
   logic [LANES*BUS_PORTS-1:0]              bus_grant         [BUSES];
   logic [LANES*BUS_PORTS*DATA_BITS-1:0]    bus_send_data     [BUSES];
   logic [LANES*BUS_PORTS*2-1:0]            bus_send_type     [BUSES];
@@ -220,8 +220,8 @@ module cluster_hub
       .core_out_type          (core_out_type[TYPE_BITS*p +: TYPE_BITS]),
       .core_out_src           (core_out_src[INDEX_BITS*p +: INDEX_BITS]),
       .core_out_credit        (core_out_credit[2*p +: 2]),
-      .row_request_valid      (bus_request_valid[ROW_BUS][2*ROW_INDEX +: 2]),
-      .row_request_mask       (bus_request_mask[ROW_BUS][2*BUS_PORTS*ROW_INDEX +: 2*BUS_PORTS]),
+      .row_request_valid      (bus_request_valid[ROW_BUS][ROW_INDEX]),
+      .row_request_mask       (bus_request_mask[ROW_BUS][BUS_PORTS*ROW_INDEX +: BUS_PORTS]),
       .row_grant              (bus_grant[ROW_BUS][LANES*ROW_INDEX +: LANES]),
       .row_send_data          (bus_send_data[ROW_BUS][LANES*DATA_BITS*ROW_INDEX +: LANES*DATA_BITS]),
       .row_send_type          (bus_send_type[ROW_BUS][LANES*2*ROW_INDEX +: LANES*2]),
@@ -230,8 +230,8 @@ module cluster_hub
       .row_lane_type          (bus_lane_type[ROW_BUS]),
       .row_lane_source        (bus_lane_source[ROW_BUS]),
       .row_slot_credit        (bus_slot_credit[ROW_BUS][LANES*ROW_INDEX +: LANES]),
-      .column_request_valid   (bus_request_valid[COLUMN_BUS][2*COLUMN_INDEX +: 2]),
-      .column_request_mask    (bus_request_mask[COLUMN_BUS][2*BUS_PORTS*COLUMN_INDEX +: 2*BUS_PORTS]),
+      .column_request_valid   (bus_request_valid[COLUMN_BUS][COLUMN_INDEX]),
+      .column_request_mask    (bus_request_mask[COLUMN_BUS][BUS_PORTS*COLUMN_INDEX +: BUS_PORTS]),
       .column_grant           (bus_grant[COLUMN_BUS][LANES*COLUMN_INDEX +: LANES]),
       .column_send_data       (bus_send_data[COLUMN_BUS][LANES*DATA_BITS*COLUMN_INDEX +: LANES*DATA_BITS]),
       .column_send_type       (bus_send_type[COLUMN_BUS][LANES*2*COLUMN_INDEX +: LANES*2]),

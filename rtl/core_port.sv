@@ -32,8 +32,8 @@ module core_port
   input  logic [1:0]                 core_out_credit,
 
   // Row bus
-  output logic [1:0]                 row_request_valid,
-  output logic [2*BUS_PORTS-1:0]     row_request_mask,
+  output logic                       row_request_valid,
+  output logic [BUS_PORTS-1:0]       row_request_mask,
   input  logic [LANES-1:0]           row_grant,
   output logic [LANES*DATA_BITS-1:0] row_send_data,
   output logic [LANES*2-1:0]         row_send_type,
@@ -44,8 +44,8 @@ module core_port
   output logic [LANES-1:0]           row_slot_credit,
 
   // Column bus
-  output logic [1:0]                 column_request_valid,
-  output logic [2*BUS_PORTS-1:0]     column_request_mask,
+  output logic                       column_request_valid,
+  output logic [BUS_PORTS-1:0]       column_request_mask,
   input  logic [LANES-1:0]           column_grant,
   output logic [LANES*DATA_BITS-1:0] column_send_data,
   output logic [LANES*2-1:0]         column_send_type,
@@ -205,23 +205,19 @@ module core_port
   // Request order per bus
   // --------------------------------------------------------------------------
 
-  // Position 0 is the oldest operand for the bus, position 1 the next; both
-  // drive the bus from flops. A grant pops at the following edge.
-  logic [BUSES_HERE-1:0][LANES-1:0]                grant_in;
-  logic [BUSES_HERE-1:0][OPERANDS-1:0]             order_valid;
+  // Position 0 is the oldest operand for the bus, position 1 the next. The
+  // bus keeps its own copy of the order from the pushes below and pops its
+  // grants itself, so only the entry numbers are kept here. A grant pops at
+  // the following edge.
+  logic [BUSES_HERE-1:0][LANES-1:0]                    grant_in;
+  logic [BUSES_HERE-1:0][OPERANDS-1:0]                 order_valid;
   logic [BUSES_HERE-1:0][OPERANDS-1:0][ENTRY_BITS-1:0] order_entry;
-  logic [BUSES_HERE-1:0][OPERANDS-1:0][BUS_PORTS-1:0] order_mask;
-  logic [BUSES_HERE-1:0][1:0]                      pops;
-  logic [BUSES_HERE-1:0][LANES-1:0][DATA_BITS-1:0] send_data;
-  logic [BUSES_HERE-1:0][LANES-1:0][1:0]           send_type;
+  logic [BUSES_HERE-1:0][1:0]                          pops;
+  logic [BUSES_HERE-1:0][LANES-1:0][DATA_BITS-1:0]     send_data;
+  logic [BUSES_HERE-1:0][LANES-1:0][1:0]               send_type;
 
   assign grant_in[0] = row_grant;
   assign grant_in[1] = column_grant;
-
-  // Each lane selects its entry with a one-hot select that includes the
-  // grant, so one AND-OR level per bit drives the lane toward the bus
-  logic [BUSES_HERE-1:0][LANES-1:0][ENTRY_BITS-1:0] lane_entry;
-  logic [BUSES_HERE-1:0][LANES-1:0][OPERANDS-1:0]  lane_select;
 
   always_comb begin
     entry_release = '0;
@@ -236,17 +232,22 @@ module core_port
       if (pops[b] == 2'd2) begin
         entry_release[order_entry[b][1]] = 1'b1;
       end
-      // The lower lane carries the older operand
+    end
+  end
+
+  // Lane l carries position l whatever the grant, and the bus takes the
+  // word of the port it granted. The data leaves from the entry flops
+  // through one select, so the grant does not go to the port and back
+  // within the cycle.
+  logic [BUSES_HERE-1:0][LANES-1:0][OPERANDS-1:0] lane_select;
+
+  always_comb begin
+    for (int b = 0; b < BUSES_HERE; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (l > 0 && grant_in[b][0]) begin
-          lane_entry[b][l] = order_entry[b][1];
-        end else begin
-          lane_entry[b][l] = order_entry[b][0];
-        end
         send_data[b][l] = '0;
         send_type[b][l] = '0;
         for (int i = 0; i < OPERANDS; i++) begin
-          lane_select[b][l][i] = grant_in[b][l] && lane_entry[b][l] == ENTRY_BITS'(i);
+          lane_select[b][l][i] = order_entry[b][l] == ENTRY_BITS'(i);
           if (lane_select[b][l][i]) begin
             send_data[b][l] = send_data[b][l] | entry_data[i];
             send_type[b][l] = send_type[b][l] | entry_type[i];
@@ -256,39 +257,38 @@ module core_port
     end
   end
 
-  // The entry and mask fields load at the first open position whatever the
-  // input is, and only the valid bit waits for the decode
+  // The entry field loads at the first open position whatever the input
+  // is, and only the valid bit waits for the decode
   logic [BUSES_HERE-1:0][BUS_PORTS-1:0] new_mask;
+  logic [BUSES_HERE-1:0]                push;
+  logic [BUSES_HERE-1:0]                push_valid;
+  logic [BUSES_HERE-1:0][BUS_PORTS-1:0] push_mask;
 
   assign new_mask[0] = (core_in_type[1:0] == 2'd1) ? '1 : (BUS_PORTS'(1) << core_in_dest[2:0]);
   assign new_mask[1] = (core_in_type[1:0] == 2'd2) ? '1 : (BUS_PORTS'(1) << core_in_dest[5:3]);
+  assign push[0]     = core_in_valid && operand_class && row_operand;
+  assign push[1]     = core_in_valid && operand_class && column_operand;
 
   for (genvar b = 0; b < BUSES_HERE; b++) begin : g_order
-    logic                                push;
     logic [OPERANDS-1:0]                 shifted_valid;
     logic [OPERANDS-1:0][ENTRY_BITS-1:0] shifted_entry;
-    logic [OPERANDS-1:0][BUS_PORTS-1:0]  shifted_mask;
     logic [OPERANDS-1:0]                 open_position;
     logic [OPERANDS-1:0]                 place;
-
-    assign push = core_in_valid && operand_class && ((b == 1) ? column_operand : row_operand);
 
     always_comb begin
       for (int i = 0; i < OPERANDS; i++) begin
         shifted_valid[i] = 1'b0;
         shifted_entry[i] = order_entry[b][i];
-        shifted_mask[i]  = order_mask[b][i];
         for (int s = 0; s <= LANES; s++) begin
           if (pops[b] == 2'(s) && i + s < OPERANDS) begin
             shifted_valid[i] = order_valid[b][i + s];
             shifted_entry[i] = order_entry[b][i + s];
-            shifted_mask[i]  = order_mask[b][i + s];
           end
         end
       end
       for (int i = 0; i < OPERANDS; i++) begin
         open_position[i] = !shifted_valid[i] && (i == 0 || shifted_valid[i > 0 ? i - 1 : 0]);
-        place[i]         = push && open_position[i];
+        place[i]         = push[b] && open_position[i];
       end
     end
 
@@ -303,15 +303,28 @@ module core_port
     always_ff @(posedge core_clk) begin
       for (int i = 0; i < OPERANDS; i++) begin
         order_entry[b][i] <= open_position[i] ? entry_allocation : shifted_entry[i];
-        order_mask[b][i]  <= open_position[i] ? new_mask[b] : shifted_mask[i];
       end
     end
   end
 
-  assign row_request_valid    = order_valid[0][1:0];
-  assign row_request_mask     = {order_mask[0][1], order_mask[0][0]};
-  assign column_request_valid = order_valid[1][1:0];
-  assign column_request_mask  = {order_mask[1][1], order_mask[1][0]};
+  // Each new operand for a bus is announced to it from flops, one cycle
+  // after it is written
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      push_valid <= '0;
+    end else begin
+      push_valid <= push;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    push_mask <= new_mask;
+  end
+
+  assign row_request_valid    = push_valid[0];
+  assign row_request_mask     = push_mask[0];
+  assign column_request_valid = push_valid[1];
+  assign column_request_mask  = push_mask[1];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -814,18 +827,18 @@ module core_port
     end
   end
 
-  // Freed slots, registered toward their owners
+  // Freed slots. The buses register the slot credits at their end of the
+  // wire, the others are registered here toward their owners.
+  assign row_slot_credit    = slot_leave[0];
+  assign column_slot_credit = slot_leave[1];
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      row_slot_credit    <= '0;
-      column_slot_credit <= '0;
-      sync_slot_free     <= 1'b0;
-      stream_slot_free   <= 1'b0;
+      sync_slot_free   <= 1'b0;
+      stream_slot_free <= 1'b0;
     end else begin
-      row_slot_credit    <= slot_leave[0];
-      column_slot_credit <= slot_leave[1];
-      sync_slot_free     <= sync_leave;
-      stream_slot_free   <= stream_leave;
+      sync_slot_free   <= sync_leave;
+      stream_slot_free <= stream_leave;
     end
   end
 

@@ -16,11 +16,11 @@ module operand_bus
   input  logic [7:0]                           config_divert_cycles,
   input  logic [7:0]                           config_passed_over_cycles,
 
-  // Request entries, two per port
-  input  logic [2*BUS_PORTS-1:0]               request_valid,
-  input  logic [2*BUS_PORTS*BUS_PORTS-1:0]     request_mask,
+  // New request entries, one per port and cycle
+  input  logic [BUS_PORTS-1:0]                 request_valid,
+  input  logic [BUS_PORTS*BUS_PORTS-1:0]       request_mask,
 
-  // Grants and granted operands
+  // Grants, and the operands at the first positions of each port
   output logic [LANES*BUS_PORTS-1:0]           grant,
   input  logic [LANES*BUS_PORTS*DATA_BITS-1:0] send_data,
   input  logic [LANES*BUS_PORTS*2-1:0]         send_type,
@@ -35,6 +35,7 @@ module operand_bus
 
   localparam int PORTS = BUS_PORTS;
   localparam int ITEMS = 2 * BUS_PORTS;
+  localparam int DEPTH = operand_buffer_depth(LANES);
 
   // Item k < PORTS is the oldest open entry of port k, item PORTS + d the
   // head of the queue list of destination d
@@ -43,10 +44,14 @@ module operand_bus
   // Registered state
   // --------------------------------------------------------------------------
 
-  logic [LANES-1:0][PORTS-1:0] port_grant;
-  logic [LANES-1:0][PORTS-1:0] list_grant;
-  logic [PORTS-1:0]            divert_grant;
-  logic [LANES-1:0][PORTS-1:0] credit;
+  logic [LANES-1:0][PORTS-1:0]            port_grant;
+  logic [LANES-1:0][PORTS-1:0]            data_grant;
+  logic [LANES-1:0][PORTS-1:0]            list_grant;
+  logic [PORTS-1:0]                       divert_grant;
+  logic [LANES-1:0][PORTS-1:0]            credit;
+  logic [LANES-1:0][PORTS-1:0]            returned;
+  logic [PORTS-1:0][DEPTH-1:0]            order_valid;
+  logic [PORTS-1:0][DEPTH-1:0][PORTS-1:0] order_mask;
   logic [PORTS-1:0][2:0]       lead_dest;
   logic [PORTS-1:0]            lead_multi;
   logic [PORTS-1:0][2:0]       follow_dest;
@@ -83,6 +88,57 @@ module operand_bus
   endfunction
 
   // --------------------------------------------------------------------------
+  // Copy of each port's request order
+  // --------------------------------------------------------------------------
+
+  // The ports announce each new operand from flops, and the copy pops the
+  // grants of the bus at the edge after them, as the port does. The whole
+  // arbitration cycle then starts from flops beside the arbiter, and the
+  // long request wires end in flops.
+  for (genvar k = 0; k < PORTS; k++) begin : g_order
+    logic [1:0]                  pops;
+    logic [DEPTH-1:0]            shifted_valid;
+    logic [DEPTH-1:0][PORTS-1:0] shifted_mask;
+    logic [DEPTH-1:0]            open_position;
+    logic [DEPTH-1:0]            place;
+
+    always_comb begin
+      pops = 2'(port_grant[0][k]);
+      if (LANES == 2) begin
+        pops = pops + 2'(port_grant[LANES-1][k]);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        shifted_valid[i] = 1'b0;
+        shifted_mask[i]  = order_mask[k][i];
+        for (int s = 0; s <= LANES; s++) begin
+          if (pops == 2'(s) && i + s < DEPTH) begin
+            shifted_valid[i] = order_valid[k][i + s];
+            shifted_mask[i]  = order_mask[k][i + s];
+          end
+        end
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        open_position[i] = !shifted_valid[i] && (i == 0 || shifted_valid[i > 0 ? i - 1 : 0]);
+        place[i]         = request_valid[k] && open_position[i];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        order_valid[k] <= '0;
+      end else begin
+        order_valid[k] <= shifted_valid | place;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        order_mask[k][i] <= open_position[i] ? request_mask[PORTS*k +: PORTS] : shifted_mask[i];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Request entries as seen after last cycle's grants
   // --------------------------------------------------------------------------
 
@@ -97,13 +153,13 @@ module operand_bus
 
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
-      entry_valid[k] = request_valid[2*k +: 2];
-      entry_mask[k]  = request_mask[2*PORTS*k +: 2*PORTS];
+      entry_valid[k] = order_valid[k][1:0];
+      entry_mask[k]  = {order_mask[k][1], order_mask[k][0]};
     end
   end
 
-  // A port pops its granted entries one edge after the grant, so the
-  // entries granted last cycle are still presented and are skipped here.
+  // The copy pops the granted entries one edge after the grant, so the
+  // entries granted last cycle are still there and are skipped here.
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       if (LANES == 2) begin
@@ -156,7 +212,7 @@ module operand_bus
       end
       for (int d = 0; d < PORTS; d++) begin
         available[l][d] = (credit[l][d] && !consumed_port[l][d] && !list_grant[l][d])
-                        || slot_credit[LANES*d + l];
+                        || returned[l][d];
       end
     end
     for (int d = 0; d < PORTS; d++) begin
@@ -167,11 +223,19 @@ module operand_bus
     end
   end
 
+  // Slot credits come from the far ports and are registered here, at the
+  // edge where the port's merge moves the operand out of its slot
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      credit <= '1;
+      credit   <= '1;
+      returned <= '0;
     end else begin
       credit <= available;
+      for (int l = 0; l < LANES; l++) begin
+        for (int d = 0; d < PORTS; d++) begin
+          returned[l][d] <= slot_credit[LANES*d + l];
+        end
+      end
     end
   end
 
@@ -498,14 +562,18 @@ module operand_bus
     end
   end
 
+  // The port grants are kept twice: port_grant for the arbitration, and
+  // data_grant for the lane data select and the grant wires to the ports
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       port_grant   <= '0;
+      data_grant   <= '0;
       list_grant   <= '0;
       divert_grant <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         port_grant[l] <= final_grant[l][PORTS-1:0];
+        data_grant[l] <= final_grant[l][PORTS-1:0];
         list_grant[l] <= final_grant[l][ITEMS-1:PORTS];
       end
       divert_grant <= final_grant[0][PORTS-1:0] & lead_queued;
@@ -515,7 +583,7 @@ module operand_bus
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       for (int l = 0; l < LANES; l++) begin
-        grant[LANES*k + l] = port_grant[l][k];
+        grant[LANES*k + l] = data_grant[l][k];
       end
     end
   end
@@ -524,12 +592,29 @@ module operand_bus
   // Lane registers and broadcast
   // --------------------------------------------------------------------------
 
-  logic [LANES-1:0]                lane_here;
-  logic [LANES-1:0]                lane_load;
-  logic [LANES-1:0][PORTS-1:0]     lane_mask_next;
-  logic [LANES-1:0][2:0]           lane_source_next;
-  logic [LANES-1:0][DATA_BITS-1:0] lane_data_next;
-  logic [LANES-1:0][1:0]           lane_type_next;
+  logic [LANES-1:0]                           lane_here;
+  logic [LANES-1:0]                           lane_load;
+  logic [LANES-1:0][PORTS-1:0]                lane_mask_next;
+  logic [LANES-1:0][2:0]                      lane_source_next;
+  logic [LANES-1:0][DATA_BITS-1:0]            lane_data_next;
+  logic [LANES-1:0][1:0]                      lane_type_next;
+  logic [LANES-1:0][PORTS-1:0][DATA_BITS-1:0] port_data;
+  logic [LANES-1:0][PORTS-1:0][1:0]           port_type;
+
+  // Lane 1 carries a port's second operand when lane 0 took its first
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        if (l > 0 && data_grant[0][k]) begin
+          port_data[l][k] = send_data[(LANES*k + l)*DATA_BITS +: DATA_BITS];
+          port_type[l][k] = send_type[(LANES*k + l)*2 +: 2];
+        end else begin
+          port_data[l][k] = send_data[LANES*k*DATA_BITS +: DATA_BITS];
+          port_type[l][k] = send_type[LANES*k*2 +: 2];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -537,8 +622,10 @@ module operand_bus
       lane_data_next[l] = lane_here[l] ? read_data : '0;
       lane_type_next[l] = lane_here[l] ? read_type : '0;
       for (int k = 0; k < PORTS; k++) begin
-        lane_data_next[l] = lane_data_next[l] | send_data[(LANES*k + l)*DATA_BITS +: DATA_BITS];
-        lane_type_next[l] = lane_type_next[l] | send_type[(LANES*k + l)*2 +: 2];
+        if (data_grant[l][k]) begin
+          lane_data_next[l] = lane_data_next[l] | port_data[l][k];
+          lane_type_next[l] = lane_type_next[l] | port_type[l][k];
+        end
       end
       lane_load[l] = |(port_grant[l] & ~((l == 0) ? divert_grant : '0)) || lane_here[l];
       lane_mask_next[l] = lane_here[l] ? (PORTS'(1) << read_list) : consumed_port[l];
