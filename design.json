@@ -9,6 +9,7 @@
     "rtl/hub_clock_gate.sv",
     "rtl/hub_regfile_128x64.sv",
     "rtl/hub_regfile_32x46.sv",
+    "rtl/hub_reset_stage.sv",
     "rtl/hub_reset_sync.sv",
     "rtl/hub_sram_256x34.sv",
     "rtl/hub_sync_2ff.sv",

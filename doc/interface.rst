@@ -103,9 +103,11 @@ its synchronized reset releases, and afterwards one pulse each time it frees
 an entry. The hub's operand buffer holds 2 x LANES entries
 (operand_buffer_depth in the package) and its service buffer 2
 (SERVICE_BUFFER_DEPTH), so after every core reset it returns that many pulses
-on each wire. SIZES gives both depths. The synchronized reset releases at the
-second rising edge of core_clk after core_rst_n rises, and core_in_credit is
-first high after the 8th rising edge after that, the 10th after the pin rises.
+on each wire. SIZES gives both depths. The logic behind the core pins leaves
+reset at the third rising edge of core_clk after core_rst_n rises (the
+synchronizer releases at the second, and a registered copy in each unit one
+edge later), and core_in_credit is first high after the 8th rising edge after
+that, the 11th after the pin rises.
 When two entries free in one cycle, the second pulse follows in the next
 cycle. A transfer on core_in without a credit is a protocol error of the core,
 and the testbench checks that it never happens.
@@ -663,7 +665,7 @@ after it, are listed below.
    * - core_rst_n alone
      - Every transfer on core_clk in flight is lost. The memory side completes every AXI transaction already issued, with axi_wstrb low for lost words, discards the responses and clears its pointers before it reports ready.
    * - First cycle after core_rst_n
-     - A core has no credit, so it sends nothing until the hub's credit pulses start in the 8th cycle after the synchronized release. Sync requests then wait in the service buffers until the 256-cycle sweep ends (RESET_STATUS [0] low). Operands and descriptors move as usual, and descriptors are answered busy until RESET_STATUS [1] is high. Object packets wait for the end of the sweep. mgmt_in_ready rises at the first rising edge after the synchronized release, and register packets are taken from then on.
+     - A core has no credit, so it sends nothing until the hub's credit pulses start in the 8th cycle after the synchronized release. Sync requests then wait in the service buffers until the 256-cycle sweep ends (RESET_STATUS [0] low). Operands and descriptors move as usual, and descriptors are answered busy until RESET_STATUS [1] is high. Object packets wait for the end of the sweep. mgmt_in_ready rises at the first rising edge after the synchronized release (the fourth after core_rst_n rises), and register packets are taken from then on.
    * - mem_rst_n alone
      - AXI transactions in flight are abandoned. Each active transfer ends with STREAM_DONE status 2 to its requester. Operands and sync traffic are not affected.
    * - First cycle after mem_rst_n

@@ -876,6 +876,31 @@ clock edge (finding R8). A mux in front of each makes it scannable. Every
 other control flop takes the synchronized reset synchronously, and data flops
 take none. In shift mode both reset pins are held inactive.
 
+The core reset serves about 70,000 flops across the whole block, so it
+reaches them through registered copies. Each unit below has its own copy,
+placed beside the flops it serves, and the synchronizer drives only the
+copies.
+
+=====================================  ======
+Unit                                   Copies
+=====================================  ======
+core_port                              64
+operand_bus, with its queue            16
+sync manager                           1
+sync gather column groups              8
+stream unit, core side                 1
+stream gather column groups            8
+mgmt_unit                              1
+=====================================  ======
+
+A copy asserts with the synchronizer, without waiting for a clock edge, and
+releases one edge after it, on the third rising edge of core_clk after
+core_rst_n rises. This edge is the synchronized release of core_rst_n
+throughout this specification. The outputs that fall at once therefore still
+fall in the cycle the pin falls. mem_rst_n serves only the memory side of
+the stream unit and has no copies, so its synchronized release is the second
+rising edge of mem_clk after the pin rises.
+
 A receiver returns its buffer depth in each credit class as one pulse per
 cycle, starting on the 8th cycle after its synchronized reset releases, and
 then one pulse each time it frees an entry. A neighbour that leaves reset up

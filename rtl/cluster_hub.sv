@@ -79,8 +79,10 @@ module cluster_hub
 
   // Each synchronized reset clears the flops that drive valid, ready and
   // credit outputs asynchronously, and every other control flop on the clock.
-  /* verilator lint_off SYNCASYNCNET */
+  // The core reset reaches its flops through a registered copy in each unit,
+  // so that no net runs from one flop to the whole die.
   logic core_reset_n;
+  /* verilator lint_off SYNCASYNCNET */
   logic mem_reset_n;
   /* verilator lint_on SYNCASYNCNET */
 
@@ -303,6 +305,7 @@ module cluster_hub
     .core_reset_n           (core_reset_n),
     .mem_clk                (mem_clk),
     .mem_reset_n            (mem_reset_n),
+    .scan_en                (scan_en),
     .stream_request_valid   (stream_request_valid),
     .stream_request_is_data (stream_request_is_data),
     .stream_request_word0   (stream_request_word0),
@@ -360,6 +363,7 @@ module cluster_hub
   ) u_mgmt_unit (
     .core_clk                  (core_clk),
     .core_reset_n              (core_reset_n),
+    .scan_en                   (scan_en),
     .mgmt_in_valid             (mgmt_in_valid),
     .mgmt_in_data              (mgmt_in_data),
     .mgmt_in_ready             (mgmt_in_ready),

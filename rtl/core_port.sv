@@ -10,11 +10,7 @@ module core_port
   parameter int INDEX = 0
 ) (
   input  logic                       core_clk,
-  // Credit and valid flops take this reset asynchronously, all others
-  // synchronously
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                       core_reset_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic                       scan_en,
 
   // Core send link
@@ -92,6 +88,23 @@ module core_port
   localparam logic [2:0] MY_COLUMN   = 3'(INDEX % COLUMNS);
   localparam int         BUSES_HERE  = 2;
   localparam int         CREDIT_BITS = 4;
+
+  // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // Credit and valid flops take this reset asynchronously, all others
+  // synchronously
+  /* verilator lint_off SYNCASYNCNET */
+  logic reset_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  hub_reset_stage u_reset_stage (
+    .clock         (core_clk),
+    .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
+    .local_reset_n (reset_n)
+  );
 
   // ==========================================================================
   // Send side
@@ -194,7 +207,7 @@ module core_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       entry_free <= '1;
     end else begin
       entry_free <= (entry_free & ~(operand_in ? entry_pick : '0)) | entry_release;
@@ -293,7 +306,7 @@ module core_port
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         order_valid[b] <= '0;
       end else begin
         order_valid[b] <= shifted_valid | place;
@@ -310,7 +323,7 @@ module core_port
   // Each new operand for a bus is announced to it from flops, one cycle
   // after it is written
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       push_valid <= '0;
     end else begin
       push_valid <= push;
@@ -407,7 +420,7 @@ module core_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       service_valid <= '0;
     end else begin
       service_valid <= service_shifted_valid | service_place;
@@ -442,7 +455,7 @@ module core_port
   logic input_drop_service;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       input_drop_operand <= 1'b0;
       input_drop_service <= 1'b0;
     end else begin
@@ -484,7 +497,7 @@ module core_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       drop_pulse <= 1'b0;
     end else begin
       drop_pulse <= input_drop_operand || input_drop_service || head_drop;
@@ -512,8 +525,8 @@ module core_port
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       credit_delay   <= '0;
       credit_owed[0] <= 3'(OPERANDS);
       credit_owed[1] <= 3'(SERVICES);
@@ -591,7 +604,7 @@ module core_port
     // Slot order bit: lane 1 holds the older operand. Slots of one bus fill
     // in lane order within a cycle, and a slot never fills while it leaves.
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         slot_full[b]  <= '0;
         slot_order[b] <= 1'b0;
       end else begin
@@ -631,7 +644,7 @@ module core_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       sync_full <= 1'b0;
     end else begin
       sync_full <= (sync_full && !sync_leave) || sync_response_valid;
@@ -703,7 +716,7 @@ module core_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       stream_write_pointer <= 1'b0;
       stream_read_pointer  <= 1'b0;
       stream_count         <= '0;
@@ -802,8 +815,8 @@ module core_port
     core_out_src  <= out_src_next;
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       core_out_valid <= 1'b0;
     end else begin
       core_out_valid <= send_any;
@@ -811,7 +824,7 @@ module core_port
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       out_credit <= '0;
       bus_turn   <= 1'b0;
       class_turn <= 1'b0;
@@ -833,7 +846,7 @@ module core_port
   assign column_slot_credit = slot_leave[1];
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       sync_slot_free   <= 1'b0;
       stream_slot_free <= 1'b0;
     end else begin

@@ -9,11 +9,8 @@ module mgmt_unit
   parameter int LANES = 1
 ) (
   input  logic              core_clk,
-  // Clears the link's ready and valid flops asynchronously, the rest on
-  // the clock
-  /* verilator lint_off SYNCASYNCNET */
   input  logic              core_reset_n,
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic              scan_en,
 
   // Management link
   input  logic              mgmt_in_valid,
@@ -123,6 +120,23 @@ module mgmt_unit
   logic                 push_ready;
 
   // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  // Clears the link's ready and valid flops asynchronously, the rest on
+  // the clock
+  /* verilator lint_off SYNCASYNCNET */
+  logic reset_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  hub_reset_stage u_reset_stage (
+    .clock         (core_clk),
+    .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
+    .local_reset_n (reset_n)
+  );
+
+  // ==========================================================================
   // Input link
   // ==========================================================================
 
@@ -132,7 +146,7 @@ module mgmt_unit
     .WIDTH (29)
   ) u_link_in (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (reset_n),
     .mgmt_in_valid (mgmt_in_valid),
     .mgmt_in_word  (link_word_in),
     .mgmt_in_ready (mgmt_in_ready),
@@ -150,7 +164,7 @@ module mgmt_unit
 
   // Every report arrives over a long wire, so it is registered here first.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       drop_seen            <= '0;
       sync_error_seen      <= 1'b0;
       stream_error_seen    <= 1'b0;
@@ -177,7 +191,7 @@ module mgmt_unit
 
   mgmt_popcount u_drop_count (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (reset_n),
     .bits         (drop_seen),
     .count        (drop_count)
   );
@@ -200,7 +214,7 @@ module mgmt_unit
   assign word_pop = word_valid & ((state == STATE_HEADER) | (state == STATE_WRITE_DATA));
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       state                <= STATE_HEADER;
       object_request_valid <= 1'b0;
       response_phase       <= 1'b0;
@@ -283,7 +297,7 @@ module mgmt_unit
   assign cycles_written = (payload[7:0] == 8'd0) ? 8'd1 : payload[7:0];
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       config_divert_cycles      <= 8'(DIVERT_CYCLES_RESET);
       config_passed_over_cycles <= 8'(PASSED_OVER_RESET);
       event_enable              <= 3'b111;
@@ -308,7 +322,7 @@ module mgmt_unit
     .STEP_BITS (7)
   ) u_dropped_operands (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (reset_n),
     .clear        (read_clear[SELECT_DROPPED]),
     .step         (drop_count),
     .value        (dropped_operands)
@@ -318,7 +332,7 @@ module mgmt_unit
     .STEP_BITS (1)
   ) u_sync_errors (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (reset_n),
     .clear        (read_clear[SELECT_SYNC_ERRORS]),
     .step         (sync_error_seen),
     .value        (sync_errors)
@@ -328,7 +342,7 @@ module mgmt_unit
     .STEP_BITS (1)
   ) u_stream_errors (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (reset_n),
     .clear        (read_clear[SELECT_STREAM_ERRORS]),
     .step         (stream_error_seen),
     .value        (stream_errors)
@@ -338,7 +352,7 @@ module mgmt_unit
     .STEP_BITS (1)
   ) u_discarded_words (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (reset_n),
     .clear        (read_clear[SELECT_DISCARDED]),
     .step         (discard_seen),
     .value        (discarded_words)
@@ -399,7 +413,7 @@ module mgmt_unit
 
   mgmt_events u_events (
     .core_clk               (core_clk),
-    .core_reset_n           (core_reset_n),
+    .core_reset_n           (reset_n),
     .event_enable           (event_enable),
     .drop_seen              (drop_seen),
     .sync_error_seen        (sync_error_seen),
@@ -423,7 +437,7 @@ module mgmt_unit
 
   mgmt_link_out u_link_out (
     .core_clk       (core_clk),
-    .core_reset_n   (core_reset_n),
+    .core_reset_n   (reset_n),
     .push_valid     (push_valid),
     .push_word      (push_word),
     .push_ready     (push_ready),

@@ -37,6 +37,16 @@ module operand_bus
   localparam int ITEMS = 2 * BUS_PORTS;
   localparam int DEPTH = operand_buffer_depth(LANES);
 
+  // Local reset
+  logic reset_n;
+
+  hub_reset_stage u_reset_stage (
+    .clock         (core_clk),
+    .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
+    .local_reset_n (reset_n)
+  );
+
   // Item k < PORTS is the oldest open entry of port k, item PORTS + d the
   // head of the queue list of destination d
 
@@ -124,7 +134,7 @@ module operand_bus
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         order_valid[k] <= '0;
       end else begin
         order_valid[k] <= shifted_valid | place;
@@ -226,7 +236,7 @@ module operand_bus
   // Slot credits come from the far ports and are registered here, at the
   // edge where the port's merge moves the operand out of its slot
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       credit   <= '1;
       returned <= '0;
     end else begin
@@ -273,7 +283,7 @@ module operand_bus
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       stall_count <= '0;
       stalled     <= '0;
     end else begin
@@ -321,7 +331,7 @@ module operand_bus
 
   bus_queue u_queue (
     .core_clk         (core_clk),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (reset_n),
     .scan_en          (scan_en),
     .divert_take      (divert_take),
     .divert_mask      (divert_mask),
@@ -400,7 +410,7 @@ module operand_bus
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       wait_count  <= '0;
       passed_over <= '0;
     end else begin
@@ -425,7 +435,7 @@ module operand_bus
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       reserve_active <= 1'b0;
     end else if (reserve_active) begin
       reserve_active <= !reserve_taken && |(reserve_select & item_waiting);
@@ -526,7 +536,7 @@ module operand_bus
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       anchor <= '0;
     end else if (|eligible[0]) begin
       if (!favored[0]) begin
@@ -565,7 +575,7 @@ module operand_bus
   // The port grants are kept twice: port_grant for the arbitration, and
   // data_grant for the lane data select and the grant wires to the ports
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       port_grant   <= '0;
       data_grant   <= '0;
       list_grant   <= '0;
@@ -637,7 +647,7 @@ module operand_bus
   assign lane_zero_type = lane_type_next[0];
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       read_pending <= 1'b0;
       lane_valid   <= '0;
     end else begin

@@ -9,7 +9,8 @@ module stream_gather_group
   parameter int COLUMN = 0
 ) (
   input  logic                 clock,
-  input  logic                 reset_n,
+  input  logic                 group_reset_n,
+  input  logic                 test_enable,
 
   // Ports of the column, local index = row
   input  logic [7:0]           request_valid,
@@ -37,6 +38,7 @@ module stream_gather_group
   input  logic                 entry_taken
 );
 
+  logic       reset_n;
   logic [7:0] take_delayed;
   logic [7:0] eligible;
   logic [7:0] eligible_held;
@@ -51,6 +53,14 @@ module stream_gather_group
   logic [63:0] selected_word0;
   logic [63:0] selected_word1;
   logic [5:0]  selected_tag;
+
+  // Local reset, since the group sits at its column
+  hub_reset_stage u_reset_stage (
+    .clock         (clock),
+    .reset_n       (group_reset_n),
+    .test_enable   (test_enable),
+    .local_reset_n (reset_n)
+  );
 
   // Eligibility per port
   for (genvar row = 0; row < 8; row++) begin : g_port

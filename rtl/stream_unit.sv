@@ -10,6 +10,7 @@ module stream_unit
   input  logic                   core_reset_n,
   input  logic                   mem_clk,
   input  logic                   mem_reset_n,
+  input  logic                   scan_en,
 
   // Descriptor and write data gather
   input  logic [CORES-1:0]       stream_request_valid,
@@ -67,6 +68,20 @@ module stream_unit
 );
 
   // --------------------------------------------------------------------------
+  // Local reset
+  // --------------------------------------------------------------------------
+
+  // The column gather groups stand apart and make their own copies
+  logic reset_n;
+
+  hub_reset_stage u_reset_stage (
+    .clock         (core_clk),
+    .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
+    .local_reset_n (reset_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Shared signals
   // --------------------------------------------------------------------------
 
@@ -114,7 +129,8 @@ module stream_unit
 
     stream_gather_group #(.COLUMN(column)) u_group (
       .clock           (core_clk),
-      .reset_n         (core_reset_n),
+      .group_reset_n   (core_reset_n),
+      .test_enable     (scan_en),
       .request_valid   (valid),
       .request_is_data (is_data),
       .request_word0   (word0),
@@ -184,7 +200,7 @@ module stream_unit
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       entry_taken   <= '0;
       last_group    <= '0;
       second_valid  <= 1'b0;
@@ -339,7 +355,7 @@ module stream_unit
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       decode_step     <= '0;
       descriptor_busy <= 1'b0;
       answer_valid    <= 1'b0;
@@ -394,7 +410,7 @@ module stream_unit
   assign order_pop  = (order_count != 3'd0) && !start_pending[order_engine[order_head]];
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       order_count   <= '0;
       order_head    <= '0;
       order_tail    <= '0;
@@ -423,7 +439,7 @@ module stream_unit
     assign engine_load[e] = answer_pop && answer_accepted && answer_engine == e[1:0];
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         sequence_number[e] <= '0;
       end else if (engine_load[e]) begin
         sequence_number[e] <= sequence_number[e] + 4'd1;
@@ -467,7 +483,7 @@ module stream_unit
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     stream_engine u_engine (
       .clock             (core_clk),
-      .reset_n           (core_reset_n),
+      .reset_n           (reset_n),
       .operational       (operational),
       .abort_request     (abort),
       .clear             (core_clear),
@@ -528,7 +544,7 @@ module stream_unit
 
   stream_delivery u_delivery (
     .clock                 (core_clk),
-    .reset_n               (core_reset_n),
+    .reset_n               (reset_n),
     .source_valid          ({message_valid, answer_valid}),
     .source_type           ({message_type, TYPE_STREAM_ACCEPT}),
     .source_tag            ({message_tag, answer_accepted ? {answer_engine, sequence_number[answer_engine]} : 6'd0}),
@@ -568,7 +584,7 @@ module stream_unit
 
   stream_buffer u_buffer (
     .core_clk             (core_clk),
-    .core_reset_n         (core_reset_n),
+    .core_reset_n         (reset_n),
     .core_idle            (&engine_idle),
     .core_operational     (operational),
     .core_abort           (abort),

@@ -6,6 +6,8 @@
 module sync_gather (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         group_reset_n,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic [63:0]  sync_request_valid,
   input  logic [127:0] sync_request_kind,
@@ -73,7 +75,8 @@ module sync_gather (
 
     sync_gather_group u_group (
       .clock          (clock),
-      .reset_n        (reset_n),
+      .group_reset_n  (group_reset_n),
+      .test_enable    (test_enable),
       .enable         (enable),
       .request_valid  (column_valid),
       .request_kind   (column_kind),

@@ -5,7 +5,8 @@
 
 module sync_gather_group (
   input  logic        clock,
-  input  logic        reset_n,
+  input  logic        group_reset_n,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic [7:0]  request_valid,
   input  logic [15:0] request_kind,
@@ -18,6 +19,7 @@ module sync_gather_group (
   output logic [9:0]  group_object
 );
 
+  logic       reset_n;
   logic [7:0] eligible;
   logic [6:0] last_grant;
   logic [7:0] above;
@@ -31,6 +33,14 @@ module sync_gather_group (
   logic [1:0] grant_kind;
   logic [9:0] grant_object;
   logic [2:0] grant_row;
+
+  // Local reset, since the group sits at its column
+  hub_reset_stage u_reset_stage (
+    .clock         (clock),
+    .reset_n       (group_reset_n),
+    .test_enable   (test_enable),
+    .local_reset_n (reset_n)
+  );
 
   // The valid inputs are registered before the round robin. A port holds
   // its request until the take, so a registered valid never names a port

@@ -86,10 +86,14 @@ module sync_manager (
   logic         wait_clock;
   logic         wait_clock_enable;
 
-  // Local copy of the reset, so that its fan-out starts beside the manager
-  always_ff @(posedge core_clk) begin
-    reset_n <= core_reset_n;
-  end
+  // Local copy of the reset, so that its fan-out starts beside the manager.
+  // The column groups of the gather make their own.
+  hub_reset_stage u_reset_stage (
+    .clock         (core_clk),
+    .reset_n       (core_reset_n),
+    .test_enable   (scan_en),
+    .local_reset_n (reset_n)
+  );
 
   // Table sweep after reset: four entries a cycle, requests held meanwhile
   always_ff @(posedge core_clk) begin
@@ -132,6 +136,8 @@ module sync_manager (
   sync_gather u_gather (
     .clock                 (core_clk),
     .reset_n               (reset_n),
+    .group_reset_n         (core_reset_n),
+    .test_enable           (scan_en),
     .enable                (!sweep_busy),
     .sync_request_valid    (sync_request_valid),
     .sync_request_kind     (sync_request_kind),
