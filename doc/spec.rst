@@ -760,7 +760,12 @@ in the engine's region of the read buffer before each burst is issued. Writes
 are issued once the words of the whole burst are in the write buffer. The AXI
 ID is ``{2'b00, engine}``. The read and write address channels each take the
 engines in round-robin order, and up to 4 write bursts wait for their data
-beats in order. An error response (resp[1] high) on any read beat or write
+beats in order. Each address channel grants a burst into its output register,
+or into a skid register beside it while the output waits for its ready, and
+grants no further burst while the skid register is full. The ready inputs
+therefore load only these two registers. Because a write burst counts as
+granted once it is in the skid register, its first data beats may leave
+before its address, which AXI allows. An error response (resp[1] high) on any read beat or write
 response marks the transfer. The transfer still runs to its end, a read
 delivers every word, and STREAM_DONE then carries status 1.
 

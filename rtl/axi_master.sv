@@ -152,12 +152,24 @@ module axi_master
   // Read address channel
   // --------------------------------------------------------------------------
 
-  logic [1:0] read_last;
-  logic       read_pick_valid;
-  logic [1:0] read_pick;
-  logic       read_slot_free;
+  logic [1:0]  read_last;
+  logic        read_pick_valid;
+  logic [1:0]  read_pick;
+  logic        read_slot_free;
+  logic        read_push;
+  logic        read_output_free;
+  logic        read_skid_valid;
+  logic [1:0]  read_skid_engine;
+  logic [47:0] read_skid_address;
+  logic [7:0]  read_skid_length;
+  logic [7:0]  read_pick_length;
 
-  assign read_slot_free = !axi_arvalid || axi_arready;
+  // A burst is granted into the output register, or into a skid register
+  // while the output waits for arready. The grant then depends on flops
+  // only, and arready reaches just these two registers.
+  assign read_slot_free   = !read_skid_valid;
+  assign read_push        = read_slot_free && read_pick_valid;
+  assign read_output_free = !axi_arvalid || axi_arready;
 
   always_comb begin
     read_pick_valid = 1'b0;
@@ -175,24 +187,43 @@ module axi_master
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       axi_arvalid <= 1'b0;
-    end else if (read_slot_free) begin
-      axi_arvalid <= read_pick_valid;
+    end else if (read_output_free) begin
+      axi_arvalid <= read_skid_valid || read_push;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || read_output_free) begin
+      read_skid_valid <= 1'b0;
+    end else if (read_push) begin
+      read_skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_last <= '0;
-    end else if (read_slot_free && read_pick_valid) begin
+    end else if (read_push) begin
       read_last <= read_pick;
     end
   end
 
+  assign read_pick_length = {3'd0, burst_length[read_pick] - 5'd1};
+
   always_ff @(posedge clock) begin
-    if (read_slot_free && read_pick_valid) begin
-      axi_arid   <= {2'b00, read_pick};
-      axi_araddr <= burst_address[read_pick];
-      axi_arlen  <= {3'd0, burst_length[read_pick] - 5'd1};
+    if (read_push) begin
+      read_skid_engine  <= read_pick;
+      read_skid_address <= burst_address[read_pick];
+      read_skid_length  <= read_pick_length;
+    end
+  end
+
+  // arready only enables the load, the skid bit selects the source
+  always_ff @(posedge clock) begin
+    if (read_output_free && (read_skid_valid || read_push)) begin
+      axi_arid   <= {2'b00, read_skid_valid ? read_skid_engine : read_pick};
+      axi_araddr <= read_skid_valid ? read_skid_address : burst_address[read_pick];
+      axi_arlen  <= read_skid_valid ? read_skid_length : read_pick_length;
     end
   end
 
@@ -200,19 +231,27 @@ module axi_master
   // Write address channel and write queue
   // --------------------------------------------------------------------------
 
-  logic [1:0] write_last;
-  logic       write_pick_valid;
-  logic [1:0] write_pick;
-  logic       write_slot_free;
-  logic [2:0] queue_count;
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [1:0] queue_engine [WRITE_QUEUE_DEPTH];
-  logic [4:0] queue_length [WRITE_QUEUE_DEPTH];
-  logic       queue_push;
-  logic       queue_pop;
+  logic [1:0]  write_last;
+  logic        write_pick_valid;
+  logic [1:0]  write_pick;
+  logic        write_slot_free;
+  logic        write_output_free;
+  logic        write_skid_valid;
+  logic [1:0]  write_skid_engine;
+  logic [47:0] write_skid_address;
+  logic [7:0]  write_skid_length;
+  logic [7:0]  write_pick_length;
+  logic [2:0]  queue_count;
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [1:0]  queue_engine [WRITE_QUEUE_DEPTH];
+  logic [4:0]  queue_length [WRITE_QUEUE_DEPTH];
+  logic        queue_push;
+  logic        queue_pop;
 
-  assign write_slot_free = (!axi_awvalid || axi_awready) && queue_count != 3'(WRITE_QUEUE_DEPTH);
+  // Granted as on the read side, through a skid register beside the output
+  assign write_slot_free   = !write_skid_valid && queue_count != 3'(WRITE_QUEUE_DEPTH);
+  assign write_output_free = !axi_awvalid || axi_awready;
 
   always_comb begin
     write_pick_valid = 1'b0;
@@ -232,8 +271,16 @@ module axi_master
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       axi_awvalid <= 1'b0;
-    end else if (!axi_awvalid || axi_awready) begin
-      axi_awvalid <= queue_push;
+    end else if (write_output_free) begin
+      axi_awvalid <= write_skid_valid || queue_push;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || write_output_free) begin
+      write_skid_valid <= 1'b0;
+    end else if (queue_push) begin
+      write_skid_valid <= 1'b1;
     end
   end
 
@@ -245,11 +292,21 @@ module axi_master
     end
   end
 
+  assign write_pick_length = {3'd0, burst_length[write_pick] - 5'd1};
+
   always_ff @(posedge clock) begin
     if (queue_push) begin
-      axi_awid   <= {2'b00, write_pick};
-      axi_awaddr <= burst_address[write_pick];
-      axi_awlen  <= {3'd0, burst_length[write_pick] - 5'd1};
+      write_skid_engine  <= write_pick;
+      write_skid_address <= burst_address[write_pick];
+      write_skid_length  <= write_pick_length;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_output_free && (write_skid_valid || queue_push)) begin
+      axi_awid   <= {2'b00, write_skid_valid ? write_skid_engine : write_pick};
+      axi_awaddr <= write_skid_valid ? write_skid_address : burst_address[write_pick];
+      axi_awlen  <= write_skid_valid ? write_skid_length : write_pick_length;
     end
   end
 
@@ -474,6 +531,8 @@ module axi_master
   assign idle = (engine_open == '0)
              && !axi_arvalid
              && !axi_awvalid
+             && !read_skid_valid
+             && !write_skid_valid
              && !axi_wvalid
              && (queue_count == 3'd0)
              && !skid_valid
