@@ -102,7 +102,7 @@ module bus_queue
     end else begin
       copy_mask        <= copy_mask_next;
       copy_list_onehot <= copy_list_next;
-      copy_count <= copy_count - 4'(writing) + (divert_take ? (divert_multicast ? 4'd8 : 4'd1) : 4'd0);
+      copy_count <= copy_count_next;
     end
   end
 
@@ -112,24 +112,45 @@ module bus_queue
 
   // The copy register must be free when the next operand arrives, so a
   // divert still in flight leaves room only behind a single unicast copy.
-  // Entries still owed to copies count as taken.
-  logic [COUNT_BITS-1:0] owed;
+  // Entries still owed to copies count as taken. The checks are made a
+  // cycle ahead from the next counts, once for a cycle without a divert
+  // and once for a cycle that takes a unicast, and registered, so that the
+  // arbitration reads flops and the divert of that cycle only selects.
+  logic [3:0]            copy_count_next;
+  logic [COUNT_BITS-1:0] free_count_next;
+  logic [COUNT_BITS-1:0] owed_next;
+  logic                  admit_idle_unicast;
+  logic                  admit_idle_multicast;
+  logic                  admit_after_unicast;
+  logic                  admit_after_multicast;
 
-  assign owed = COUNT_BITS'(copy_count) + COUNT_BITS'(divert_take);
+  assign copy_count_next = copy_count - 4'(writing) + (divert_take ? (divert_multicast ? 4'd8 : 4'd1) : 4'd0);
+  assign free_count_next = free_count - COUNT_BITS'(writing) + COUNT_BITS'(|head_take);
+  assign owed_next       = COUNT_BITS'(copy_count_next);
 
-  logic room_unicast;
-  logic room_multicast;
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      admit_idle_unicast    <= 1'b1;
+      admit_idle_multicast  <= 1'b1;
+      admit_after_unicast   <= 1'b1;
+      admit_after_multicast <= 1'b1;
+    end else begin
+      admit_idle_unicast    <= (copy_count_next <= 4'd2) && free_count_next >= owed_next + COUNT_BITS'(1);
+      admit_idle_multicast  <= (copy_count_next <= 4'd2) && free_count_next >= owed_next + COUNT_BITS'(BUS_PORTS);
+      admit_after_unicast   <= (copy_count_next <= 4'd1) && free_count_next >= owed_next + COUNT_BITS'(2);
+      admit_after_multicast <= (copy_count_next <= 4'd1)
+                            && free_count_next >= owed_next + COUNT_BITS'(BUS_PORTS + 1);
+    end
+  end
 
-  assign room_unicast   = free_count >= owed + COUNT_BITS'(1);
-  assign room_multicast = free_count >= owed + COUNT_BITS'(BUS_PORTS);
-
+  // A multicast in flight admits nothing
   always_comb begin
     if (divert_take) begin
-      accept_unicast   = !divert_multicast && (copy_count <= 4'd1) && room_unicast;
-      accept_multicast = !divert_multicast && (copy_count <= 4'd1) && room_multicast;
+      accept_unicast   = !divert_multicast && admit_after_unicast;
+      accept_multicast = !divert_multicast && admit_after_multicast;
     end else begin
-      accept_unicast   = (copy_count <= 4'd2) && room_unicast;
-      accept_multicast = (copy_count <= 4'd2) && room_multicast;
+      accept_unicast   = admit_idle_unicast;
+      accept_multicast = admit_idle_multicast;
     end
   end
 
@@ -230,7 +251,7 @@ module bus_queue
         allocation_valid <= !pool_empty || taking;
       end
       free       <= (free & ~(refill ? pool_first : '0)) | (recycle ? '0 : take_onehot);
-      free_count <= free_count - COUNT_BITS'(writing) + COUNT_BITS'(taking);
+      free_count <= free_count_next;
     end
   end
 
@@ -241,6 +262,7 @@ module bus_queue
   logic [LISTS-1:0]      popping;
   logic [LISTS-1:0]      appending;
   logic [LISTS-1:0]      emptying;
+  logic [LISTS-1:0]      filled_next;
   logic [ENTRY_BITS-1:0] copy_tail;
   logic                  linking;
 
@@ -255,6 +277,8 @@ module bus_queue
       end
     end
   end
+
+  assign filled_next = (filled & ~emptying) | appending;
 
   // Link behind the tail of a filled list. The link is also written when
   // that tail leaves in the same cycle, which is harmless: the freed entry
@@ -286,11 +310,27 @@ module bus_queue
     if (!core_reset_n) begin
       filled <= '0;
     end else begin
-      filled <= (filled & ~emptying) | appending;
+      filled <= filled_next;
     end
   end
 
-  assign head_valid = filled;
-  assign list_busy  = filled | copy_mask;
+  // The arbiter reads its own copies of the list flags, loaded from the
+  // same next state as the flags above, so that the copies can sit beside
+  // the arbiter while the lists stay beside the macros
+  logic [LISTS-1:0] head_ready;
+  logic [LISTS-1:0] busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      head_ready <= '0;
+      busy       <= '0;
+    end else begin
+      head_ready <= filled_next;
+      busy       <= filled_next | copy_mask_next;
+    end
+  end
+
+  assign head_valid = head_ready;
+  assign list_busy  = busy;
 
 endmodule
