@@ -356,10 +356,21 @@ module stream_engine
     end
   end
 
+  logic [5:0] block_index_next;
+
+  always_comb begin
+    block_index_next = block_index;
+    if (load && state == IDLE) begin
+      block_index_next = '0;
+    end else if (step_word && block_end) begin
+      block_index_next = (block_index + 6'd1) & index_mask;
+    end
+  end
+
   always_ff @(posedge clock) begin
+    block_index <= block_index_next;
     if (load && state == IDLE) begin
       start_index <= '0;
-      block_index <= '0;
       words_left  <= {1'b0, load_beats_minus1, 2'b11} + 11'd1;
       blocks_left <= {1'b0, load_count_minus1} + 13'd1;
     end else begin
@@ -370,7 +381,6 @@ module stream_engine
         if (block_end) begin
           words_left  <= block_words;
           blocks_left <= blocks_left - 13'd1;
-          block_index <= (block_index + 6'd1) & index_mask;
         end else begin
           words_left <= words_left - 11'd1;
         end
@@ -384,9 +394,10 @@ module stream_engine
 
   logic       next_core_differs;
   logic       buffer_full;
+  logic [5:0] take_beat_next;
 
   assign next_core_differs = (core_of(pattern, target, (block_index + 6'd1) & index_mask) != core_of(pattern, target, block_index));
-  assign buffer_full       = (6'(take_beat - write_drained) >= 6'd32);
+  assign take_beat_next    = take_beat + 6'((gather_take && take_lane == 2'd3) ? 1 : 0);
 
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
@@ -396,11 +407,9 @@ module stream_engine
       core_changed <= 1'b0;
     end else begin
       in_flight <= in_flight + {2'd0, gather_take} - {2'd0, gather_written};
+      take_beat <= take_beat_next;
       if (gather_take) begin
         take_lane <= take_lane + 2'd1;
-        if (take_lane == 2'd3) begin
-          take_beat <= take_beat + 6'd1;
-        end
       end
       if (step_word && hold_write && block_end && next_core_differs) begin
         core_changed <= 1'b1;
@@ -410,12 +419,25 @@ module stream_engine
     end
   end
 
-  // The gather registers its view of these signals at the ports, so they
-  // are taken straight from the state here.
+  // The gather groups sit at the columns, up to the full width away, so the
+  // signals toward them come from flops through a few gates. The full flag
+  // is registered from the next take count and the drained count of this
+  // cycle, so it may hold a take one cycle longer than needed, never less.
+  always_ff @(posedge clock) begin
+    if (!reset_n || clear) begin
+      buffer_full <= 1'b0;
+    end else begin
+      buffer_full <= 6'(take_beat_next - write_drained) >= 6'd32;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    gather_core <= core_of(pattern, target, block_index_next);
+  end
+
   assign gather_active = hold_write && (state == START || state == RUN || state == FINISH) && operational;
   assign gather_enable = hold_write && (state == RUN) && !buffer_full && !core_changed && operational;
   assign gather_tag    = tag;
-  assign gather_core   = core_of(pattern, target, block_index);
 
   assign idle = (state == IDLE) && (queue_count == 2'd0);
 
