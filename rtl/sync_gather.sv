@@ -13,8 +13,7 @@ module sync_gather (
   input  logic [127:0] sync_request_kind,
   input  logic [639:0] sync_request_object,
   output logic [63:0]  sync_request_take,
-  input  logic [63:0]  slot_busy,
-  input  logic [63:0]  pending,
+  input  logic [63:0]  blocked_next,
   input  logic         inflight_clear,
   input  logic [7:0]   inflight_clear_row,
   input  logic [7:0]   inflight_clear_column,
@@ -56,6 +55,18 @@ module sync_gather (
   logic [63:0] inflight_flag;
   logic [63:0] inflight_set;
   logic [63:0] inflight_reset;
+  logic [63:0] blocked;
+
+  // A second register of the cores whose slot is busy or whose answer is
+  // pending, loaded from the same next state as the walker's and the wait
+  // table's, so that it sits beside the gather
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      blocked <= 64'd0;
+    end else begin
+      blocked <= blocked_next;
+    end
+  end
 
   // Column groups: group k holds ports k, 8+k, ..., 56+k
   for (genvar k = 0; k < 8; k++) begin : g_group
@@ -70,7 +81,7 @@ module sync_gather (
       assign column_kind[2 * r +: 2] = sync_request_kind[2 * (8 * r + k) +: 2];
       assign column_object[10 * r +: 10] = sync_request_object[10 * (8 * r + k) +: 10];
       assign sync_request_take[8 * r + k] = column_take[r];
-      assign column_blocked[r] = slot_busy[8 * r + k] | pending[8 * r + k] | inflight_flag[8 * r + k];
+      assign column_blocked[r] = blocked[8 * r + k] | inflight_flag[8 * r + k];
     end
 
     sync_gather_group u_group (

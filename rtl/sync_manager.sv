@@ -82,7 +82,8 @@ module sync_manager (
   logic         pipeline_busy;
   logic         pick_valid;
   logic [63:0]  pick;
-  logic [63:0]  slot_busy;
+  logic [63:0]  slot_busy_next;
+  logic [63:0]  pending_next;
   logic         wait_clock;
   logic         wait_clock_enable;
 
@@ -143,8 +144,7 @@ module sync_manager (
     .sync_request_kind     (sync_request_kind),
     .sync_request_object   (sync_request_object),
     .sync_request_take     (sync_request_take),
-    .slot_busy             (slot_busy),
-    .pending               (pending),
+    .blocked_next          (slot_busy_next | pending_next),
     .inflight_clear        (done_valid),
     .inflight_clear_row    (done_row),
     .inflight_clear_column (done_column),
@@ -248,6 +248,7 @@ module sync_manager (
     .wait_lock      (wait_lock),
     .wait_object    (wait_object),
     .pending        (pending),
+    .pending_next   (pending_next),
     .next_core      (next_core)
   );
 
@@ -270,7 +271,7 @@ module sync_manager (
     .sync_response_valid (sync_response_valid),
     .sync_response_type  (sync_response_type),
     .sync_response_data  (sync_response_data),
-    .slot_busy           (slot_busy)
+    .slot_busy_next      (slot_busy_next)
   );
 
 endmodule

@@ -23,9 +23,10 @@ module sync_release_walker
   output logic [63:0]  sync_response_valid,
   output logic [3:0]   sync_response_type,
   output logic [15:0]  sync_response_data,
-  output logic [63:0]  slot_busy
+  output logic [63:0]  slot_busy_next
 );
 
+  logic [63:0] slot_busy;
   logic [63:0] eligible;
   logic [63:0] ranked;
   logic [63:0] ranked_first;
@@ -80,6 +81,8 @@ module sync_release_walker
     assign error_select[c] = error_valid && (error_core == 6'(c));
   end
 
+  assign slot_busy_next = (slot_busy & ~sync_slot_free) | error_select | pick;
+
   // Response register: an error answer or the picked core's grant or release.
   // The pick is suppressed in the cycle before an error answer, so they never
   // meet here.
@@ -93,7 +96,7 @@ module sync_release_walker
       end else begin
         sync_response_valid <= pick;
       end
-      slot_busy <= (slot_busy & ~sync_slot_free) | error_select | pick;
+      slot_busy <= slot_busy_next;
     end
   end
 

@@ -22,6 +22,7 @@ module sync_wait_table (
   output logic [63:0]  wait_lock,
   output logic [639:0] wait_object,
   output logic [63:0]  pending,
+  output logic [63:0]  pending_next,
   output logic [383:0] next_core
 );
 
@@ -42,6 +43,8 @@ module sync_wait_table (
     assign grant_select[c] = grant_valid && (grant_core == 6'(c));
   end
 
+  assign pending_next = (pending & ~clear) | grant_select | match;
+
   // Wait and pending bits
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -49,7 +52,7 @@ module sync_wait_table (
       pending <= 64'd0;
     end else begin
       wait_valid <= (wait_valid & ~clear) | set_select;
-      pending <= (pending & ~clear) | grant_select | match;
+      pending <= pending_next;
     end
   end
 
