@@ -514,7 +514,10 @@ Events wait in a queue of 8. Each kind has one waiting place (one for each
 port for dropped operands). An event whose place is still taken is counted
 but not sent, so a burst of errors from one source gives at least one packet.
 Waiting sync errors go first, then stream errors, then dropped operands in
-round-robin order of the ports.
+round-robin order of the ports. A dropped-operand event is chosen one cycle
+before it enters the queue, from the ports waiting then, and at most one
+enters every second cycle. A drop that arrives in that cycle waits for a
+later turn even where the round robin would have put it first.
 
 6.4 Object entry
 ----------------

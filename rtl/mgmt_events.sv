@@ -57,6 +57,9 @@ module mgmt_events
   logic [5:0]        stream_waiting_core;
   logic [CORES-1:0]  drop_waiting;
   logic [CORES-1:0]  drop_mask;
+  logic              pick_held_valid;
+  logic [CORES-1:0]  pick_held;
+  logic [CORES-1:0]  mask_held;
 
   logic              room;
   logic              sync_new;
@@ -89,7 +92,7 @@ module mgmt_events
   assign stream_new  = stream_error_seen & event_enable[2];
   assign take_sync   = room & sync_waiting;
   assign take_stream = room & ~sync_waiting & stream_waiting;
-  assign take_drop   = room & ~sync_waiting & ~stream_waiting & (drop_waiting != '0);
+  assign take_drop   = room & ~sync_waiting & ~stream_waiting & pick_held_valid;
 
   // Round robin over the waiting drops: ports above the last one taken
   // first, then from port 0.
@@ -98,6 +101,23 @@ module mgmt_events
   assign below_all    = lower_set(drop_waiting);
   assign use_masked   = (drop_masked != '0);
   assign pick         = use_masked ? (drop_masked & ~below_masked) : (drop_waiting & ~below_all);
+
+  // The pick is registered and taken in the next cycle, so the 64-port
+  // round robin ends in flops. A pick made before a take is stale and is not
+  // used, so drops leave at most every second cycle. Drops that arrive in
+  // between only add waiting ports, so a held pick still names one.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      pick_held_valid <= 1'b0;
+    end else begin
+      pick_held_valid <= (drop_waiting != '0) && !take_drop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pick_held <= pick;
+    mask_held <= use_masked ? below_masked : below_all;
+  end
 
   // Waiting places. A new event whose place is still taken is counted by
   // the status registers but never sent.
@@ -110,9 +130,9 @@ module mgmt_events
     end else begin
       sync_waiting   <= sync_new | (sync_waiting & ~take_sync);
       stream_waiting <= stream_new | (stream_waiting & ~take_stream);
-      drop_waiting   <= (drop_waiting & ~(take_drop ? pick : '0)) | (drop_seen & {CORES{event_enable[0]}});
+      drop_waiting   <= (drop_waiting & ~(take_drop ? pick_held : '0)) | (drop_seen & {CORES{event_enable[0]}});
       if (take_drop) begin
-        drop_mask <= use_masked ? below_masked : below_all;
+        drop_mask <= mask_held;
       end
     end
   end
@@ -138,7 +158,7 @@ module mgmt_events
   always_ff @(posedge core_clk) begin
     chosen_kind <= take_sync ? KIND_SYNC : (take_stream ? KIND_STREAM : KIND_DROP);
     chosen_core <= take_sync ? sync_waiting_core : stream_waiting_core;
-    chosen_drop <= pick;
+    chosen_drop <= pick_held;
   end
 
   assign queue_input = {chosen_kind, (chosen_kind == KIND_DROP) ? encode(chosen_drop) : chosen_core};
