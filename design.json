@@ -3,6 +3,8 @@
   "files": [
     "rtl/hub_pkg.sv",
     "rtl/axi_master.sv",
+    "rtl/bus_merge.sv",
+    "rtl/bus_pick.sv",
     "rtl/bus_queue.sv",
     "rtl/cluster_hub.sv",
     "rtl/core_port.sv",

@@ -626,17 +626,50 @@ module operand_bus
     end
   end
 
+  // The granted operands merge in a tree of port pairs and then halves of
+  // the bus, so that each stage can sit between the ports it serves
+  localparam int SEND_BITS = DATA_BITS + 2;
+
+  logic [LANES-1:0][PORTS-1:0][SEND_BITS-1:0]   port_send;
+  logic [LANES-1:0][PORTS/2-1:0][SEND_BITS-1:0] pair_send;
+  logic [LANES-1:0][1:0][SEND_BITS-1:0]         half_send;
+  logic [LANES-1:0][SEND_BITS-1:0]              bus_send;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_merge
+    for (genvar k = 0; k < PORTS; k++) begin : g_port
+      assign port_send[l][k] = {port_type[l][k], port_data[l][k]};
+    end
+
+    for (genvar p = 0; p < PORTS / 2; p++) begin : g_pair
+      bus_pick #(.WIDTH(SEND_BITS)) u_pick (
+        .first        (port_send[l][2*p]),
+        .first_grant  (data_grant[l][2*p]),
+        .second       (port_send[l][2*p + 1]),
+        .second_grant (data_grant[l][2*p + 1]),
+        .picked       (pair_send[l][p])
+      );
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      bus_merge #(.WIDTH(SEND_BITS)) u_merge (
+        .first  (pair_send[l][2*h]),
+        .second (pair_send[l][2*h + 1]),
+        .merged (half_send[l][h])
+      );
+    end
+
+    bus_merge #(.WIDTH(SEND_BITS)) u_merge (
+      .first  (half_send[l][0]),
+      .second (half_send[l][1]),
+      .merged (bus_send[l])
+    );
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_here[l] = read_pending && (LANES == 1 || read_lane == l[0]);
-      lane_data_next[l] = lane_here[l] ? read_data : '0;
-      lane_type_next[l] = lane_here[l] ? read_type : '0;
-      for (int k = 0; k < PORTS; k++) begin
-        if (data_grant[l][k]) begin
-          lane_data_next[l] = lane_data_next[l] | port_data[l][k];
-          lane_type_next[l] = lane_type_next[l] | port_type[l][k];
-        end
-      end
+      lane_data_next[l] = (lane_here[l] ? read_data : '0) | bus_send[l][DATA_BITS-1:0];
+      lane_type_next[l] = (lane_here[l] ? read_type : '0) | bus_send[l][DATA_BITS +: 2];
       lane_load[l] = |(port_grant[l] & ~((l == 0) ? divert_grant : '0)) || lane_here[l];
       lane_mask_next[l] = lane_here[l] ? (PORTS'(1) << read_list) : consumed_port[l];
       lane_source_next[l] = lane_here[l] ? read_source : encode(port_grant[l]);
