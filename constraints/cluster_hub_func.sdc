@@ -98,13 +98,16 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$mem_outside  0 [get_ports mem_rst_n]
 
 # Scan ports, idle in this mode
+# No data crosses the scan ports in functional mode, so they get the whole
+# cycle instead of a link budget. They stay timed, because the last flop of
+# a mem_clk chain at the east end drives its scan_out pin at the west edge.
 set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$core_outside -max 270 $scan_inputs
-set_input_delay  {*}$core_outside -min 0   $scan_inputs
-set_output_delay {*}$core_outside -max 270 $scan_outputs
-set_output_delay {*}$core_outside -min 0   $scan_outputs
+set_input_delay  {*}$core_outside -max 0 $scan_inputs
+set_input_delay  {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
