@@ -31,7 +31,12 @@ PNR_CMD         = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 # ----------------------------------------------------------------------------
 
 SIM            := poppy
-SIM_CMD         = $(SIM) sim
+SIM_THREADS    := 4
+SIM_CMD         = $(SIM) sim --threads $(SIM_THREADS)
+SIM_TOP         = --top $(1)
+
+# Netlists run on the kit's cell models with their timing blocks off
+SIM_NO_TIMING  := -nospecify
 
 # ----------------------------------------------------------------------------
 # Equivalence checking
