@@ -167,6 +167,49 @@ early: $(PLACE_DB)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
+# Bench files
+# ----------------------------------------------------------------------------
+
+BENCH_TOP   = $(shell jq -r '.bench.top' design.json)
+BENCH_FILES = $(shell jq -r '.bench.files[]' design.json)
+BENCH_INC   = $(shell jq -r '.bench.inc[]?' design.json)
+BENCH_CLOCK = $(shell jq -r '.clocks[0].period_ns' design.json)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation from X through both resets
+# ----------------------------------------------------------------------------
+
+FOUR_STATE_DIR   := $(BUILD)/four_state
+FOUR_STATE_TOP   := cluster_hub_four_state_tb
+FOUR_STATE_FILES  = $(LINT_MODELS) $(RTL_FILES) $(filter-out tb/cluster_hub_tb.sv,$(BENCH_FILES)) \
+                    tb/$(FOUR_STATE_TOP).sv
+
+.PHONY: four-state test-four-state
+
+# FOUR_STATE_ARGS takes plusargs, such as +skip_reset=mem for a bad case
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@test -n "$(RTL_FILES)" || { echo "four-state: no RTL files"; exit 1; }
+	$(SIM_CMD) $(call SIM_TOP,$(FOUR_STATE_TOP)) $(FOUR_STATE_FILES) $(FOUR_STATE_ARGS) \
+	  > $(FOUR_STATE_DIR)/run$(FOUR_STATE_CASE).log 2>&1 \
+	  || { grep -E "UNKNOWN|ERROR|domain|traffic|answers|FOUR-STATE" $(FOUR_STATE_DIR)/run$(FOUR_STATE_CASE).log; exit 1; }
+	@grep -E "resets|domain|traffic|answers" $(FOUR_STATE_DIR)/run$(FOUR_STATE_CASE).log
+	@grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/run$(FOUR_STATE_CASE).log || \
+	   { echo "four-state: no FOUR-STATE PASS in the log"; exit 1; }
+
+# The check must fail when either reset pin is never asserted
+test-four-state:
+	@for pin in core mem; do \
+	   if $(MAKE) --no-print-directory four-state FOUR_STATE_ARGS=+skip_reset=$$pin FOUR_STATE_CASE=_no_$$pin \
+	        > /dev/null 2>&1; then \
+	     echo "four-state passed with $${pin}_rst_n never asserted"; exit 1; \
+	   fi; \
+	   grep -m 3 UNKNOWN $(FOUR_STATE_DIR)/run_no_$$pin.log || \
+	     { echo "four-state failed with $${pin}_rst_n never asserted, but found no unknown output"; exit 1; }; \
+	 done
+	@echo "four-state fails with either reset never asserted, as it must"
+
+# ----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist and the RTL
 # ----------------------------------------------------------------------------
 
