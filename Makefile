@@ -210,6 +210,70 @@ test-four-state:
 	@echo "four-state fails with either reset never asserted, as it must"
 
 # ----------------------------------------------------------------------------
+# Scan shift through every chain of a netlist
+# ----------------------------------------------------------------------------
+
+# The chains are traced in the netlist for their lengths and inversions, then
+# a pattern of its own is shifted through each chain in the simulator with
+# scan_en high and both resets inactive. The kit ships RVT cell models only,
+# so the LVT and SLVT ones are renamed copies, made outside the repository
+# without the shared primitive tables.
+SCAN_DIR       := $(BUILD)/scan_shift
+SCAN_NETLIST   ?= $(LAYOUT_DIR)/2_place.v
+SCAN_TOP       := cluster_hub_scan_shift_tb
+SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS     := $(SCAN_DIR)/cells
+SCAN_MACROS     = $(filter-out models/ICG%,$(LINT_MODELS))
+SCAN_NEEDS      = $(if $(filter $(LAYOUT_DIR)/2_place.v,$(SCAN_NETLIST)),$(PLACE_DB))
+
+.PHONY: scan-shift test-scan-shift
+
+$(SCAN_CELLS)/copied:
+	rm -rf $(SCAN_CELLS) && mkdir -p $(SCAN_CELLS)
+	for file in $(SCAN_KIT_CELLS)/asap7sc7p5t_*.v $(SCAN_KIT_CELLS)/empty.v; do \
+	  name=$$(basename $$file .v); \
+	  cp $$file $(SCAN_CELLS)/$${name}_R.v; \
+	  for flavor in L SL; do \
+	    sed -e '/^`ifdef _udp_def_/,/^`endif/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" \
+	      $$file > $(SCAN_CELLS)/$${name}_$$flavor.v; \
+	  done; \
+	done
+	touch $@
+
+# SCAN_CASE names the logs of a bad case
+scan-shift: $(SCAN_CELLS)/copied $(SCAN_NEEDS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "scan-shift: $(SCAN_NETLIST)"
+	@status=0; \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_DIR)/chains$(SCAN_CASE).hex \
+	  > $(SCAN_DIR)/chains$(SCAN_CASE).log 2>&1 || status=1; \
+	grep -E "MISS|chains,|SCAN CHAINS" $(SCAN_DIR)/chains$(SCAN_CASE).log || tail -3 $(SCAN_DIR)/chains$(SCAN_CASE).log; \
+	$(SIM_CMD) $(SIM_NO_TIMING) $(call SIM_TOP,$(SCAN_TOP)) $(SCAN_CELLS)/*.v $(SCAN_MACROS) \
+	  $(SCAN_NETLIST) tb/$(SCAN_TOP).sv +chains=$(SCAN_DIR)/chains$(SCAN_CASE).hex \
+	  > $(SCAN_DIR)/shift$(SCAN_CASE).log 2>&1 || status=1; \
+	grep -E "^MISS|chains failed|SCAN SHIFT" $(SCAN_DIR)/shift$(SCAN_CASE).log | head -20; \
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift$(SCAN_CASE).log || status=1; \
+	exit $$status
+
+# The shift must fail on a netlist with two links swapped between chains
+# and on one with a link cut, in the simulation and not only in the trace
+test-scan-shift: $(SCAN_CELLS)/copied $(SCAN_NEEDS)
+	@for fault in swap cut; do \
+	   python3 tests/cases/scan_netlist_fault.py $(SCAN_NETLIST) $(SCAN_DIR)/fault_$$fault.v --case $$fault || exit 1; \
+	   if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/fault_$$fault.v SCAN_CASE=_$$fault \
+	        > $(SCAN_DIR)/fault_$$fault.log 2>&1; then \
+	     echo "scan-shift passed the netlist with a $$fault fault"; exit 1; \
+	   fi; \
+	   grep "MISS" $(SCAN_DIR)/chains_$$fault.log || \
+	     { echo "the chain trace did not see the $$fault fault"; exit 1; }; \
+	   grep "^MISS chain" $(SCAN_DIR)/shift_$$fault.log || \
+	     { echo "the shift simulation did not fail on the $$fault fault"; exit 1; }; \
+	   rm -f $(SCAN_DIR)/fault_$$fault.v; \
+	 done
+	@echo "scan-shift fails on swapped and on cut links, as it must"
+
+# ----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist and the RTL
 # ----------------------------------------------------------------------------
 
