@@ -2002,6 +2002,18 @@ module cluster_hub_tb;
     cores[26].write_push_delay = 0;
     check_counters("case 4");
 
+    // The memory holds its AXI ready outputs low at random (ready 3 cycles
+    // in 4, then 1 in 4), so that addresses and write beats wait at the
+    // interface. The memory model checks that they stay unchanged meanwhile.
+    for (int mode = 1; mode <= 2; mode++) begin
+      u_memory.ready_mode = mode;
+      run_transfer($sformatf("write, AXI ready mode %0d", mode), 36 + mode, 64'h0080_0000 * mode,
+                   PATTERN_SINGLE, 1, 4, 8, 64'h100, 16'h0000, 40 + mode);
+      run_transfer($sformatf("read back, AXI ready mode %0d", mode), 44 + mode, 64'h0080_0000 * mode,
+                   PATTERN_SINGLE, 0, 4, 8, 64'h100, 16'h0000, 48 + mode);
+    end
+    u_memory.ready_mode = 0;
+
     end_run("stream");
   endtask
 
