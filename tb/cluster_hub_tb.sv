@@ -2408,6 +2408,16 @@ module cluster_hub_tb;
     expect_register(REG_DIVERT_CYCLES, 1, "DIVERT_CYCLES written 0");
     register_write(REG_DIVERT_CYCLES, 32'hFFFF_FF3C);
     expect_register(REG_DIVERT_CYCLES, 32'h3C, "DIVERT_CYCLES upper bits");
+
+    // a register write whose data word comes 4 cycles after its header
+    mgmt.send_queue.push_back({MGMT_REGISTER_WRITE, 44'd0, REG_DIVERT_CYCLES});
+    while (mgmt.send_queue.size() > 0)
+      tick();
+    tick(4);
+    mgmt.send_queue.push_back({32'd0, 32'd7});
+    expect_register(REG_DIVERT_CYCLES, 7, "DIVERT_CYCLES with a late data word");
+    register_write(REG_DIVERT_CYCLES, 32'h3C);
+    expect_register(REG_DIVERT_CYCLES, 32'h3C, "DIVERT_CYCLES written back");
     register_write(REG_PASSED_OVER, 0);
     expect_register(REG_PASSED_OVER, 1, "PASSED_OVER_CYCLES written 0");
     register_write(REG_PASSED_OVER, 200);
