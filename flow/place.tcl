@@ -7,6 +7,7 @@ source flow/settings.tcl
 set input_database $results_dir/1_floorplan.odb
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/reset_tree.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -31,9 +32,13 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 stitch_scan_chains $reports_dir/scan_chains.rpt
 global_connect
 
-# Electrical repair and legal placement
+# Electrical and setup repair, then legal placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0
+build_reset_tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 global_connect

@@ -141,6 +141,11 @@ set synchronizer_second second_stage
 # -----------------------------------------------------------------------------
 
 set place_density    0.62
+
+# Buffer tree of the core reset: cell, most loads of a group, widest group
+set reset_tree_buffer BUFx12f_ASAP7_75t_L
+set reset_tree_group  8
+set reset_tree_span   40.0
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Share of a port band's box that its ports fill in the first pass
