@@ -158,7 +158,7 @@ lint:
 	done
 	yosys -q -p "read_slang $(LINT_MODELS) $(RTL_FILES); hierarchy -top $(TOP); proc; check -assert"
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS)
