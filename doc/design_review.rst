@@ -107,9 +107,10 @@ of section 16.1 of the specification.
        against about 2,900 usable M4 and M6 tracks.
      - high
      - A cut budget of at most 75% of usable tracks, the core sized from the
-       flop count, two stream delivery channels, and no middle cut through
-       more than two queue macros.
-     - place-0 and place-release (global route)
+       flop count, two stream delivery channels, no middle cut through
+       more than two queue macros, and a tree of kept stages that merges the
+       ports' operands toward each bus.
+     - place-0, place-release and place-5dfd6ce (global route)
    * - R10
      - The buffers, slots and registers imply at least 43,600 flops at
        LANES = 2, 15,900 um2, more than the 14,500 um2 planned for all
@@ -228,13 +229,15 @@ target.
    * - R8
      - Passes in ``test=core_reset`` and ``test=mem_reset``.
    * - R9
-     - Open. Without placement regions (place-0) the global route puts
+     - Passes in place-5dfd6ce. Without placement regions (place-0) the global route puts
        3,647 routes across the middle cut on M4 (100% of its tracks) and
        2,238 on M6 (82%), with an overflow of 46,363 tracks. With the ports
        held in regions for the first pass of placement (place-release) it
        puts 3,141 on M4 (86%) and 2,059 on M6 (75%), with an overflow of
-       22,218 tracks. The target of 75% is missed on M4. No more than two
-       macros lie on any vertical cut.
+       22,218 tracks. With the operands merged toward each bus in a tree of
+       port pairs (place-5dfd6ce) it puts 1,801 on M4 (49%) and 1,176 on M6
+       (42%), and the overflow falls to 1,153 tracks. The target is met. No
+       more than two macros lie on any vertical cut.
    * - R10
      - Passes in place-release. The core is sized from the netlist's area,
        524.4 x 175.0 um, and the placed utilization is 55.6% against the 52%
