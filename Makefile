@@ -29,8 +29,8 @@ LANES     ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' 
 RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
-.PHONY: all synth floorplan placement place groute layout pictures lint bench early equivalence model \
-        signoff check-floorplan test-check-floorplan FORCE
+.PHONY: all synth floorplan placement place groute clock regroute layout pictures lint bench \
+        early equivalence model signoff check-floorplan test-check-floorplan FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -77,7 +77,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # Scripts in flow/ that are no stage of their own are read by every stage.
 REVISION      ?= full
 LAYOUT_DIR    := $(BUILD)/$(REVISION)
-STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,floorplan place groute clock route final eco picture))
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,floorplan place groute clock regroute route eco final picture))
 FLOW_COMMON    = $(sort $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)))
 
 LAYOUT_ENV     = REVISION=$(REVISION) NUM_THREADS=$(PNR_THREADS) NETLIST=$(SYNTH_NETLIST) \
@@ -87,14 +87,20 @@ LAYOUT_ENV     = REVISION=$(REVISION) NUM_THREADS=$(PNR_THREADS) NETLIST=$(SYNTH
 FLOORPLAN_DB  := $(LAYOUT_DIR)/1_floorplan.odb
 PLACE_DB      := $(LAYOUT_DIR)/2_place.odb
 GROUTE_DB     := $(LAYOUT_DIR)/3_groute.odb
+CLOCK_DB      := $(LAYOUT_DIR)/4_clock.odb
+REGROUTE_DB   := $(LAYOUT_DIR)/5_regroute.odb
 PLACED_DEF    := $(LAYOUT_DIR)/2_place.def
 
 # place runs the flow through placement and the first global route,
-# placement stops after placement
+# placement stops after placement. The global route of place is the
+# congestion check of the placement. regroute routes again after the
+# clock tree.
 floorplan: $(FLOORPLAN_DB)
 placement: $(PLACE_DB)
 place: $(GROUTE_DB)
 groute: $(GROUTE_DB)
+clock: $(CLOCK_DB)
+regroute: $(REGROUTE_DB)
 layout: $(GROUTE_DB)
 
 # One line below for each stage: its name, the database it writes, the
@@ -111,6 +117,8 @@ endef
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_DB),$(SYNTH_NETLIST),$(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call layout_stage,place,$(PLACE_DB),$(FLOORPLAN_DB)))
 $(eval $(call layout_stage,groute,$(GROUTE_DB),$(PLACE_DB)))
+$(eval $(call layout_stage,clock,$(CLOCK_DB),$(GROUTE_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,regroute,$(REGROUTE_DB),$(CLOCK_DB),$(FUNC_SDC)))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)

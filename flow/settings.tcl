@@ -147,10 +147,44 @@ set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set port_band_density 0.70
 
 # -----------------------------------------------------------------------------
+# Clock trees and timing repair
+# -----------------------------------------------------------------------------
+
+# Tree cells are SLVT buffers of x12 and up, timed on M5's wire values
+# (19 ohm/um) in place of the kit's 51 ohm/um for clocks. The way from the
+# north-west corner is long: buffers up to 250 um apart and a slew aim of
+# 55 ps at the registers (load ratio 1) took the tree from 13-15 levels to
+# 9-13, and its latency from 468-488 ps to 397-422 ps by the tree builder's
+# estimate, in trials on the place-release placement.
+set tree_root_buffer      BUFx24_ASAP7_75t_SL
+set tree_buffers          {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_max_skew         25
+set tree_cluster_size     32
+set tree_cluster_span     50
+set tree_buffer_span      250
+set tree_load_ratio       1.0
+set tree_ndr              half
+
+# Each macro clock pin loads its net with 25 fF, as much as 40 flops, so
+# it gets a buffer of its own, fed from the net that feeds the nearest
+# register leaf buffers, at most this many on one net
+set macro_clock_pins      {clk rclk wclk}
+set macro_clock_buffer    BUFx12f_ASAP7_75t_SL
+set macro_buffers_per_net 4
+
+# Setup repair runs in the functional mode. Hold repair frees scan_en, so
+# that it also pads the scan chains for shift.
+set hold_repair_frees_scan_enable 1
+
+set setup_margin          0
+set hold_margin           10
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-set signal_layers    M2-M7
-set clock_layers     M4-M7
-set top_signal_layer M7
-set layer_adjustment 0.25
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set top_signal_layer   M7
+set layer_adjustment   0.25
+set antenna_margin     30

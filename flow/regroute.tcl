@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# regroute.tcl
+# Global route after the clock tree, with antenna repair
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+set input_database $results_dir/4_clock.odb
+set clock_tree_built 1
+source flow/setup.tcl
+source flow/report.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# -----------------------------------------------------------------------------
+# Overflow from the router's report
+# -----------------------------------------------------------------------------
+
+# The report lists each gcell edge over its capacity with its excess. It
+# holds at most 10,000 edges in each direction, so the sum is a lower bound
+# whenever a direction reaches that count.
+proc overflow_summary {report_file summary_file} {
+  set edges  [dict create Horizontal 0 Vertical 0]
+  set tracks [dict create Horizontal 0 Vertical 0]
+  set source [open $report_file]
+  set direction ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {violation type: (\w+) congestion} $line -> direction]} {
+      dict incr edges $direction
+    } elseif {[regexp {congestion:(\d+)} $line -> excess]} {
+      dict incr tracks $direction $excess
+    }
+  }
+  close $source
+  set summary [open $summary_file w]
+  foreach direction {Horizontal Vertical} {
+    puts $summary [format "%-10s %6d edges %7d tracks" $direction \
+      [dict get $edges $direction] [dict get $tracks $direction]]
+  }
+  set total [expr {[dict get $edges Horizontal] + [dict get $edges Vertical]}]
+  puts $summary "overflow_edges $total"
+  close $summary
+  return $total
+}
+
+# -----------------------------------------------------------------------------
+# Global route and antennas
+# -----------------------------------------------------------------------------
+
+global_route -congestion_report_file $reports_dir/regroute_congestion.rpt -allow_congestion -verbose
+set overflow [overflow_summary $reports_dir/regroute_congestion.rpt $reports_dir/regroute_overflow.rpt]
+puts "Regroute: $overflow gcell edges over capacity"
+
+# The kit's LEF has no antenna rules and no diode cell, so both commands
+# find nothing today. They stay for a kit that has them.
+repair_antennas -ratio_margin $antenna_margin
+check_antennas
+
+# -----------------------------------------------------------------------------
+# Timing on the global routes
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+read_sdc $sdc_file
+stage_report 5_regroute_routed
+
+# Repair is only worth a new route where the route has no overflow, since
+# detailed routing waits for that anyway
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  if {$hold_repair_frees_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports_dir/regroute_congestion.rpt
+  set overflow [overflow_summary $reports_dir/regroute_congestion.rpt $reports_dir/regroute_overflow.rpt]
+  puts "Regroute: $overflow gcell edges over capacity after repair"
+  estimate_parasitics -global_routing
+  stage_report 5_regroute
+}
+
+write_guides $results_dir/5_regroute.guide
+write_db     $results_dir/5_regroute.odb
+write_def    $results_dir/5_regroute.def
