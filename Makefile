@@ -29,8 +29,8 @@ LANES     ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' 
 RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
-.PHONY: all synth floorplan placement place groute clock regroute layout pictures lint bench \
-        early equivalence model signoff check-floorplan test-check-floorplan FORCE
+.PHONY: all synth floorplan placement place groute clock regroute route eco final layout pictures \
+        picture lint bench early equivalence model signoff check-floorplan test-check-floorplan FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -89,19 +89,27 @@ PLACE_DB      := $(LAYOUT_DIR)/2_place.odb
 GROUTE_DB     := $(LAYOUT_DIR)/3_groute.odb
 CLOCK_DB      := $(LAYOUT_DIR)/4_clock.odb
 REGROUTE_DB   := $(LAYOUT_DIR)/5_regroute.odb
+ROUTE_DB      := $(LAYOUT_DIR)/6_route.odb
+ECO_DB        := $(LAYOUT_DIR)/7_eco.odb
+FINAL_DB      := $(LAYOUT_DIR)/final.odb
+FINAL_DEF     := $(LAYOUT_DIR)/final.def
+FINAL_GDS     := $(LAYOUT_DIR)/final.gds
 PLACED_DEF    := $(LAYOUT_DIR)/2_place.def
 
 # place runs the flow through placement and the first global route,
 # placement stops after placement. The global route of place is the
 # congestion check of the placement. regroute routes again after the
-# clock tree.
+# clock tree, and detailed routing starts from that one.
 floorplan: $(FLOORPLAN_DB)
 placement: $(PLACE_DB)
 place: $(GROUTE_DB)
 groute: $(GROUTE_DB)
 clock: $(CLOCK_DB)
 regroute: $(REGROUTE_DB)
-layout: $(GROUTE_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_GDS)
+layout: $(FINAL_GDS)
 
 # One line below for each stage: its name, the database it writes, the
 # database or netlist it reads, and other inputs
@@ -119,6 +127,25 @@ $(eval $(call layout_stage,place,$(PLACE_DB),$(FLOORPLAN_DB)))
 $(eval $(call layout_stage,groute,$(GROUTE_DB),$(PLACE_DB)))
 $(eval $(call layout_stage,clock,$(CLOCK_DB),$(GROUTE_DB),$(FUNC_SDC)))
 $(eval $(call layout_stage,regroute,$(REGROUTE_DB),$(CLOCK_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,route,$(ROUTE_DB),$(REGROUTE_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,eco,$(ECO_DB),$(ROUTE_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,final,$(FINAL_DB),$(ECO_DB),$(FUNC_SDC)))
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+                 $(MACRO_LEFS)
+CELL_GDS       = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+
+# The macros of the kit ship no GDS, so their cells stay empty in the
+# merge, and any other cell without a layout stops it
+$(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py \
+	  -rd def_file=$(FINAL_DEF) -rd out_file=$@.new -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' \
+	  > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1; }
+	mv $@.new $@
+	@tail -3 $(LAYOUT_DIR)/merge_gds.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
@@ -148,6 +175,12 @@ pictures: $(GROUTE_DB)
 	@mkdir -p doc/images
 	convert $(LAYOUT_DIR)/reports/2_place.png -resize 1000x -colors 64 doc/images/$(TOP)_place.png
 	cp $(LAYOUT_DIR)/reports/3_groute_overflow.png doc/images/$(TOP)_groute_overflow.png
+
+# Picture of the final layout, written here and committed
+picture: $(FINAL_DB)
+	$(LAYOUT_ENV) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	@mkdir -p doc/images
+	convert $(LAYOUT_DIR)/reports/final.png -resize 1000x -colors 64 doc/images/$(TOP)_final.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,7 +1,18 @@
 # -----------------------------------------------------------------------------
 # report.tcl
-# Timing summary of a stage
+# Extraction and timing summary of a stage
 # -----------------------------------------------------------------------------
+
+# One SPEF a corner, each from that corner's extraction rules, read into
+# its own corner
+proc extract_corners {stem} {
+  global extraction_rules
+  dict for {corner rules} $extraction_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef ${stem}_$corner.spef
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
 
 # Worst slack in one scene, from the worst path of every group
 proc scene_worst_slack {scene side} {

@@ -186,5 +186,12 @@ set hold_margin           10
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set top_signal_layer   M7
+set route_bottom_layer M1
 set layer_adjustment   0.25
 set antenna_margin     30
+
+# The kit has one set of extraction rules, which serves both corners
+set extraction_rules   [dict create ss $platform_dir/rcx_patterns.rules ff $platform_dir/rcx_patterns.rules]
+
+# Fill, widest first
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

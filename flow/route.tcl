@@ -1,0 +1,47 @@
+# -----------------------------------------------------------------------------
+# route.tcl
+# Detailed routing of the signals on M1 to M7
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# Detailed routing at this size takes hours and cannot clear what a global
+# route with overflow hands it, so it starts only from a route without.
+set summary [open $reports_dir/regroute_overflow.rpt]
+set overflow ""
+while {[gets $summary line] >= 0} {
+  regexp {^overflow_edges (\d+)} $line -> overflow
+}
+close $summary
+if {$overflow eq ""} {
+  error "route: no overflow count in $reports_dir/regroute_overflow.rpt"
+}
+if {$overflow > 0} {
+  error "route: the global route has $overflow gcell edges over capacity, so detailed routing is not started"
+}
+
+set input_database $results_dir/5_regroute.odb
+set clock_tree_built 1
+source flow/setup.tcl
+source flow/report.tcl
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports_dir/route_drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer -verbose 1
+
+check_antennas
+
+# -----------------------------------------------------------------------------
+# Timing on the extracted wires
+# -----------------------------------------------------------------------------
+
+extract_corners $results_dir/6_route
+read_sdc $sdc_file
+stage_report 6_route
+
+write_db  $results_dir/6_route.odb
+write_def $results_dir/6_route.def
