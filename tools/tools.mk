@@ -26,6 +26,9 @@ PNR            := laypnr
 PNR_THREADS    := 8
 PNR_CMD         = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# Hooks that the layout scripts source, for the tool's own options
+PNR_HOOKS       = CLOCK_TREE_HOOK=tools/clock_tree.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
