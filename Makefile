@@ -82,7 +82,7 @@ FLOW_COMMON    = $(sort $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)))
 
 LAYOUT_ENV     = REVISION=$(REVISION) NUM_THREADS=$(PNR_THREADS) NETLIST=$(SYNTH_NETLIST) \
                  SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
-                 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports
+                 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports $(PNR_HOOKS)
 
 FLOORPLAN_DB  := $(LAYOUT_DIR)/1_floorplan.odb
 PLACE_DB      := $(LAYOUT_DIR)/2_place.odb

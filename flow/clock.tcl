@@ -41,11 +41,14 @@ puts "Clock tree: [llength $macro_sinks] macro clock pins taken off the tree"
 # -----------------------------------------------------------------------------
 
 # Both clocks in one call. mem_clk's registers all sit at the east end, so
-# its tree stays there.
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+# its tree stays there. The tool's hook adds the options of its own.
+set tree_options [list -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_span \
-  -distance_between_buffers $tree_buffer_span -load_ratio $tree_load_ratio \
-  -max_skew $tree_max_skew -apply_ndr $tree_ndr
+  -distance_between_buffers $tree_buffer_span -apply_ndr $tree_ndr]
+if {[env_or CLOCK_TREE_HOOK ""] ne ""} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+clock_tree_synthesis {*}$tree_options
 
 # -----------------------------------------------------------------------------
 # Macro clock pins on the register tree

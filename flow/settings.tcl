@@ -153,16 +153,14 @@ set port_band_density 0.70
 # Tree cells are SLVT buffers of x12 and up, timed on M5's wire values
 # (19 ohm/um) in place of the kit's 51 ohm/um for clocks. The way from the
 # north-west corner is long: buffers up to 250 um apart and a slew aim of
-# 55 ps at the registers (load ratio 1) took the tree from 13-15 levels to
-# 9-13, and its latency from 468-488 ps to 397-422 ps by the tree builder's
-# estimate, in trials on the place-release placement.
+# 55 ps at the registers took the tree from 12-15 levels to 9-13, and its
+# latency from 468-488 ps to 397-422 ps by the tree builder's estimate, in
+# trials on the place-release placement.
 set tree_root_buffer      BUFx24_ASAP7_75t_SL
 set tree_buffers          {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set tree_max_skew         25
 set tree_cluster_size     32
 set tree_cluster_span     50
 set tree_buffer_span      250
-set tree_load_ratio       1.0
 set tree_ndr              half
 
 # Each macro clock pin loads its net with 25 fF, as much as 40 flops, so
