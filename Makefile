@@ -30,7 +30,9 @@ RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
 .PHONY: all synth floorplan placement place groute clock regroute route eco final layout pictures \
-        picture lint bench early equivalence model signoff check-floorplan test-check-floorplan FORCE
+        picture lint bench early equivalence model signoff check-floorplan test-check-floorplan \
+        check-clock check-utilization check-slvt test-check-clock test-check-utilization \
+        test-check-slvt FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -95,6 +97,7 @@ FINAL_DB      := $(LAYOUT_DIR)/final.odb
 FINAL_DEF     := $(LAYOUT_DIR)/final.def
 FINAL_GDS     := $(LAYOUT_DIR)/final.gds
 PLACED_DEF    := $(LAYOUT_DIR)/2_place.def
+CLOCK_DEF     := $(LAYOUT_DIR)/4_clock.def
 
 # place runs the flow through placement and the first global route,
 # placement stops after placement. The global route of place is the
@@ -163,6 +166,58 @@ test-check-floorplan: $(PLACE_DB)
 	@grep -q "MISS pin_side" $(LAYOUT_DIR)/check_test/check.log || \
 	   { echo "check-floorplan failed without MISS pin_side"; exit 1; }
 	@echo "check-floorplan fails the moved pin, as it must"
+
+# Clock, utilization and SLVT checks. CHECK_STAGE names the layout that
+# they read, and each check exits non-zero over its limit.
+CHECK_STAGE   ?= 4_clock
+UTILIZATION_STAGE ?= 2_place
+CHECK_CORNERS ?= ss ff
+CHECK_TEST    := $(LAYOUT_DIR)/check_test
+
+check-clock: $(CLOCK_DB)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  log=$(LAYOUT_DIR)/reports/clock_tree_$$corner.log; \
+	  $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def CHECK_CORNER=$$corner \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^Clock tree of" $$log && sed -n '/^Clock tree of/,$$p' $$log || tail -5 $$log; \
+	done; exit $$status
+
+check-utilization: $(PLACE_DB)
+	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(UTILIZATION_STAGE).def \
+	  openroad -exit -no_init scripts/check_utilization.tcl 2>&1 | sed -n '/^Utilization of/,$$p'
+
+check-slvt: $(CLOCK_DB)
+	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def \
+	  openroad -exit -no_init scripts/check_slvt_share.tcl 2>&1 | sed -n '/^Threshold flavors/,$$p'
+
+# Each check must fail on a layout made bad on purpose. expect_miss runs a
+# check on a case's layout and passes only if it fails with the given miss.
+define expect_miss
+	@if $(LAYOUT_ENV) CHECK_DEF=$(2) $(3) openroad -exit -no_init $(1) > $(CHECK_TEST)/$(4).log 2>&1; then \
+	   echo "$(1) passed the bad case $(4)"; exit 1; \
+	 fi
+	@grep -q "MISS $(5)" $(CHECK_TEST)/$(4).log || { echo "$(1) failed $(4) without MISS $(5)"; exit 1; }
+	@grep "MISS" $(CHECK_TEST)/$(4).log
+	@echo "$(1) fails $(4), as it must"
+endef
+
+test-check-clock: $(CLOCK_DB)
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_INPUT_DEF=$(CLOCK_DEF) CASE_DEF=$(CHECK_TEST)/late_register.def \
+	  openroad -exit -no_init tests/cases/clock_tree_late_register.tcl > $(CHECK_TEST)/make_late_register.log 2>&1
+	$(call expect_miss,scripts/check_clock_tree.tcl,$(CHECK_TEST)/late_register.def,CHECK_CORNER=ss,late_register,skew)
+
+test-check-utilization: $(PLACE_DB)
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_INPUT_DEF=$(PLACED_DEF) CASE_DEF=$(CHECK_TEST)/overfull.def \
+	  openroad -exit -no_init tests/cases/utilization_overfull.tcl > $(CHECK_TEST)/make_overfull.log 2>&1
+	$(call expect_miss,scripts/check_utilization.tcl,$(CHECK_TEST)/overfull.def,,overfull,utilization)
+
+test-check-slvt: $(CLOCK_DB)
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_INPUT_DEF=$(CLOCK_DEF) CASE_DEF=$(CHECK_TEST)/slvt_swapped.def \
+	  openroad -exit -no_init tests/cases/slvt_swapped.tcl > $(CHECK_TEST)/make_slvt_swapped.log 2>&1
+	$(call expect_miss,scripts/check_slvt_share.tcl,$(CHECK_TEST)/slvt_swapped.def,,slvt_swapped,slvt_share)
 
 # Pictures in doc/images: the placed layout and the router's overflow map of
 # the first global route. Both files are written here and committed.
