@@ -30,12 +30,19 @@ place-3e           none      global route     -586       -1,672,850    --      1
 place-5h           none      global route     -218       -122,908      --      18,473      --     not read    not read                 first-placement
 place-release      9187ba4   global route     -246       -98,336       --      22,218      --     51,000      265,375 placed, with     first-placement
                                                                                                               10,828 taps
+clock-1            none      clock tree,      -2,353     -65,612,557   --      --          --     52,599      not read                 clock-tree
+                             repair stopped
+clock-2            df93315   global route     -310       -4,541        +1.5    36,342      --     57,248      320,264 placed, with     clock-tree
+                             after the tree   (-395 on   (-604,570                                            10,828 taps, 6,413 tree
+                                              routes)    on routes)                                           and 48,318 hold buffers
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
 written; their figures steered the work and are not reproducible from a
 commit. place-release is the make flow (``make place``) on the commit named,
-and gives the figures of the README.
+and gives the figures of the README. clock-2 is ``make clock regroute`` on
+the commit named, from the database of place-release. clock-1 ran on a
+version of the clock stage that was not committed.
 
 Verification runs
 =================
@@ -63,3 +70,4 @@ Records
 * 2026-12-20-size-decision.rst: cell and flip-flop counts, buffer depths, clock gating and LANES.
 * 2026-12-20-first-placement.rst: port regions, middle cut, overflow and the worst placed paths.
 * 2026-12-20-mutants.rst: the survivors of the first mutant run and the tests that followed.
+* 2026-12-20-clock-tree.rst: tree settings, macro clock pins, hold buffers and the overflow after the tree.

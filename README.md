@@ -41,8 +41,11 @@ run table, the commit of each run and a record of each.
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | place-release |
 | Setup at SS after placement, core_clk 680 ps | WNS -34 ps or better | WNS -246 ps, TNS -98,336 ps | open | place-release |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 86%, M6 75% | open | place-release |
-| Global route overflow | none before detailed routing | 22,218 tracks | open | place-release |
-| Clock insertion delay and skew, hold at FF, IR drop, DRC, LVS, power | specification sections 14 to 16 | not run yet | open | |
+| Global route overflow | none before detailed routing | 22,218 tracks before the clock trees, 36,342 after them; detailed routing not started | open | place-release, clock-2 |
+| Clock insertion delay of core_clk | at most 380 ps | 472.8 ps at SS, 362.9 ps at FF | open | clock-2 |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 46.3 and 20.3 ps at SS, 56.1 and 26.1 ps at FF | met | clock-2 |
+| Setup at SS and hold at FF after the clock trees | no miss | setup WNS -310 ps, TNS -4,541 ps; hold +1.5 ps on placement estimates, -161 ps on the global routes | open | clock-2 |
+| IR drop, DRC, LVS, power | specification sections 15 and 16 | not run yet | open | |
 
 ## What is closed and what is open
 
@@ -102,6 +105,13 @@ its inputs change.
 | `make place` | the same, then a first global route with its congestion report |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make test-check-floorplan` | shows that the floorplan check fails on a moved pin |
+| `make clock` | clock trees of both clocks, then setup and hold repair |
+| `make regroute` | the global route after the clock trees, with antenna repair |
+| `make route`, `make eco`, `make final` | detailed routing (only from a global route without overflow), the last repair on the routed design, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make picture` | the final layout into doc/images |
+| `make check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF |
+| `make check-utilization`, `make check-slvt` | utilization of the core by cell class, and the SLVT share of the cells |
+| `make test-check-clock`, `make test-check-utilization`, `make test-check-slvt` | show that each of the three checks fails on a layout made bad on purpose |
 | `make early` | sign-off's early check of constraints and taps on the placed DEF |
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
 | `make model` | the two Murphi models of the lock and barrier protocol (outside CI) |
