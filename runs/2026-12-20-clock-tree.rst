@@ -95,7 +95,9 @@ Hold repair added 48,318 buffers, 47,315 of them once scan_en was freed.
 31,021 ends missed hold then, against 1,158 in the functional mode, nearly
 all of them scan inputs: neighbouring flops of a chain hang on different
 leaves and clock gates of the tree, since the chains are stitched by
-location before the tree is built.
+location before the tree is built. A trial of the same stage with no hold
+margin still added 42,048 hold buffers, and its global route overflowed by
+30,963 tracks.
 
 The global route after the tree overflows by 36,342 tracks, against 22,218
 before it, all but 3% on the horizontal layers. A route of the same
