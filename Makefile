@@ -29,8 +29,10 @@ LANES     ?= $(shell sed -n 's/^ *parameter *int *LANES *= *\([0-9]\+\).*/\1/p' 
 RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
-.PHONY: all synth floorplan placement place groute layout pictures lint bench early equivalence model \
-        signoff check-floorplan test-check-floorplan FORCE
+.PHONY: all synth floorplan placement place groute clock regroute route eco final layout pictures \
+        picture lint bench early equivalence model signoff check-floorplan test-check-floorplan \
+        check-clock check-utilization check-slvt test-check-clock test-check-utilization \
+        test-check-slvt FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -77,25 +79,40 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # Scripts in flow/ that are no stage of their own are read by every stage.
 REVISION      ?= full
 LAYOUT_DIR    := $(BUILD)/$(REVISION)
-STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,floorplan place groute clock route final eco picture))
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,floorplan place groute clock regroute route eco final picture))
 FLOW_COMMON    = $(sort $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)))
 
 LAYOUT_ENV     = REVISION=$(REVISION) NUM_THREADS=$(PNR_THREADS) NETLIST=$(SYNTH_NETLIST) \
                  SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
-                 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports
+                 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports $(PNR_HOOKS)
 
 FLOORPLAN_DB  := $(LAYOUT_DIR)/1_floorplan.odb
 PLACE_DB      := $(LAYOUT_DIR)/2_place.odb
 GROUTE_DB     := $(LAYOUT_DIR)/3_groute.odb
+CLOCK_DB      := $(LAYOUT_DIR)/4_clock.odb
+REGROUTE_DB   := $(LAYOUT_DIR)/5_regroute.odb
+ROUTE_DB      := $(LAYOUT_DIR)/6_route.odb
+ECO_DB        := $(LAYOUT_DIR)/7_eco.odb
+FINAL_DB      := $(LAYOUT_DIR)/final.odb
+FINAL_DEF     := $(LAYOUT_DIR)/final.def
+FINAL_GDS     := $(LAYOUT_DIR)/final.gds
 PLACED_DEF    := $(LAYOUT_DIR)/2_place.def
+CLOCK_DEF     := $(LAYOUT_DIR)/4_clock.def
 
 # place runs the flow through placement and the first global route,
-# placement stops after placement
+# placement stops after placement. The global route of place is the
+# congestion check of the placement. regroute routes again after the
+# clock tree, and detailed routing starts from that one.
 floorplan: $(FLOORPLAN_DB)
 placement: $(PLACE_DB)
 place: $(GROUTE_DB)
 groute: $(GROUTE_DB)
-layout: $(GROUTE_DB)
+clock: $(CLOCK_DB)
+regroute: $(REGROUTE_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_GDS)
+layout: $(FINAL_GDS)
 
 # One line below for each stage: its name, the database it writes, the
 # database or netlist it reads, and other inputs
@@ -111,6 +128,27 @@ endef
 $(eval $(call layout_stage,floorplan,$(FLOORPLAN_DB),$(SYNTH_NETLIST),$(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call layout_stage,place,$(PLACE_DB),$(FLOORPLAN_DB)))
 $(eval $(call layout_stage,groute,$(GROUTE_DB),$(PLACE_DB)))
+$(eval $(call layout_stage,clock,$(CLOCK_DB),$(GROUTE_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,regroute,$(REGROUTE_DB),$(CLOCK_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,route,$(ROUTE_DB),$(REGROUTE_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,eco,$(ECO_DB),$(ROUTE_DB),$(FUNC_SDC)))
+$(eval $(call layout_stage,final,$(FINAL_DB),$(ECO_DB),$(FUNC_SDC)))
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+                 $(MACRO_LEFS)
+CELL_GDS       = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+
+# The macros of the kit ship no GDS, so their cells stay empty in the
+# merge, and any other cell without a layout stops it
+$(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py \
+	  -rd def_file=$(FINAL_DEF) -rd out_file=$@.new -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' \
+	  > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/merge_gds.log; exit 1; }
+	mv $@.new $@
+	@tail -3 $(LAYOUT_DIR)/merge_gds.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
@@ -129,6 +167,58 @@ test-check-floorplan: $(PLACE_DB)
 	   { echo "check-floorplan failed without MISS pin_side"; exit 1; }
 	@echo "check-floorplan fails the moved pin, as it must"
 
+# Clock, utilization and SLVT checks. CHECK_STAGE names the layout that
+# they read, and each check exits non-zero over its limit.
+CHECK_STAGE   ?= 4_clock
+UTILIZATION_STAGE ?= 2_place
+CHECK_CORNERS ?= ss ff
+CHECK_TEST    := $(LAYOUT_DIR)/check_test
+
+check-clock: $(CLOCK_DB)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  log=$(LAYOUT_DIR)/reports/clock_tree_$$corner.log; \
+	  $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def CHECK_CORNER=$$corner \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^Clock tree of" $$log && sed -n '/^Clock tree of/,$$p' $$log || tail -5 $$log; \
+	done; exit $$status
+
+check-utilization: $(PLACE_DB)
+	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(UTILIZATION_STAGE).def \
+	  openroad -exit -no_init scripts/check_utilization.tcl 2>&1 | sed -n '/^Utilization of/,$$p'
+
+check-slvt: $(CLOCK_DB)
+	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def \
+	  openroad -exit -no_init scripts/check_slvt_share.tcl 2>&1 | sed -n '/^Threshold flavors/,$$p'
+
+# Each check must fail on a layout made bad on purpose. expect_miss runs a
+# check on a case's layout and passes only if it fails with the given miss.
+define expect_miss
+	@if $(LAYOUT_ENV) CHECK_DEF=$(2) $(3) openroad -exit -no_init $(1) > $(CHECK_TEST)/$(4).log 2>&1; then \
+	   echo "$(1) passed the bad case $(4)"; exit 1; \
+	 fi
+	@grep -q "MISS $(5)" $(CHECK_TEST)/$(4).log || { echo "$(1) failed $(4) without MISS $(5)"; exit 1; }
+	@grep "MISS" $(CHECK_TEST)/$(4).log
+	@echo "$(1) fails $(4), as it must"
+endef
+
+test-check-clock: $(CLOCK_DB)
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_INPUT_DEF=$(CLOCK_DEF) CASE_DEF=$(CHECK_TEST)/late_register.def \
+	  openroad -exit -no_init tests/cases/clock_tree_late_register.tcl > $(CHECK_TEST)/make_late_register.log 2>&1
+	$(call expect_miss,scripts/check_clock_tree.tcl,$(CHECK_TEST)/late_register.def,CHECK_CORNER=ss,late_register,skew)
+
+test-check-utilization: $(PLACE_DB)
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_INPUT_DEF=$(PLACED_DEF) CASE_DEF=$(CHECK_TEST)/overfull.def \
+	  openroad -exit -no_init tests/cases/utilization_overfull.tcl > $(CHECK_TEST)/make_overfull.log 2>&1
+	$(call expect_miss,scripts/check_utilization.tcl,$(CHECK_TEST)/overfull.def,,overfull,utilization)
+
+test-check-slvt: $(CLOCK_DB)
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_INPUT_DEF=$(CLOCK_DEF) CASE_DEF=$(CHECK_TEST)/slvt_swapped.def \
+	  openroad -exit -no_init tests/cases/slvt_swapped.tcl > $(CHECK_TEST)/make_slvt_swapped.log 2>&1
+	$(call expect_miss,scripts/check_slvt_share.tcl,$(CHECK_TEST)/slvt_swapped.def,,slvt_swapped,slvt_share)
+
 # Pictures in doc/images: the placed layout and the router's overflow map of
 # the first global route. Both files are written here and committed.
 MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_32x46.lef fakeregfile_128x64.lef fakeram7_256x34.lef)
@@ -140,6 +230,12 @@ pictures: $(GROUTE_DB)
 	@mkdir -p doc/images
 	convert $(LAYOUT_DIR)/reports/2_place.png -resize 1000x -colors 64 doc/images/$(TOP)_place.png
 	cp $(LAYOUT_DIR)/reports/3_groute_overflow.png doc/images/$(TOP)_groute_overflow.png
+
+# Picture of the final layout, written here and committed
+picture: $(FINAL_DB)
+	$(LAYOUT_ENV) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	@mkdir -p doc/images
+	convert $(LAYOUT_DIR)/reports/final.png -resize 1000x -colors 64 doc/images/$(TOP)_final.png
 
 # ----------------------------------------------------------------------------
 # Checks
