@@ -99,15 +99,34 @@ set_input_delay {*}$mem_outside  0 [get_ports mem_rst_n]
 
 # Scan ports, idle in this mode
 # No data crosses the scan ports in functional mode, so they get the whole
-# cycle instead of a link budget. They stay timed, because the last flop of
-# a mem_clk chain at the east end drives its scan_out pin at the west edge.
-set scan_inputs  [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+# cycle instead of a link budget. They stay timed, because the mem_clk
+# chains run from the west edge to the east end and back. Chains 77 to 79
+# are the mem_clk chains of the layout's scan plan, so their ports are timed
+# on mem_clk and no scan path crosses between the clocks.
+set mem_chains   {77 78 79}
+set scan_inputs  [get_ports scan_en]
+set scan_outputs {}
+set mem_scan_in  {}
+set mem_scan_out {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> direction chain
+  if {$chain in $mem_chains} {
+    lappend mem_scan_$direction $port
+  } elseif {$direction eq "in"} {
+    lappend scan_inputs $port
+  } else {
+    lappend scan_outputs $port
+  }
+}
 
 set_input_delay  {*}$core_outside -max 0 $scan_inputs
 set_input_delay  {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 0 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay  {*}$mem_outside  -max 0 $mem_scan_in
+set_input_delay  {*}$mem_outside  -min 0 $mem_scan_in
+set_output_delay {*}$mem_outside  -max 0 $mem_scan_out
+set_output_delay {*}$mem_outside  -min 0 $mem_scan_out
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -220,6 +220,7 @@ proc stitch_scan_chains {report_file} {
   # its ends sit at the west edge beside the scan pins.
   set report [open $report_file w]
   set index 0
+  set indices_of [dict create]
   foreach domain [lsort [dict keys $units]] {
     set list  [dict get $units $domain]
     set count [dict get $chains_of $domain]
@@ -274,6 +275,7 @@ proc stitch_scan_chains {report_file} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
 
+      dict lappend indices_of $domain $index
       puts $report [format "chain %2d  %-10s %5d cells  first %s  last %s" \
         $index $domain [llength $order] [lindex $order 0] [lindex $order end]]
       incr index
@@ -281,4 +283,12 @@ proc stitch_scan_chains {report_file} {
   }
   close $report
   puts "Scan stitch: $index chains over $total cells"
+
+  # The constraints time the scan ports of these chains on their clock
+  global scan_chains_of_clock
+  dict for {domain chains} $scan_chains_of_clock {
+    if {[dict get $indices_of $domain] ne $chains} {
+      error "scan stitch: $domain chains are [dict get $indices_of $domain], the constraints expect $chains"
+    }
+  }
 }

@@ -131,6 +131,9 @@ set ir_budget        0.03
 # -----------------------------------------------------------------------------
 
 set scan_chain_limit   1000
+
+# Chains of mem_clk, whose scan ports the functional constraints time on it
+set scan_chains_of_clock {mem_clk {77 78 79}}
 set scan_mux_master    AO22x1_ASAP7_75t_R
 set scan_inverter      INVx1_ASAP7_75t_R
 set synchronizer_first first_stage
