@@ -62,6 +62,7 @@ module bus_queue
   logic                  writing;
   logic [LISTS-1:0]      copy_mask_next;
   logic [LISTS-1:0]      copy_list_next;
+  logic [3:0]            copy_count_next;
 
   assign writing = |copy_mask;
 
@@ -102,7 +103,7 @@ module bus_queue
     end else begin
       copy_mask        <= copy_mask_next;
       copy_list_onehot <= copy_list_next;
-      copy_count <= copy_count_next;
+      copy_count       <= copy_count_next;
     end
   end
 
@@ -116,7 +117,6 @@ module bus_queue
   // cycle ahead from the next counts, once for a cycle without a divert
   // and once for a cycle that takes a unicast, and registered, so that the
   // arbitration reads flops and the divert of that cycle only selects.
-  logic [3:0]            copy_count_next;
   logic [COUNT_BITS-1:0] free_count_next;
   logic [COUNT_BITS-1:0] owed_next;
   logic                  admit_idle_unicast;
