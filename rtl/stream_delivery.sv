@@ -18,6 +18,8 @@ module stream_delivery
   input  logic [64*SOURCES-1:0]  source_data,
   input  logic [2*SOURCES-1:0]   source_kind,
   input  logic [6*SOURCES-1:0]   source_index,
+  input  logic [8*SOURCES-1:0]   source_rows,
+  input  logic [8*SOURCES-1:0]   source_columns,
   output logic [SOURCES-1:0]     source_pop,
 
   // Channels toward the ports
@@ -39,17 +41,18 @@ module stream_delivery
   localparam logic [4:0] CHANNEL_SOURCES [2] = '{5'b01011, 5'b10100};
 
   // --------------------------------------------------------------------------
-  // Target decode
+  // Targets
   // --------------------------------------------------------------------------
 
-  function automatic logic hits(input logic [1:0] kind, input logic [5:0] index, input logic [5:0] core);
-    case (kind)
-      2'd0:    hits = (core == index);
-      2'd1:    hits = (core[5:3] == index[5:3]);
-      2'd2:    hits = (core[2:0] == index[2:0]);
-      default: hits = 1'b1;
-    endcase
-  endfunction
+  // Every source keeps its head's targets decoded into rows and columns in
+  // flops of its own, so a port's hit is a single AND.
+  logic [CORES-1:0] hits [SOURCES];
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_hits
+    for (genvar p = 0; p < CORES; p++) begin : g_port
+      assign hits[s][p] = source_rows[8*s + p/8] && source_columns[8*s + p%8];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Credits and target masks
@@ -77,10 +80,8 @@ module stream_delivery
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_mask
-    for (genvar p = 0; p < CORES; p++) begin : g_port
-      always_ff @(posedge clock) begin
-        target_mask[s][p] <= hits(source_kind[2*s +: 2], source_index[6*s +: 6], 6'(p));
-      end
+    always_ff @(posedge clock) begin
+      target_mask[s] <= hits[s];
     end
   end
 
@@ -90,7 +91,7 @@ module stream_delivery
     always_comb begin
       wanted_by_first[p] = 1'b0;
       for (int s = 0; s < SOURCES; s++) begin
-        if (CHANNEL_SOURCES[0][s] && source_valid[s] && hits(source_kind[2*s +: 2], source_index[6*s +: 6], 6'(p))) begin
+        if (CHANNEL_SOURCES[0][s] && source_valid[s] && hits[s][p]) begin
           wanted_by_first[p] = 1'b1;
         end
       end
@@ -121,38 +122,19 @@ module stream_delivery
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic [7:0]         row_ok;
-    logic [7:0]         column_ok;
-    logic               all_ok;
     logic [SOURCES-1:0] eligible;
     logic [SOURCES-1:0] eligible_held;
 
-    for (genvar r = 0; r < 8; r++) begin : g_line
-      logic [7:0] column_bits;
-      for (genvar k = 0; k < 8; k++) begin : g_bit
-        assign column_bits[k] = usable[c][8*k + r];
-      end
-      assign row_ok[r]    = &usable[c][8*r +: 8];
-      assign column_ok[r] = &column_bits;
-    end
-    assign all_ok = &usable[c];
-
+    // A source is ready when every port in its rows and columns is usable,
+    // checked row by row
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
-      logic [1:0] kind;
-      logic [5:0] index;
+      logic [7:0] row_fits;
       logic       ready;
 
-      assign kind  = source_kind[2*s +: 2];
-      assign index = source_index[6*s +: 6];
-
-      always_comb begin
-        case (kind)
-          2'd0:    ready = usable[c][index];
-          2'd1:    ready = row_ok[index[5:3]];
-          2'd2:    ready = column_ok[index[2:0]];
-          default: ready = all_ok;
-        endcase
+      for (genvar r = 0; r < 8; r++) begin : g_row
+        assign row_fits[r] = &(~source_columns[8*s +: 8] | usable[c][8*r +: 8]);
       end
+      assign ready = &(~source_rows[8*s +: 8] | row_fits);
 
       // A source with an unreported error waits before it sends another.
       assign eligible[s] = CHANNEL_SOURCES[c][s] && source_valid[s] && ready && !(is_error[s] && error_pending[s]);

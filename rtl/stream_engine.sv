@@ -40,6 +40,8 @@ module stream_engine
   output logic [63:0]  message_data,
   output logic [1:0]   message_kind,
   output logic [5:0]   message_index,
+  output logic [7:0]   message_rows,
+  output logic [7:0]   message_columns,
   input  logic         message_pop,
 
   // Read buffer
@@ -188,6 +190,36 @@ module stream_engine
   assign message_data  = queue_data[queue_head];
   assign message_kind  = queue_kind[queue_head];
   assign message_index = queue_index[queue_head];
+
+  // Targets as rows and columns
+  function automatic logic [15:0] rows_columns(input logic [1:0] kind, input logic [5:0] index);
+    logic [7:0] rows;
+    logic [7:0] columns;
+    rows    = kind[1] ? 8'hFF : (8'd1 << index[5:3]);
+    columns = kind[0] ? 8'hFF : (8'd1 << index[2:0]);
+    return {rows, columns};
+  endfunction
+
+  // The delivery's eligibility reads the head's targets in the cycle after
+  // a pop, so they are kept decoded in flops of their own. The next head is
+  // the pushed message when the push lands at the new head position, the
+  // other entry after a pop, and the same entry otherwise.
+  logic [7:0] head_rows;
+  logic [7:0] head_columns;
+  logic       head_from_push;
+
+  assign head_from_push = push && (queue_count[0] == message_pop);
+
+  always_ff @(posedge clock) begin
+    if (head_from_push) begin
+      {head_rows, head_columns} <= rows_columns(push_kind, push_index);
+    end else if (message_pop) begin
+      {head_rows, head_columns} <= rows_columns(queue_kind[!queue_head], queue_index[!queue_head]);
+    end
+  end
+
+  assign message_rows    = head_rows;
+  assign message_columns = head_columns;
 
   // --------------------------------------------------------------------------
   // Message selection

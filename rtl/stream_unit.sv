@@ -268,11 +268,17 @@ module stream_unit
   assign block_count  = {1'b0, word0[63:52]} + 13'd1;
   assign block_beats  = {1'b0, word1[7:0]} + 9'd1;
 
+  // The answer's target is also kept as a row and a column for the delivery
+  logic [7:0]  answer_row;
+  logic [7:0]  answer_column;
+
   always_ff @(posedge core_clk) begin
     if (decode_start) begin
-      requester <= second_port;
-      word0     <= second_word0;
-      word1     <= second_word1;
+      requester     <= second_port;
+      answer_row    <= 8'd1 << second_port[5:3];
+      answer_column <= 8'd1 << second_port[2:0];
+      word0         <= second_word0;
+      word1         <= second_word1;
     end
   end
 
@@ -457,6 +463,8 @@ module stream_unit
   logic [64*ENGINES-1:0] message_data;
   logic [2*ENGINES-1:0]  message_kind;
   logic [6*ENGINES-1:0]  message_index;
+  logic [8*ENGINES-1:0]  message_rows;
+  logic [8*ENGINES-1:0]  message_columns;
   logic [ENGINES-1:0]    message_pop;
 
   logic [ENGINES-1:0]    read_request;
@@ -510,6 +518,8 @@ module stream_unit
       .message_data      (message_data[64*e +: 64]),
       .message_kind      (message_kind[2*e +: 2]),
       .message_index     (message_index[6*e +: 6]),
+      .message_rows      (message_rows[8*e +: 8]),
+      .message_columns   (message_columns[8*e +: 8]),
       .message_pop       (message_pop[e]),
       .read_request      (read_request[e]),
       .read_grant        (read_grant[e]),
@@ -551,6 +561,8 @@ module stream_unit
     .source_data           ({message_data, {62'd0, answer_error, answer_accepted}}),
     .source_kind           ({message_kind, 2'd0}),
     .source_index          ({message_index, requester}),
+    .source_rows           ({message_rows, answer_row}),
+    .source_columns        ({message_columns, answer_column}),
     .source_pop            (source_pop),
     .delivery_valid        (delivery_valid),
     .delivery_type         (delivery_type),
