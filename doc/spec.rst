@@ -789,6 +789,26 @@ round-robin order, and writes a kept word into the engine's region of the
 write buffer. A write word is taken at the first stage only when its engine
 has room for it in the write buffer.
 
+The engines sit at the east end and the column registers are spread over
+the whole width, so each column register works from its own copy of the
+engines' gather state, registered from the engines. The copy holds, for each
+engine, whether a write runs, its tag, the core whose block is due, whether
+the write buffer region has room, and whether a take now would end the
+port's turn. Every change in an engine reaches the columns one cycle later.
+At the start of a write, when the turn passes to the next core and when the
+memory side drains the region, a write word therefore waits one cycle longer
+than the engine alone would make it wait. When a transfer ends, a word with
+its tag waits one more cycle and is then discarded as before.
+
+A port can still be taken again three cycles after a take, and the copy
+used for that pick does not yet count the earlier take. A take ends
+the port's turn when it is the last word of a block before another core's
+block, the last word of the transfer, or the word that fills the region. For
+such a take the column leaves that engine's turn out for one cycle, until
+its copy counts the take. The gather therefore never takes a word past the
+end of a block or transfer, and never more words than the 32 beats of the
+region hold.
+
 
 8 Management link
 =================

@@ -55,6 +55,7 @@ module stream_engine
   output logic [5:0]   gather_tag,
   output logic         gather_enable,
   output logic [5:0]   gather_core,
+  output logic         gather_final,
   input  logic         gather_take,
   input  logic         gather_written,
   input  logic [5:0]   write_drained,
@@ -388,35 +389,37 @@ module stream_engine
     end
   end
 
-  logic [5:0] block_index_next;
+  logic [5:0]  block_index_next;
+  logic [10:0] words_left_next;
+  logic [12:0] blocks_left_next;
 
   always_comb begin
     block_index_next = block_index;
+    words_left_next  = words_left;
+    blocks_left_next = blocks_left;
     if (load && state == IDLE) begin
       block_index_next = '0;
-    end else if (step_word && block_end) begin
-      block_index_next = (block_index + 6'd1) & index_mask;
+      words_left_next  = {1'b0, load_beats_minus1, 2'b11} + 11'd1;
+      blocks_left_next = {1'b0, load_count_minus1} + 13'd1;
+    end else if (step_word) begin
+      if (block_end) begin
+        block_index_next = (block_index + 6'd1) & index_mask;
+        words_left_next  = block_words;
+        blocks_left_next = blocks_left - 13'd1;
+      end else begin
+        words_left_next = words_left - 11'd1;
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     block_index <= block_index_next;
+    words_left  <= words_left_next;
+    blocks_left <= blocks_left_next;
     if (load && state == IDLE) begin
       start_index <= '0;
-      words_left  <= {1'b0, load_beats_minus1, 2'b11} + 11'd1;
-      blocks_left <= {1'b0, load_count_minus1} + 13'd1;
-    end else begin
-      if (state == START && push) begin
-        start_index <= start_index + 6'd1;
-      end
-      if (step_word) begin
-        if (block_end) begin
-          words_left  <= block_words;
-          blocks_left <= blocks_left - 13'd1;
-        end else begin
-          words_left <= words_left - 11'd1;
-        end
-      end
+    end else if (state == START && push) begin
+      start_index <= start_index + 6'd1;
     end
   end
 
@@ -427,9 +430,14 @@ module stream_engine
   logic       next_core_differs;
   logic       buffer_full;
   logic [5:0] take_beat_next;
+  logic [1:0] take_lane_next;
+  logic [7:0] region_words_next;
+  logic       turn_ends_next;
 
   assign next_core_differs = (core_of(pattern, target, (block_index + 6'd1) & index_mask) != core_of(pattern, target, block_index));
   assign take_beat_next    = take_beat + 6'((gather_take && take_lane == 2'd3) ? 1 : 0);
+  assign take_lane_next    = take_lane + 2'(gather_take);
+  assign region_words_next = 8'({take_beat_next, take_lane_next} - {write_drained, 2'b00});
 
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
@@ -440,9 +448,7 @@ module stream_engine
     end else begin
       in_flight <= in_flight + {2'd0, gather_take} - {2'd0, gather_written};
       take_beat <= take_beat_next;
-      if (gather_take) begin
-        take_lane <= take_lane + 2'd1;
-      end
+      take_lane <= take_lane_next;
       if (step_word && hold_write && block_end && next_core_differs) begin
         core_changed <= 1'b1;
       end else if (in_flight == 3'd0) begin
@@ -451,20 +457,34 @@ module stream_engine
     end
   end
 
-  // The gather groups sit at the columns, up to the full width away, so the
-  // signals toward them come from flops through a few gates. The full flag
-  // is registered from the next take count and the drained count of this
-  // cycle, so it may hold a take one cycle longer than needed, never less.
+  // The gather groups sit at the columns, up to the full width away, and
+  // each registers its own copy of the signals below, so they come from
+  // flops through a few gates. The full flag is registered from the next
+  // take count and the drained count of this cycle, so it may hold a take
+  // one cycle longer than needed, never less.
   always_ff @(posedge clock) begin
     if (!reset_n || clear) begin
       buffer_full <= 1'b0;
     end else begin
-      buffer_full <= 6'(take_beat_next - write_drained) >= 6'd32;
+      buffer_full <= region_words_next >= 8'd128;
     end
   end
 
   always_ff @(posedge clock) begin
     gather_core <= core_of(pattern, target, block_index_next);
+  end
+
+  // A group sees this state one cycle late, so its next pick at the port it
+  // has just taken from does not count that take. gather_final marks a take
+  // that would end the port's turn, either as the last word of a block
+  // before another core or of the transfer, or as the word that fills the
+  // region, and the group then leaves the turn out for one cycle. Row,
+  // column and array blocks always go to another core, single core blocks
+  // never.
+  assign turn_ends_next = (index_mask != 6'd0) || (blocks_left_next == 13'd1);
+
+  always_ff @(posedge clock) begin
+    gather_final <= (words_left_next == 11'd1 && turn_ends_next) || region_words_next >= 8'd127;
   end
 
   assign gather_active = hold_write && (state == START || state == RUN || state == FINISH) && operational;

@@ -25,6 +25,7 @@ module stream_gather_group
   input  logic [6*ENGINES-1:0] gather_tag,
   input  logic [ENGINES-1:0]   gather_enable,
   input  logic [6*ENGINES-1:0] gather_core,
+  input  logic [ENGINES-1:0]   gather_final,
   output logic [ENGINES-1:0]   engine_take,
 
   // Group register toward the second stage
@@ -54,6 +55,14 @@ module stream_gather_group
   logic [63:0] selected_word1;
   logic [5:0]  selected_tag;
 
+  logic [ENGINES-1:0]   active_held;
+  logic [6*ENGINES-1:0] tag_held;
+  logic [ENGINES-1:0]   enable_held;
+  logic [6*ENGINES-1:0] core_held;
+  logic [ENGINES-1:0]   final_held;
+  logic [ENGINES-1:0]   engine_took;
+  logic [ENGINES-1:0]   turn_open;
+
   // Local reset, since the group sits at its column
   hub_reset_stage u_reset_stage (
     .clock         (clock),
@@ -61,6 +70,30 @@ module stream_gather_group
     .test_enable   (test_enable),
     .local_reset_n (reset_n)
   );
+
+  // Engine state copy
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      active_held <= '0;
+      enable_held <= '0;
+      engine_took <= '0;
+    end else begin
+      active_held <= gather_active;
+      enable_held <= gather_enable;
+      engine_took <= engine_take;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    tag_held   <= gather_tag;
+    core_held  <= gather_core;
+    final_held <= gather_final;
+  end
+
+  // The copy is one cycle old and does not yet count a take of the last
+  // cycle. If that take ended the port's turn, the turn stays shut until
+  // the copy shows the engine's own answer to it.
+  assign turn_open = enable_held & ~(engine_took & final_held);
 
   // Eligibility per port
   for (genvar row = 0; row < 8; row++) begin : g_port
@@ -71,8 +104,8 @@ module stream_gather_group
 
     assign tag    = request_tag[6*row +: 6];
     assign engine = tag[5:4];
-    assign match  = gather_active[engine] && gather_tag[6*engine +: 6] == tag;
-    assign turn   = gather_enable[engine] && gather_core[6*engine +: 6] == {row[2:0], COLUMN[2:0]};
+    assign match  = active_held[engine] && tag_held[6*engine +: 6] == tag;
+    assign turn   = turn_open[engine] && core_held[6*engine +: 6] == {row[2:0], COLUMN[2:0]};
 
     assign keep[row]     = request_is_data[row] && match;
     assign eligible[row] = request_valid[row] && (!request_is_data[row] || !match || turn);
@@ -80,7 +113,7 @@ module stream_gather_group
 
   // Eligibility is registered, so it is one cycle old at the pick. A port
   // taken in one of the last two cycles may still show its old request and
-  // waits; the engine state seen here then already counts that take.
+  // waits.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       eligible_held <= '0;

@@ -93,6 +93,7 @@ module stream_unit
   logic [6*ENGINES-1:0]   gather_tag;
   logic [ENGINES-1:0]     gather_enable;
   logic [6*ENGINES-1:0]   gather_core;
+  logic [ENGINES-1:0]     gather_final;
 
   // --------------------------------------------------------------------------
   // Gather, first stage: one register per column of ports
@@ -141,6 +142,7 @@ module stream_unit
       .gather_tag      (gather_tag),
       .gather_enable   (gather_enable),
       .gather_core     (gather_core),
+      .gather_final    (gather_final),
       .engine_take     (group_engine_take[column]),
       .entry_valid     (entry_valid[column]),
       .entry_port      (entry_port[column]),
@@ -529,6 +531,7 @@ module stream_unit
       .gather_tag        (gather_tag[6*e +: 6]),
       .gather_enable     (gather_enable[e]),
       .gather_core       (gather_core[6*e +: 6]),
+      .gather_final      (gather_final[e]),
       .gather_take       (engine_take[e]),
       .gather_written    (engine_written[e]),
       .write_drained     (write_drained[6*e +: 6]),
