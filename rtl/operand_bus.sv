@@ -521,30 +521,42 @@ module operand_bus
   // moves even where the bus drops a lane 1 pick, which keeps the final
   // grant out of its enable. It stays put where a reserved request took the
   // lane in place of the pick, so the picked item keeps its turn.
-  logic [ITEMS-1:0] anchor;
-  logic [LANES-1:0] favored;
+  //
+  // The anchor is kept as each lane's window, the items past it in that
+  // lane's search order, so the arbitration starts from flops. The window of
+  // the other lane is the rest of the items less the anchor.
+  logic [LANES-1:0][ITEMS-1:0] window;
+  logic [LANES-1:0][ITEMS-1:0] after;
+  logic [LANES-1:0]            favored;
 
   for (genvar l = 0; l < LANES; l++) begin : g_arbiter
     lane_arbiter #(
       .ITEMS   (ITEMS),
       .REVERSE (l > 0)
     ) u_arbiter (
-      .anchor  (anchor),
+      .window  (window[l]),
       .request (eligible[l]),
-      .pick    (pick[l])
+      .pick    (pick[l]),
+      .after   (after[l])
     );
   end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      anchor <= '0;
+      window <= '0;
     end else if (|eligible[0]) begin
       if (!favored[0]) begin
-        anchor <= pick[0];
+        window[0] <= after[0];
+        if (LANES == 2) begin
+          window[LANES-1] <= ~(after[0] | pick[0]);
+        end
       end
     end else if (|eligible[LANES-1]) begin
       if (!favored[LANES-1]) begin
-        anchor <= pick[LANES-1];
+        window[LANES-1] <= after[LANES-1];
+        if (LANES == 2) begin
+          window[0] <= ~(after[LANES-1] | pick[LANES-1]);
+        end
       end
     end
   end
