@@ -45,7 +45,8 @@ module stream_delivery
   // --------------------------------------------------------------------------
 
   // Every source keeps its head's targets decoded into rows and columns in
-  // flops of its own, so a port's hit is a single AND.
+  // flops of its own, all clear while it has nothing to send, so a port's
+  // hit is a single AND and needs no valid bit.
   logic [CORES-1:0] hits [SOURCES];
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_hits
@@ -91,7 +92,7 @@ module stream_delivery
     always_comb begin
       wanted_by_first[p] = 1'b0;
       for (int s = 0; s < SOURCES; s++) begin
-        if (CHANNEL_SOURCES[0][s] && source_valid[s] && hits[s][p]) begin
+        if (CHANNEL_SOURCES[0][s] && hits[s][p]) begin
           wanted_by_first[p] = 1'b1;
         end
       end

@@ -201,9 +201,11 @@ module stream_engine
   endfunction
 
   // The delivery's eligibility reads the head's targets in the cycle after
-  // a pop, so they are kept decoded in flops of their own. The next head is
-  // the pushed message when the push lands at the new head position, the
-  // other entry after a pop, and the same entry otherwise.
+  // a pop, so they are kept decoded in flops of their own, and cleared
+  // while the queue is empty so that they need no valid bit beside them.
+  // The next head is the pushed message when the push lands at the new
+  // head position, the other entry after a pop, and the same entry
+  // otherwise.
   logic [7:0] head_rows;
   logic [7:0] head_columns;
   logic       head_from_push;
@@ -211,10 +213,18 @@ module stream_engine
   assign head_from_push = push && (queue_count[0] == message_pop);
 
   always_ff @(posedge clock) begin
-    if (head_from_push) begin
+    if (!reset_n) begin
+      head_rows    <= '0;
+      head_columns <= '0;
+    end else if (head_from_push) begin
       {head_rows, head_columns} <= rows_columns(push_kind, push_index);
     end else if (message_pop) begin
-      {head_rows, head_columns} <= rows_columns(queue_kind[!queue_head], queue_index[!queue_head]);
+      if (queue_count == 2'd2) begin
+        {head_rows, head_columns} <= rows_columns(queue_kind[!queue_head], queue_index[!queue_head]);
+      end else begin
+        head_rows    <= '0;
+        head_columns <= '0;
+      end
     end
   end
 

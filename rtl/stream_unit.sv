@@ -268,17 +268,11 @@ module stream_unit
   assign block_count  = {1'b0, word0[63:52]} + 13'd1;
   assign block_beats  = {1'b0, word1[7:0]} + 9'd1;
 
-  // The answer's target is also kept as a row and a column for the delivery
-  logic [7:0]  answer_row;
-  logic [7:0]  answer_column;
-
   always_ff @(posedge core_clk) begin
     if (decode_start) begin
-      requester     <= second_port;
-      answer_row    <= 8'd1 << second_port[5:3];
-      answer_column <= 8'd1 << second_port[2:0];
-      word0         <= second_word0;
-      word1         <= second_word1;
+      requester <= second_port;
+      word0     <= second_word0;
+      word1     <= second_word1;
     end
   end
 
@@ -382,6 +376,21 @@ module stream_unit
         decode_step     <= '0;
         descriptor_busy <= 1'b0;
       end
+    end
+  end
+
+  // The answer's target as a row and a column for the delivery, set with
+  // answer_valid and cleared with it
+  logic [7:0] answer_row;
+  logic [7:0] answer_column;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n || answer_pop) begin
+      answer_row    <= '0;
+      answer_column <= '0;
+    end else if (decode_step == 3'd5) begin
+      answer_row    <= 8'd1 << requester[5:3];
+      answer_column <= 8'd1 << requester[2:0];
     end
   end
 
