@@ -570,7 +570,8 @@ Address  Name                  Access  Reset        Fields
 =======  ====================  ======  ===========  ===========================================
 
 SIZES reads 0x02420221 at LANES = 1 and 0x02420242 at LANES = 2. A write of 0
-to DIVERT_CYCLES or PASSED_OVER_CYCLES stores 1. The counters (RC) are
+to DIVERT_CYCLES or PASSED_OVER_CYCLES stores 1. Each bus keeps a copy of
+these two registers, which takes a new value one cycle after the register. The counters (RC) are
 32 bits, saturate at 0xFFFFFFFF and clear when read. A read returns the count
 before the events of its own cycle, and those events are kept in the cleared
 counter. A read of another address returns 0, and a write to a read-only or

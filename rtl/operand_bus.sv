@@ -47,6 +47,17 @@ module operand_bus
     .local_reset_n (reset_n)
   );
 
+  // Settings
+  // The management unit sits at the west end, so each bus keeps its own copy
+  // of the settings, one cycle behind the registers.
+  logic [7:0] divert_cycles;
+  logic [7:0] passed_over_cycles;
+
+  always_ff @(posedge core_clk) begin
+    divert_cycles      <= config_divert_cycles;
+    passed_over_cycles <= config_passed_over_cycles;
+  end
+
   // Item k < PORTS is the oldest open entry of port k, item PORTS + d the
   // head of the queue list of destination d
 
@@ -272,12 +283,12 @@ module operand_bus
   logic [PORTS-1:0]      stall_reached;
   logic                  stall_at_zero;
 
-  assign stall_at_zero = config_divert_cycles == 8'd0;
+  assign stall_at_zero = divert_cycles == 8'd0;
 
   always_comb begin
     for (int d = 0; d < PORTS; d++) begin
       stall_count_up[d]   = (stall_count[d] != 8'hFF) ? stall_count[d] + 8'd1 : stall_count[d];
-      stall_reached[d]    = stall_count_up[d] >= config_divert_cycles;
+      stall_reached[d]    = stall_count_up[d] >= divert_cycles;
       stall_count_next[d] = any_available[d] ? '0 : stall_count_up[d];
     end
   end
@@ -398,12 +409,12 @@ module operand_bus
   logic [ITEMS-1:0]      wait_restart;
   logic                  wait_at_zero;
 
-  assign wait_at_zero = config_passed_over_cycles == 8'd0;
+  assign wait_at_zero = passed_over_cycles == 8'd0;
 
   always_comb begin
     for (int x = 0; x < ITEMS; x++) begin
       wait_count_up[x]   = (wait_count[x] != 8'hFF) ? wait_count[x] + 8'd1 : wait_count[x];
-      wait_reached[x]    = wait_count_up[x] >= config_passed_over_cycles;
+      wait_reached[x]    = wait_count_up[x] >= passed_over_cycles;
       wait_restart[x]    = !item_waiting[x] || taken_item[x];
       wait_count_next[x] = wait_restart[x] ? '0 : wait_count_up[x];
     end
