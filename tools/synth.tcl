@@ -58,8 +58,9 @@ set list [open $out_dir/libraries.txt w]
 puts $list [join $libraries \n]
 close $list
 
-# Cells the platform bars, and the flop without a scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Cells the platform bars, the flop without a scan twin, and the full
+# adder, whose sum output takes about 100 ps a stage at SS
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7*}
 
 # ----------------------------------------------------------------------------
 # Design
