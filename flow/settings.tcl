@@ -149,7 +149,8 @@ set place_density    0.62
 set reset_tree_buffer BUFx12f_ASAP7_75t_L
 set reset_tree_group  8
 set reset_tree_span   40.0
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# Cells kept out of repairs, as in synthesis
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7*}
 
 # Share of a port band's box that its ports fill in the first pass
 set port_band_density 0.70
