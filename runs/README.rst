@@ -35,6 +35,16 @@ clock-1            none      clock tree,      -2,353     -65,612,557   --      -
 clock-2            df93315   global route     -310       -4,541        +1.5    36,342      --     57,248      320,264 placed, with     clock-tree
                              after the tree   (-395 on   (-604,570                                            10,828 taps, 6,413 tree
                                               routes)    on routes)                                           and 48,318 hold buffers
+place-repair       none      global route     -183       -41,505       --      21,576      --     not read    not read                 placement-timing
+place-merge-0      none      global route     -94        -14,665       --      56          --     50,906      220,263 synth.           placement-timing
+place-merge-1      none      global route     -461       -21,905       --      1,428       --     51,846      223,594 synth.           placement-timing
+place-tree-0       none      global route     -366       -16,534       --      not read    --     51,864      not read                 placement-timing
+place-5dfd6ce      5dfd6ce   global route     -47.5      -388          --      1,153       --     52,042      254,158 placed           placement-timing
+place-rows         none      global route     -69.2      -811          --      1,534       --     not read    not read                 placement-timing
+place-cedb681      cedb681   global route     -153.5     -8,122        --      1,475       --     not read    not read                 placement-timing
+place-ff158db      ff158db   global route     -49.7      -585          --      1,773       --     not read    not read                 placement-timing
+place-087c1db      087c1db   global route     -58.3      -1,051        --      1,526       --     not read    225,416 synth.           placement-timing
+place-006385e      006385e   global route     -34.1      -364          --      1,756       --     52,709      257,928 placed           placement-timing
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -69,5 +79,6 @@ Records
 
 * 2026-12-20-size-decision.rst: cell and flip-flop counts, buffer depths, clock gating and LANES.
 * 2026-12-20-first-placement.rst: port regions, middle cut, overflow and the worst placed paths.
+* 2026-12-20-placement-timing.rst: the operand merge tree, the reset tree and the timing fixes that closed placement.
 * 2026-12-20-mutants.rst: the survivors of the first mutant run and the tests that followed.
 * 2026-12-20-clock-tree.rst: tree settings, macro clock pins, hold buffers and the overflow after the tree.
