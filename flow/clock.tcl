@@ -7,6 +7,7 @@ source flow/settings.tcl
 set input_database $results_dir/3_groute.odb
 source flow/setup.tcl
 source flow/report.tcl
+source flow/scan.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -149,6 +150,13 @@ puts [format "Clock tree: %d macro clock pins on buffers from %d nets, farthest 
   [llength $macro_sinks] [dict size $fed] $farthest]
 
 # -----------------------------------------------------------------------------
+# Scan chains along the clock leaves
+# -----------------------------------------------------------------------------
+
+restitch_scan_chains $reports_dir/scan_restitch.rpt
+global_connect
+
+# -----------------------------------------------------------------------------
 # Constraints with the tree
 # -----------------------------------------------------------------------------
 
@@ -163,6 +171,8 @@ stage_report 4_clock_tree
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
+
+shift_hold_report 4_clock_tree
 
 repair_timing -setup -setup_margin $setup_margin
 
@@ -183,6 +193,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_report 4_clock
+shift_hold_report 4_clock
+hold_buffer_report 4_clock
 
 write_db      $results_dir/4_clock.odb
 write_def     $results_dir/4_clock.def

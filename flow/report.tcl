@@ -61,3 +61,89 @@ proc stage_report {stage} {
   close $report
   report_design_area
 }
+
+# Hold on the shift paths with scan_en free: the scan inputs, and the data
+# pins behind the scan muxes. Slack is the worse of the two corners.
+proc shift_hold_report {stage} {
+  global reports_dir hold_margin
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend names [$inst getName]/SI
+    } elseif {[string match DFFASRHQN* $master]} {
+      lappend names [$inst getName]/D
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set worst ""
+  set failing 0
+  set close 0
+  set total 0.0
+  foreach pin [get_pins $names] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      incr failing
+      set total [expr {$total + $slack}]
+    }
+    if {$slack < $hold_margin} {
+      incr close
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set line [format "shift hold: %d scan ends, worst %.1f ps, %d failing, %d under the %g ps margin, TNS %.1f ps" \
+    [llength $names] $worst $failing $close $hold_margin $total]
+  puts "$stage: $line"
+  set report [open $reports_dir/${stage}_shift_hold.rpt w]
+  puts $report $line
+  close $report
+}
+
+# Hold buffers by the pins that they lead to through other buffers: scan
+# inputs alone (the shift paths), other pins alone, or both
+proc hold_buffer_report {stage} {
+  global reports_dir
+  set counts [dict create shift 0 functional 0 both 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set queue [list [[$inst findITerm Y] getNet]]
+    set scan 0
+    set other 0
+    while {[llength $queue]} {
+      set net   [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[llength [$net getBTerms]]} {
+        incr other
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          lappend queue [[$load findITerm Y] getNet]
+        } elseif {$pin eq "SI" || ($pin eq "B2" && [string match *_scan_mux [$load getName]])} {
+          incr scan
+        } else {
+          incr other
+        }
+      }
+    }
+    dict incr counts [expr {$scan && $other ? "both" : ($scan ? "shift" : "functional")}]
+  }
+  set line [format "hold buffers: %d on shift paths alone, %d on functional paths alone, %d on both" \
+    [dict get $counts shift] [dict get $counts functional] [dict get $counts both]]
+  puts "$stage: $line"
+  set report [open $reports_dir/${stage}_hold_buffers.rpt w]
+  puts $report $line
+  close $report
+}

@@ -282,3 +282,248 @@ proc stitch_scan_chains {report_file} {
   close $report
   puts "Scan stitch: $index chains over $total cells"
 }
+
+# -----------------------------------------------------------------------------
+# Restitch, after the clock tree
+# -----------------------------------------------------------------------------
+
+# Scan cell whose scan input a pin is, or ""
+proc scan_cell_of_input {iterm} {
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin    [[$iterm getMTerm] getName]
+  if {[string match SDFH* $master] && $pin eq "SI"} {
+    return [$inst getName]
+  }
+  if {$pin eq "B2" && [string match *_scan_mux [$inst getName]]} {
+    return [string range [$inst getName] 0 end-9]
+  }
+  return ""
+}
+
+proc scan_input_of {block name} {
+  set inst [$block findInst $name]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  return [[$block findInst ${name}_scan_mux] findITerm B2]
+}
+
+proc is_scan_repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# Scan cells and the scan_out port that a net reaches through buffers and
+# inverters, each with the first pin on the way
+proc scan_successors {net} {
+  set found {}
+  set queue [list [list $net ""]]
+  set seen  [dict create [$net getName] 1]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current first
+    set queue [lrange $queue 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $first]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set hop [expr {$first eq "" ? $iterm : $first}]
+      set cell [scan_cell_of_input $iterm]
+      if {$cell ne ""} {
+        lappend found [list cell $cell $hop]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_scan_repeater $inst]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue [list $next $hop]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers and inverters left driving nothing go, back to the first cell
+# that still drives a load
+proc drop_idle_repeaters {net} {
+  set dropped 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![is_scan_repeater $driver]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $input
+  }
+  return $dropped
+}
+
+# Distance from cell to cell along a chain, in um
+proc chain_length {block names} {
+  set dbu [$block getDbUnitsPerMicron]
+  set length 0.0
+  set last ""
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    if {$last ne ""} {
+      lassign $last last_x last_y
+      set length [expr {$length + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+    }
+    set last [list $x $y]
+  }
+  return $length
+}
+
+# Each chain keeps its cells and ports, and its cells are put in runs of
+# one clock leaf net, so that the shift from one cell to the next stays on
+# one leaf and needs no hold buffer.
+proc restitch_scan_chains {report_file} {
+  global synchronizer_first synchronizer_second scan_leaf_window
+  set block  [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report [format "%-5s %6s %6s %9s %9s %10s %10s" chain cells leaves "before" "after" "length um" "before um"]
+
+  set totals [dict create cells 0 before 0 after 0 dropped 0 length 0.0 old_length 0.0]
+  foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {
+      expr {[string match {scan_in\[*} [$term getName]] ? [$term getName] : [continue]}}]] {
+    set index [string range $bterm 8 end-1]
+    set head  [[$block findBTerm $bterm] getNet]
+
+    # Old order, from the scan input port to the scan output port
+    set order {}
+    set net $head
+    set tail_pin ""
+    while {1} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
+        error "scan restitch: chain $index has [llength $next] ways on from net [$net getName]"
+      }
+      lassign [lindex $next 0] kind name hop
+      if {$kind eq "port"} {
+        if {$name ne "scan_out\[$index\]"} {
+          error "scan restitch: chain $index ends at $name"
+        }
+        set tail_pin $hop
+        break
+      }
+      lappend order $name
+      set net [[[$block findInst $name] findITerm QN] getNet]
+    }
+
+    # Units: a synchronizer's first stage with its second stage
+    set units {}
+    for {set i 0} {$i < [llength $order]} {incr i} {
+      set name [lindex $order $i]
+      set unit [list $name]
+      if {[string first $synchronizer_first $name] >= 0} {
+        set second [string map [list $synchronizer_first $synchronizer_second] $name]
+        if {[lindex $order [expr {$i + 1}]] eq $second} {
+          lappend unit $second
+          incr i
+        }
+      }
+      lappend units [list $i $unit]
+    }
+
+    # The next unit is the first one within the window ahead on the old
+    # path that shares the last unit's leaf, or else the first one left.
+    # The chain then takes each leaf's cells in one run where they lie
+    # close together, and strays from its old path by the window at most.
+    set leaf_of [dict create]
+    foreach entry $units {
+      set unit [lindex $entry 1]
+      dict set leaf_of $unit [[[[$block findInst [lindex $unit 0]] findITerm CLK] getNet] getName]
+    }
+    set left [lmap entry $units {lindex $entry 1}]
+    set new_order {}
+    set leaf ""
+    while {[llength $left]} {
+      set pick 0
+      set reach [expr {min($scan_leaf_window, [llength $left])}]
+      for {set j 0} {$j < $reach} {incr j} {
+        if {[dict get $leaf_of [lindex $left $j]] eq $leaf} {
+          set pick $j
+          break
+        }
+      }
+      set unit [lindex $left $pick]
+      set left [lreplace $left $pick $pick]
+      lappend new_order {*}$unit
+      set leaf [dict get $leaf_of $unit]
+    }
+    set leaves [llength [lsort -unique [dict values $leaf_of]]]
+
+    # Leaf changes along the chain, before and after
+    set changes [dict create before 0 after 0]
+    foreach {key list} [list before $order after $new_order] {
+      set last ""
+      foreach name $list {
+        set leaf [[[$block findInst $name] findITerm CLK] getNet]
+        if {$last ne "" && $leaf ne $last} {
+          dict incr changes $key
+        }
+        set last $leaf
+      }
+    }
+
+    # Connections in the new order
+    set dropped 0
+    set previous $head
+    foreach name $new_order {
+      set input [scan_input_of $block $name]
+      set old [$input getNet]
+      if {$old ne $previous} {
+        $input disconnect
+        $input connect $previous
+        incr dropped [drop_idle_repeaters $old]
+      }
+      set previous [[[$block findInst $name] findITerm QN] getNet]
+    }
+    set previous_cell [$block findInst [lindex $new_order end]]
+    set length     [chain_length $block $new_order]
+    set old_length [chain_length $block $order]
+
+    # The scan output path moves to the new last cell
+    set old [$tail_pin getNet]
+    if {$old ne $previous} {
+      $tail_pin disconnect
+      $tail_pin connect $previous
+      incr dropped [drop_idle_repeaters $old]
+      set out_inst [$tail_pin getInst]
+      if {[string match scan_out_buffer_* [$out_inst getName]]} {
+        $out_inst setLocation {*}[$previous_cell getLocation]
+      }
+    }
+
+    puts $report [format "%-5s %6d %6d %9d %9d %10.0f %10.0f" $index [llength $order] $leaves \
+      [dict get $changes before] [dict get $changes after] $length $old_length]
+    dict incr totals cells [llength $order]
+    dict incr totals before [dict get $changes before]
+    dict incr totals after [dict get $changes after]
+    dict incr totals dropped $dropped
+    dict set totals length [expr {[dict get $totals length] + $length}]
+    dict set totals old_length [expr {[dict get $totals old_length] + $old_length}]
+  }
+  close $report
+  puts [format "Scan restitch: %d cells, leaf changes along the chains %d before and %d after, %d repeaters dropped, chain wire %.0f um (%.0f um before)" \
+    [dict get $totals cells] [dict get $totals before] [dict get $totals after] [dict get $totals dropped] \
+    [dict get $totals length] [dict get $totals old_length]]
+}
