@@ -35,13 +35,21 @@ clock-1            none      clock tree,      -2,353     -65,612,557   --      -
 clock-2            df93315   global route     -310       -4,541        +1.5    36,342      --     57,248      320,264 placed, with     clock-tree
                              after the tree   (-395 on   (-604,570                                            10,828 taps, 6,413 tree
                                               routes)    on routes)                                           and 48,318 hold buffers
+clock-3            3323ea3   global route     -96.5      -7,675        -0.1    2,047       --     58,110      not read, with 11,112    scan-restitch
+                             after the tree   (-87.5 on  (-12,848                                             taps, 6,250 tree
+                                              routes)    on routes)                                           and 49,860 hold buffers
+clock-4            bb245ad   global route     -87.6      -5,932        +0.8    2,855       --     58,117      320,281 placed, with     scan-restitch
+                             after the tree   (-106 on   (-9,582                                              11,112 taps, 6,250 tree
+                                              routes)    on routes)                                           and 49,249 hold buffers
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
 written; their figures steered the work and are not reproducible from a
 commit. place-release is the make flow (``make place``) on the commit named,
 and gives the figures of the README. clock-2 is ``make clock regroute`` on
-the commit named, from the database of place-release. clock-1 ran on a
+the commit named, from the database of place-release. clock-3 and clock-4
+are ``make clock regroute`` on the commit named, both from the placement
+of commit 3323ea3 (``make place``). clock-1 ran on a
 version of the clock stage that was not committed.
 
 Verification runs
