@@ -184,7 +184,10 @@ to 4. It is horizontal: 1,194 tracks on M4, 1,073 on M6 and 558 on M2.
 Of the nets listed on the overflowing edges, 54% are buffer nets from
 repair (setup and hold), 20% operand bus logic, 7% core port input nets
 and 4% clock tree nets. The box holds 6,556 of the hold buffers, most of
-them on the core port input entries.
+them on the core port input entries. A global route of the same database
+with all 49,249 hold buffers taken out overflows by 1,727 tracks, so the
+hold buffers account for about 1,130 tracks, and the tree, its repair and
+the longer chain wire for about 570 over the first route's 1,153.
 
 =====  ==========  ==========  ==========  =================
 Layer  Resource    Demand      Usage       Overflow, tracks
