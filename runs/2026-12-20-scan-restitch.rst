@@ -46,7 +46,7 @@ Overflowing gcell edges              1,530           2,053
 Cell area                            58,110 um2      58,117 um2
 ===================================  ==============  ==============
 
-The worst setup path of both runs is the recovery check from core_rst_n
+The worst setup path of clock-4 is the recovery check from core_rst_n
 into the core reset synchronizer. On the global routes of clock-4 the worst
 hold path runs from a port's reset stage into its core_out_valid register.
 
@@ -117,17 +117,17 @@ Insertion delay
 
 The capture clock path of clock-3 to the register
 g_port[53].u_core_port.g_stream_entry[1].code_register[1], at the
-south-east, is listed below with its late delays at SS. It is 8 buffers
-and the gate deep.
+south-east, is listed below with its late delays at SS in the stage's own
+timing. It is 9 buffers and the gate deep.
 
 =========================================  ========
 Stage                                      Delay
 =========================================  ========
 Port and root buffer at the pin            28 ps
-Three hops across the core (BUFx12f to     164 ps
-BUFx24, 54 to 57 ps each)
+Three long levels after the root (BUFx12f  164 ps
+and BUFx16f, 53 to 57 ps each)
 Two short levels                           41 ps
-Leaf buffer driving 23 gates               56 ps
+Buffer with 23 loads, the gate among them  56 ps
 Clock gate (ICGx1, RVT)                    46 ps
 Two levels below the gate                  46 ps
 Total                                      381 ps
@@ -141,7 +141,7 @@ reaches 450.6 ps on that measure (396.7 to 429.1 ps estimated).
 =====  ============================================================  ===========  ============
 Trial  Tree                                                          Latency      Estimate
 =====  ============================================================  ===========  ============
-t1     Trunk of BUFx24 every 110 um to the middle, H-tree to 16      not read     --
+t1     Trunk of BUFx24 every 110 um to the middle, H-tree to 16      729.7 ps     --
        taps, tree built on the tap and gate nets (-clk_nets)
 t2     Same trunk and H-tree, each tap a root of the tree builder    592.9 ps     146 to 235 ps
                                                                                   below a tap
@@ -164,8 +164,8 @@ tree builder's own hops cover the same distance in about 95 ps, since its
 timing prices them as routed on the upper layers with a non-default rule.
 
 No trial came under clock-3's tree, so the flow still builds the tree from
-the pin. The three hops across the core take 164 ps, and the levels of
-fanout, the gate and the levels below it take most of the rest. Faster
+the pin. Its three long levels after the root take 164 ps, and the levels
+of fanout, the gate and the levels below it take most of the rest. Faster
 gates shorten the gated branches (the last gate sits 145 to 164 ps ahead of
 its registers, against 216 ps), but the tree builder then balances to an
 ungated register at about the same latency.
