@@ -45,13 +45,21 @@ place-cedb681      cedb681   global route     -153.5     -8,122        --      1
 place-ff158db      ff158db   global route     -49.7      -585          --      1,773       --     not read    not read                 placement-timing
 place-087c1db      087c1db   global route     -58.3      -1,051        --      1,526       --     not read    225,416 synth.           placement-timing
 place-006385e      006385e   global route     -34.1      -364          --      1,756       --     52,709      257,928 placed           placement-timing
+clock-3            3323ea3   global route     -96.5      -7,675        -0.1    2,047       --     58,110      not read, with 11,112    scan-restitch
+                             after the tree   (-87.5 on  (-12,848                                             taps, 6,250 tree
+                                              routes)    on routes)                                           and 49,860 hold buffers
+clock-4            bb245ad   global route     -87.6      -5,932        +0.8    2,855       --     58,117      320,281 placed, with     scan-restitch
+                             after the tree   (-106 on   (-9,582                                              11,112 taps, 6,250 tree
+                                              routes)    on routes)                                           and 49,249 hold buffers
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
 written; their figures steered the work and are not reproducible from a
 commit. place-release is the make flow (``make place``) on the commit named,
 and gives the figures of the README. clock-2 is ``make clock regroute`` on
-the commit named, from the database of place-release. clock-1 ran on a
+the commit named, from the database of place-release. clock-3 and clock-4
+are ``make clock regroute`` on the commit named, both from the placement
+of commit 3323ea3 (``make place``). clock-1 ran on a
 version of the clock stage that was not committed.
 
 Verification runs
