@@ -7,7 +7,6 @@ source flow/settings.tcl
 set input_database $results_dir/3_groute.odb
 source flow/setup.tcl
 source flow/report.tcl
-source flow/scan.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -148,13 +147,6 @@ foreach sink $macro_sinks {
 global_connect
 puts [format "Clock tree: %d macro clock pins on buffers from %d nets, farthest %.1f um from its leaf" \
   [llength $macro_sinks] [dict size $fed] $farthest]
-
-# -----------------------------------------------------------------------------
-# Scan chains along the clock leaves
-# -----------------------------------------------------------------------------
-
-restitch_scan_chains $reports_dir/scan_restitch.rpt
-global_connect
 
 # -----------------------------------------------------------------------------
 # Constraints with the tree

@@ -139,10 +139,6 @@ set scan_inverter      INVx1_ASAP7_75t_R
 set synchronizer_first first_stage
 set synchronizer_second second_stage
 
-# After the tree, a chain's next cell may come from this many cells ahead
-# on its old path, so that cells of one clock leaf follow each other
-set scan_leaf_window   8
-
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
