@@ -91,6 +91,20 @@ dict for {name nets} $nets_of {
     }
   }
 }
+
+# Nets that the detailed route left with a violation are routed again too
+set drc_nets 0
+set drc_report [open $reports_dir/route_drc.rpt]
+while {[gets $drc_report line] >= 0} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {![dict exists $touched $name]} {
+      incr drc_nets
+    }
+    dict set touched $name 1
+  }
+}
+close $drc_report
+
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -98,7 +112,7 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again, $drc_nets of them for routing violations"
 
 # -----------------------------------------------------------------------------
 # Route and reports
@@ -106,7 +120,7 @@ puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to ro
 
 # A route of the whole block costs about as much as the first one, so it
 # runs only where the repair changed something
-if {$changed > 0} {
+if {$changed > 0 || $drc_nets > 0} {
   detailed_route -output_drc $reports_dir/eco_drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer -verbose 1
   check_antennas

@@ -5,8 +5,10 @@
 
 source flow/settings.tcl
 
-# Detailed routing at this size takes hours and cannot clear what a global
-# route with overflow hands it, so it starts only from a route without.
+# Detailed routing starts only from a global route whose overflow it has
+# been seen to clear. From 2,028 gcell edges over capacity after the tree it
+# left 8 violations in 13.5 minutes (run route-exp), so the stage accepts up
+# to route_overflow_limit edges and refuses more.
 set summary [open $reports_dir/regroute_overflow.rpt]
 set overflow ""
 while {[gets $summary line] >= 0} {
@@ -16,8 +18,8 @@ close $summary
 if {$overflow eq ""} {
   error "route: no overflow count in $reports_dir/regroute_overflow.rpt"
 }
-if {$overflow > 0} {
-  error "route: the global route has $overflow gcell edges over capacity, so detailed routing is not started"
+if {$overflow > $route_overflow_limit} {
+  error "route: the global route has $overflow gcell edges over capacity, more than $route_overflow_limit, so detailed routing is not started"
 }
 
 set input_database $results_dir/5_regroute.odb

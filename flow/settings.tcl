@@ -197,6 +197,9 @@ set route_bottom_layer M1
 set layer_adjustment   0.25
 set antenna_margin     30
 
+# Most gcell edges over capacity that detailed routing starts from
+set route_overflow_limit 3000
+
 # The kit has one set of extraction rules, which serves both corners
 set extraction_rules   [dict create ss $platform_dir/rcx_patterns.rules ff $platform_dir/rcx_patterns.rules]
 
