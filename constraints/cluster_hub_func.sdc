@@ -93,9 +93,11 @@ set_output_delay {*}$mem_outside -max 410 $axi_outputs
 set_output_delay {*}$mem_outside -min 0   $axi_outputs
 
 # Reset pins. They are asynchronous and bounded below, so the delay only
-# states their clock.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$mem_outside  0 [get_ports mem_rst_n]
+# states their clock. The bound counts from the pin's own change, not from
+# the mean clock arrival of a port budget, so the delay names no reference
+# pin.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock mem_clk  0 [get_ports mem_rst_n]
 
 # Scan ports, idle in this mode
 # No data crosses the scan ports in functional mode, so they get the whole
