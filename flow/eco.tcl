@@ -14,6 +14,35 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# -----------------------------------------------------------------------------
+# Routing violations
+# -----------------------------------------------------------------------------
+
+# The nets of the violations that the detailed route left are routed again
+# first, since extraction refuses a layout with shorts
+set violation_nets [dict create]
+set drc_report [open $reports_dir/route_drc.rpt]
+while {[gets $drc_report line] >= 0} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    dict set violation_nets $name 1
+  }
+}
+close $drc_report
+puts "ECO: [dict size $violation_nets] nets of routing violations to route again"
+
+if {[dict size $violation_nets] > 0} {
+  global_route -start_incremental
+  foreach name [dict keys $violation_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports_dir/eco_violations_congestion.rpt
+  detailed_route -output_drc $reports_dir/eco_violations_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer -verbose 1
+}
+
 extract_corners $results_dir/7_eco_before
 read_sdc $sdc_file
 stage_report 7_eco_before
@@ -92,19 +121,6 @@ dict for {name nets} $nets_of {
   }
 }
 
-# Nets that the detailed route left with a violation are routed again too
-set drc_nets 0
-set drc_report [open $reports_dir/route_drc.rpt]
-while {[gets $drc_report line] >= 0} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    if {![dict exists $touched $name]} {
-      incr drc_nets
-    }
-    dict set touched $name 1
-  }
-}
-close $drc_report
-
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -112,7 +128,7 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again, $drc_nets of them for routing violations"
+puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 # -----------------------------------------------------------------------------
 # Route and reports
@@ -120,7 +136,7 @@ puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to ro
 
 # A route of the whole block costs about as much as the first one, so it
 # runs only where the repair changed something
-if {$changed > 0 || $drc_nets > 0} {
+if {$changed > 0} {
   detailed_route -output_drc $reports_dir/eco_drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer -verbose 1
   check_antennas

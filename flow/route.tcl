@@ -37,13 +37,27 @@ detailed_route -output_drc $reports_dir/route_drc.rpt \
 
 check_antennas
 
+write_db  $results_dir/6_route.odb
+write_def $results_dir/6_route.def
+
 # -----------------------------------------------------------------------------
 # Timing on the extracted wires
 # -----------------------------------------------------------------------------
 
-extract_corners $results_dir/6_route
-read_sdc $sdc_file
-stage_report 6_route
+# Extraction refuses a layout with shorts, so a route that left violations
+# is timed after the ECO stage has routed their nets again
+set violations 0
+set drc_report [open $reports_dir/route_drc.rpt]
+while {[gets $drc_report line] >= 0} {
+  if {[string match {violation type:*} $line]} {
+    incr violations
+  }
+}
+close $drc_report
+puts "Route: $violations violations left"
 
-write_db  $results_dir/6_route.odb
-write_def $results_dir/6_route.def
+if {$violations == 0} {
+  extract_corners $results_dir/6_route
+  read_sdc $sdc_file
+  stage_report 6_route
+}
