@@ -18,29 +18,32 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # Routing violations
 # -----------------------------------------------------------------------------
 
-# The nets of the violations that the detailed route left are routed again
-# first, since extraction refuses a layout with shorts
-set violation_nets [dict create]
-set drc_report [open $reports_dir/route_drc.rpt]
-while {[gets $drc_report line] >= 0} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    dict set violation_nets $name 1
-  }
-}
-close $drc_report
-puts "ECO: [dict size $violation_nets] nets of routing violations to route again"
-
-if {[dict size $violation_nets] > 0} {
-  global_route -start_incremental
-  foreach name [dict keys $violation_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Extraction refuses a layout with shorts, so while the detailed route has
+# left violations the router is called once more on the whole layout.
+# Destroying the wires of the violating nets and routing them incrementally
+# left those nets open (13 opens in run flow-028b411).
+proc violation_count {report_file} {
+  set count 0
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[string match {violation type:*} $line]} {
+      incr count
     }
   }
-  global_route -end_incremental -congestion_report_file $reports_dir/eco_violations_congestion.rpt
+  close $report
+  return $count
+}
+
+set violations [violation_count $reports_dir/route_drc.rpt]
+puts "ECO: $violations routing violations left by the detailed route"
+if {$violations > 0} {
   detailed_route -output_drc $reports_dir/eco_violations_drc.rpt \
     -bottom_routing_layer $route_bottom_layer -top_routing_layer $top_signal_layer -verbose 1
+  set violations [violation_count $reports_dir/eco_violations_drc.rpt]
+  puts "ECO: $violations routing violations after a further route"
+}
+if {$violations > 0} {
+  error "eco: $violations routing violations remain, so the layout is not extracted"
 }
 
 extract_corners $results_dir/7_eco_before
