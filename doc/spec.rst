@@ -1018,7 +1018,10 @@ about 885 flops each. In place-0 the stitching by location left the
 longest chain at 1,122 cells, over the limit of 1,000. The layout scripts
 now give each clock domain its chains by cell count, and in place-release
 the longest chain holds 891 cells (77 core_clk chains of at most 891 and 3
-mem_clk chains of 731).
+mem_clk chains of 731). Chains 77 to 79 are the mem_clk chains, and the
+functional constraints time their scan ports on mem_clk, so that no scan
+path crosses between the clocks; the stitch fails if the plan gives mem_clk
+other chains.
 
 Clock gates are the PDK's integrated clock gate (ICGx1_ASAP7_75t_R) behind a
 wrapper. The RTL gives every data register group that loads on an enable its
@@ -1118,11 +1121,16 @@ M1 to M7, and M8 and M9 carry power only.
 14 Clock structure
 ==================
 
-core_clk runs from its pin toward the centre of the block on a buffered trunk
-with a non-default rule on M6 and M7. The tree builder builds and balances
-everything below the trunk, gated branches and macro clock pins included.
-The targets are an insertion delay of at most 380 ps and a skew of at most
-60 ps, split as below.
+The plan had core_clk run from its pin toward the centre of the block on a
+buffered trunk with a non-default rule on M6 and M7, with the tree builder
+below it. Trunks to the middle of the core and to 16 taps, on M5 to M7,
+were tried on one placement, and none arrived earlier than the tree
+builder's own tree from the pin at the north-west corner, since a trunk
+stage costs about as much as the tree's own long levels. The layout
+therefore builds the whole tree with the tree builder, gated branches
+included, on x12 to x24 buffers timed at M5's wire values. The targets are
+an insertion delay of at most 380 ps and a skew of at most 60 ps, split as
+below.
 
 ==========================================  ========
 Share of the skew budget                    Budget
@@ -1135,9 +1143,15 @@ Total                                       60 ps
 
 The register at every core port must also lie within 30 ps of the mean
 arrival, at SS and at FF. The macro clock pins are cut from the tree builder's
-macro tree and hung on the register tree, which also keeps the hold repair at
-the macro inputs small (finding R12). mem_clk gets its own tree at the east
-end.
+macro tree and hung on the register tree, each through a buffer of its
+own, which also keeps the hold repair at the macro inputs small (finding
+R12). mem_clk gets its own tree at the east end.
+
+The measured figures miss the insertion delay target. The tree builder
+gives core_clk 409 to 444 ps in run flow-028b411, and the project's clock
+check, which prices every clock wire at M5's values, read 480.7 ps at SS,
+a skew of 69.7 ps at FF and a port register spread of 36.4 ps at FF on an
+earlier placement (run clock-4). Each is an open item.
 
 
 15 Power grid and IR drop

@@ -51,6 +51,8 @@ clock-3            3323ea3   global route     -96.5      -7,675        -0.1    2
 clock-4            bb245ad   global route     -87.6      -5,932        +0.8    2,855       --     58,117      320,281 placed, with     scan-restitch
                              after the tree   (-106 on   (-9,582                                              11,112 taps, 6,250 tree
                                               routes)    on routes)                                           and 49,249 hold buffers
+route-exp          none      detailed route   not read   not read      --      2,028 edg.  8      not read    not read                 first-full-pass
+flow-028b411       028b411   detailed route   -126.8     -335          +1.0    2,334       13     not read    not read                 first-full-pass
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -87,6 +89,7 @@ Records
 
 * 2026-12-20-size-decision.rst: cell and flip-flop counts, buffer depths, clock gating and LANES.
 * 2026-12-20-first-placement.rst: port regions, middle cut, overflow and the worst placed paths.
+* 2026-12-20-first-full-pass.rst: clock trees, the global route after them, detailed routing and the ECO stage on the current netlist.
 * 2026-12-20-placement-timing.rst: the operand merge tree, the reset tree and the timing fixes that closed placement.
 * 2026-12-20-mutants.rst: the survivors of the first mutant run and the tests that followed.
 * 2026-12-20-clock-tree.rst: tree settings, macro clock pins, hold buffers and the overflow after the tree.

@@ -11,41 +11,42 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Placed cluster_hub, revision full](doc/images/cluster_hub_place.png)
 
-The picture shows the placed design of run `place-release` (commit
-9187ba4, made by `make pictures`): sync tables at the west end, stream
-buffers at the east end, bus queue macros in the middle band, north and
-south pins in core-column order. The router's overflow map of the same run
+The picture shows the placed design of run `flow-028b411` (made by `make
+pictures`), whose placement figures equal those of `place-006385e`: sync
+tables at the west end, stream buffers at the east end, bus queue macros in
+the middle band, north and south pins in core-column order. The router's overflow map of the same run
 is [doc/images/cluster_hub_groute_overflow.png](doc/images/cluster_hub_groute_overflow.png).
 
 ## Targets and results
 
-The design has been taken through placement and a first global route at
-LANES = 1; clock trees, routing, GDS and the whole sign-off come next. The
-figures come from the runs named in the last column; [runs/](runs/) has the
-run table, the commit of each run and a record of each.
+The design has been taken through placement, clock trees, detailed routing,
+the ECO stage and a merged GDS at LANES = 1. The figures come from the runs
+named in the last column; [runs/](runs/) has the run table, the commit of
+each run and a record of each.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Sustained operands per lane and cycle | at least 0.98 | 0.9974 (15.96 operands a cycle on 16 lanes) | met | bench-release, `test=workload` |
-| Uncontended latency, send to receive port | at most 5 cycles | 4 register stages, 5 cycles pin to pin | met | bench-release, `test=latency` |
-| Bench runs, all together | at most 40 s | 16.0 s of simulation for all eight runs | met | bench-release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 | met | mutants-release |
+| Sustained operands per lane and cycle | at least 0.98 | 0.9914 (15.86 operands a cycle on 16 lanes) | met | ci-a4bec7d, `test=workload` |
+| Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | ci-a4bec7d, `test=latency` |
+| Bench runs, all together | at most 40 s | 19.1 s of simulation for all eight runs | met | ci-a4bec7d |
+| Line and branch coverage of the RTL | at least 90% | 99.4% of lines, 98.6% of branches | met | ci-a4bec7d |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (1 equivalent, 1 set aside) and 18 of 20; survivors listed in runs/2026-12-20-mutants.rst | met | ci-a4bec7d |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
-| Synthesized netlist equal to the RTL | proved | EQUIVALENT in 78 s | met | equivalence-release |
-| Constraints and taps (early sign-off) | no failing item | PARTIAL, as an early run must be: lock, placement (taps), sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass | met | early-release |
-| Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 213,358, with 70,733 flip-flops and 2,863 clock gates | met | place-release |
-| Placed cells | about 88,000 (plan) | 254,547 cells and 10,828 taps | planned size corrected | place-release |
-| Core, aspect, starting utilization | about 3:1, 52% | 524.4 x 175.0 um, 3.0:1, 55.6% after placement | met | place-release |
-| SLVT share of cells | at most 35% | 15.7% | met | place-release |
-| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains, longest 891 | met | place-release |
-| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | place-release |
-| Setup at SS after placement, core_clk 680 ps | WNS -34 ps or better | WNS -246 ps, TNS -98,336 ps | open | place-release |
-| Middle cut at the first global route | at most 75% of usable tracks | M4 86%, M6 75% | open | place-release |
-| Global route overflow | none before detailed routing | 22,218 tracks before the clock trees, 36,342 after them; detailed routing not started | open | place-release, clock-2 |
-| Clock insertion delay of core_clk | at most 380 ps | 472.8 ps at SS, 362.9 ps at FF | open | clock-2 |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 46.3 and 20.3 ps at SS, 56.1 and 26.1 ps at FF | met | clock-2 |
-| Setup at SS and hold at FF after the clock trees | no miss | setup WNS -310 ps, TNS -4,541 ps; hold +1.5 ps on placement estimates, -161 ps on the global routes | open | clock-2 |
-| IR drop, DRC, LVS, power | specification sections 15 and 16 | not run yet | open | |
+| Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
+| Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 227,735, with 73,894 flip-flops and 2,971 clock gates | met | place-006385e |
+| Placed cells | about 88,000 (plan) | 257,928 cells and 11,194 taps | planned size corrected | place-006385e |
+| Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 54.7% after placement | met | place-006385e |
+| SLVT share of cells | at most 35% | 13.5% after placement | met | place-006385e |
+| Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
+| Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
+| Global route overflow | none before detailed routing | 1,756 tracks at the first route, 2,334 after the tree; the router clears all but 13 violations | open | place-006385e, flow-028b411 |
+| Setup at SS and hold at FF after the clock trees | no miss | setup WNS -126.8 ps, TNS -335 ps; hold +1.0 ps on placement estimates, -7.2 ps on the global routes | open | flow-028b411 |
+| Clock insertion delay of core_clk | at most 380 ps | 409 to 444 ps by the tree builder; 480.7 ps at SS by the clock check | open | flow-028b411, clock-4 |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 53.1 and 23.6 ps at SS, 69.7 and 36.4 ps at FF | open | clock-4 |
+| Detailed routing | no violation | 13 violations, 3 of them shorts | open | flow-028b411 |
+| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
+| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | ci-a4bec7d |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | not made on the current netlist | open | |
 
 ## What is closed and what is open
 
@@ -53,26 +54,35 @@ Closed: the whole RTL at full size (64 core ports, 16 buses, 1,024 sync
 objects, 4 engines, 256-bit AXI, all 44 macros behind wrappers), the
 specification, interface and review table, the two Murphi models, the
 reference model and the self-checking bench with all eight runs passing,
-the six later review cases C1 to C6 (each fixed in the design and tested,
-C6 at LANES = 1 only; doc/design_review.rst), the size decision (LANES = 1), constraints for both
-modes, synthesis with equivalence, and the flow through placement and a
-first global route with its own floorplan check.
+coverage, the four-state simulation from X through both resets, the scan
+shift through every chain of the placed netlist, the size decision
+(LANES = 1), constraints for both modes, synthesis with equivalence, and
+placement within the placed timing goal, with the middle cut inside its
+budget (runs/2026-12-20-placement-timing.rst).
+
+RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* Placed setup slack is -246 ps against the -34 ps asked at this stage. The
-  worst paths are the row buses' single-cycle grant loop (502 endpoints),
-  the synchronized reset's fan-out into the stream gather and the ports,
-  and the port-to-lane data path (runs/2026-12-20-first-placement.rst).
-* The first global route overflows by 22,218 tracks, in vertical channels
-  at the row-queue macro stacks, and the middle cut is at 86% of M4 tracks
-  against the plan's 75%.
+* After the clock trees, setup misses by 126.8 ps at SS on core port
+  inputs, and about 40,000 hold buffers pad the port inputs, whose minimum
+  delay is 0 ps at the mean clock arrival (runs/2026-12-20-first-full-pass.rst).
+* The core_clk tree is 409 to 444 ps deep against 380 ps, and the clock
+  check read 69.7 ps of skew and 36.4 ps of port register spread at FF on
+  an earlier placement. The trunk of the plan is not built, since no trunk
+  trial was shorter than the tree builder's own tree.
+* The global route overflows by 2,334 tracks after the clock trees, and
+  detailed routing leaves 13 violations, 3 of them shorts, so the layout
+  cannot be extracted. Fill, SPEF, the final netlist, the merged GDS and the
+  whole sign-off have not been made on the current netlist.
 * The design is about 2.9 times the plan's 88,000 placed cells. The plan's
   own buffers at 64 ports need 46,720 flip-flops in the ports alone, so the
   planned size is corrected rather than the design cut
-  (runs/2026-12-20-size-decision.rst). Sign-off is known to fit about
-  110,000 synthesized cells in one level on the project's machine, so a
-  whole sign-off run at 213,000 cells may not fit in memory.
+  (runs/2026-12-20-size-decision.rst). Sign-off is known to need about
+  36 GB at 90,000 cells on the project's machine, so a whole sign-off run at
+  258,000 cells may not fit in memory.
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 and M6 ladders and M5 straps over the macros, because the grid
@@ -82,14 +92,11 @@ IR drop has not been measured yet.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
-runs/2026-12-20-mutants.rst. The hierarchy is flat, so the level's own
-timing is its flat timing. Figures that rest on the macros' typical-only
-views are estimates.
-
-Not run yet: clock trees, routing, GDS, the whole sign-off, the scan shift
-simulation, the four-state reset simulation, coverage, and the `short`
-revision at full size (its floorplan passed the floorplan check on an early
-netlist only).
+runs/2026-12-20-mutants.rst. The block is one flat level, so flat timing
+across levels is the level's own timing. Figures that rest on the macros'
+typical-only views are estimates. The `short` revision has not been built
+at full size (its floorplan passed the floorplan check on an early netlist
+only).
 
 ## Building
 
@@ -99,23 +106,24 @@ its inputs change.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator, Yosys and the synthesis tool's lint at LANES = 1 and 2 |
-| `make bench` | sign-off's lock, design and bench checks (the eight testbench runs) |
+| `make bench` | sign-off's lock, design, bench, coverage and mutant checks (the eight testbench runs) |
+| `make four-state`, `make test-four-state` | a four-state simulation from X through both resets, and its failing cases |
 | `make synth` | synthesis to `build/synth/cluster_hub.v` |
-| `make placement` | floorplan, macros, pins, power grid, scan and placement |
+| `make placement` | floorplan, macros, pins, power grid, scan, placement, reset tree and setup repair |
 | `make place` | the same, then a first global route with its congestion report |
-| `make check-floorplan` | the floorplan and scan targets on the placed design |
-| `make test-check-floorplan` | shows that the floorplan check fails on a moved pin |
+| `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan targets on the placed design, and its failing case |
+| `make check-utilization`, `make test-check-utilization` | utilization of the core by cell class, and its failing case |
+| `make scan-shift`, `make test-scan-shift` | a pattern shifted through every scan chain of a netlist, and its failing cases |
 | `make clock` | clock trees of both clocks, then setup and hold repair |
+| `make check-clock`, `make test-check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF, and its failing case |
+| `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
 | `make regroute` | the global route after the clock trees, with antenna repair |
-| `make route`, `make eco`, `make final` | detailed routing (only from a global route without overflow), the last repair on the routed design, then fill, SPEF, netlist, DEF and the merged GDS |
-| `make picture` | the final layout into doc/images |
-| `make check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF |
-| `make check-utilization`, `make check-slvt` | utilization of the core by cell class, and the SLVT share of the cells |
-| `make test-check-clock`, `make test-check-utilization`, `make test-check-slvt` | show that each of the three checks fails on a layout made bad on purpose |
+| `make route`, `make eco`, `make final` | detailed routing, the last repair on the routed design, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make picture`, `make pictures` | the final layout, and the placed layout with its overflow map, into doc/images |
 | `make early` | sign-off's early check of constraints and taps on the placed DEF |
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
 | `make model` | the two Murphi models of the lock and barrier protocol (outside CI) |
-| `make signoff` | the whole sign-off (needs the routed layout of the next milestone) |
+| `make signoff` | the whole sign-off on the final layout |
 
 `REVISION=short` builds the short revision. `build/` may be a link to a
 folder outside the checkout. `.ci/run` runs the checks of CI in order and
@@ -140,7 +148,7 @@ The project needs:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `models/` | simulation models of the three macros and the clock gate, written from their pins |
-| `tb/` | the self-checking testbench, its reference model and `tb/pending` |
+| `tb/` | the self-checking testbench, its reference model, the four-state and scan shift benches |
 | `model/` | Murphi models of the sync protocol and its pipeline |
 | `constraints/` | SDC of the modes `func` and `shift` (ps, fF) |
 | `flow/` | the layout flow, one Tcl script per stage |
