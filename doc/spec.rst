@@ -1147,11 +1147,11 @@ macro tree and hung on the register tree, each through a buffer of its
 own, which also keeps the hold repair at the macro inputs small (finding
 R12). mem_clk gets its own tree at the east end.
 
-The measured figures miss the insertion delay target. The tree builder
-gives core_clk 409 to 444 ps in run flow-028b411, and the project's clock
-check, which prices every clock wire at M5's values, read 480.7 ps at SS,
-a skew of 69.7 ps at FF and a port register spread of 36.4 ps at FF on an
-earlier placement (run clock-4). Each is an open item.
+The measured figures miss the insertion delay target. In run flow-028b411
+the project's clock check, which prices every clock wire at M5's values,
+reads 483.0 ps at SS and 354.5 ps at FF to the latest sink, a skew of 41.3
+and 45.3 ps and a port register spread of 22.8 and 24.3 ps. The insertion
+delay at SS is an open item.
 
 
 15 Power grid and IR drop

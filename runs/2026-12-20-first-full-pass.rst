@@ -59,6 +59,21 @@ Not reached
 ===========
 
 Fill, extraction, the final netlist and SPEF, the merged GDS, the final
-picture and the whole sign-off were not reached on this netlist. The clock
-check (insertion delay, skew and port register spread at SS and FF) was
-last run on clock-4, on the placement of 5dfd6ce.
+picture and the whole sign-off were not reached on this netlist.
+
+Clock check
+===========
+
+``make check-clock`` on the clock stage of flow-028b411 (placement
+estimates, 10 minutes) gave the figures below.
+
+==================================  ========  ========  ========
+Figure                              SS        FF        Limit
+==================================  ========  ========  ========
+Insertion delay, latest sink        483.0 ps  354.5 ps  380 ps
+Skew over all sinks                 41.3 ps   45.3 ps   60 ps
+Port registers, spread from mean    22.8 ps   24.3 ps   30 ps
+==================================  ========  ========  ========
+
+The latest sink at SS is a register of the sync pipeline at the west end;
+only the insertion delay at SS misses.

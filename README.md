@@ -41,8 +41,8 @@ each run and a record of each.
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
 | Global route overflow | none before detailed routing | 1,756 tracks at the first route, 2,334 after the tree; the router clears all but 13 violations | open | place-006385e, flow-028b411 |
 | Setup at SS and hold at FF after the clock trees | no miss | setup WNS -126.8 ps, TNS -335 ps; hold +1.0 ps on placement estimates, -7.2 ps on the global routes | open | flow-028b411 |
-| Clock insertion delay of core_clk | at most 380 ps | 409 to 444 ps by the tree builder; 480.7 ps at SS by the clock check | open | flow-028b411, clock-4 |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 53.1 and 23.6 ps at SS, 69.7 and 36.4 ps at FF | open | clock-4 |
+| Clock insertion delay of core_clk | at most 380 ps | 483.0 ps at SS, 354.5 ps at FF | open | flow-028b411 |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 41.3 and 22.8 ps at SS, 45.3 and 24.3 ps at FF | met | flow-028b411 |
 | Detailed routing | no violation | 13 violations, 3 of them shorts | open | flow-028b411 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | ci-a4bec7d |
@@ -69,9 +69,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 * After the clock trees, setup misses by 126.8 ps at SS on core port
   inputs, and about 40,000 hold buffers pad the port inputs, whose minimum
   delay is 0 ps at the mean clock arrival (runs/2026-12-20-first-full-pass.rst).
-* The core_clk tree is 409 to 444 ps deep against 380 ps, and the clock
-  check read 69.7 ps of skew and 36.4 ps of port register spread at FF on
-  an earlier placement. The trunk of the plan is not built, since no trunk
+* The core_clk tree reaches its latest register 483.0 ps after the pin at
+  SS against 380 ps; skew and port register spread are within their
+  limits at SS and FF. The trunk of the plan is not built, since no trunk
   trial was shorter than the tree builder's own tree.
 * The global route overflows by 2,334 tracks after the clock trees, and
   detailed routing leaves 13 violations, 3 of them shorts, so the layout
