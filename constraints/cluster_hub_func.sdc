@@ -99,12 +99,10 @@ set_output_delay {*}$mem_outside -min 0   $axi_outputs
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock mem_clk  0 [get_ports mem_rst_n]
 
-# Scan ports, idle in this mode
-# No data crosses the scan ports in functional mode, so they get the whole
-# cycle instead of a link budget. They stay timed, because the mem_clk
-# chains run from the west edge to the east end and back. Chains 77 to 79
-# are the mem_clk chains of the layout's scan plan, so their ports are timed
-# on mem_clk and no scan path crosses between the clocks.
+# Scan ports, idle in this mode, with the core links' budget. Chains 77 to
+# 79 are the mem_clk chains of the layout's scan plan, which run from the
+# west edge to the east end and back, so their ports are timed on mem_clk
+# and no scan path crosses between the clocks.
 set mem_chains   {77 78 79}
 set scan_inputs  [get_ports scan_en]
 set scan_outputs {}
@@ -121,14 +119,14 @@ foreach port [get_ports {scan_in* scan_out*}] {
   }
 }
 
-set_input_delay  {*}$core_outside -max 0 $scan_inputs
-set_input_delay  {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-set_input_delay  {*}$mem_outside  -max 0 $mem_scan_in
-set_input_delay  {*}$mem_outside  -min 0 $mem_scan_in
-set_output_delay {*}$mem_outside  -max 0 $mem_scan_out
-set_output_delay {*}$mem_outside  -min 0 $mem_scan_out
+set_input_delay  {*}$core_outside -max 270 $scan_inputs
+set_input_delay  {*}$core_outside -min 0   $scan_inputs
+set_output_delay {*}$core_outside -max 270 $scan_outputs
+set_output_delay {*}$core_outside -min 0   $scan_outputs
+set_input_delay  {*}$mem_outside  -max 270 $mem_scan_in
+set_input_delay  {*}$mem_outside  -min 0   $mem_scan_in
+set_output_delay {*}$mem_outside  -max 270 $mem_scan_out
+set_output_delay {*}$mem_outside  -min 0   $mem_scan_out
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

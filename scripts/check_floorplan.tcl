@@ -460,7 +460,8 @@ proc trace_clock {net} {
   return deep
 }
 
-# Next scan cell or scan_out port that a net reaches, through buffers
+# Next scan cell or scan_out port that a net reaches, through buffers and
+# the repeaters of a long scan port net
 proc scan_target {net depth} {
   global through
   foreach bterm [$net getBTerms] {
@@ -479,7 +480,7 @@ proc scan_target {net depth} {
       return [list cell $flop]
     }
   }
-  if {$depth < 4} {
+  if {$depth < 32} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
