@@ -1021,6 +1021,35 @@ module cluster_hub_tb;
     tick(20);
   endtask
 
+  // One port sends two operands in consecutive cycles to two receivers of a
+  // bus, on every bus at once. The second is the port's next entry when the
+  // first is granted and must be granted in the cycle after, with the same
+  // latency as a single operand.
+  task automatic back_to_back_round(bit column_phase, int local_index);
+    longint latency;
+    int waited;
+    string bus_kind;
+    bus_kind = column_phase ? "column" : "row";
+    reference.largest_latency = 0;
+    for (int line = 0; line < 8; line++)
+      for (int step = 1; step <= 2; step++)
+        send_operand(bus_member(column_phase, line, local_index), TYPE_OPERAND,
+                     bus_member(column_phase, line, (local_index + step) % 8));
+    waited = 0;
+    while ((reference.operands_outstanding > 0 || !cores_idle()) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    latency = reference.largest_latency - 1;
+    if (waited >= 200)
+      report_error($sformatf("latency: back-to-back operands of %s index %0d never arrived",
+                             bus_kind, local_index));
+    else if (latency > 5)
+      report_error($sformatf("latency: back-to-back operands of %s index %0d took %0d cycles, the limit is 5",
+                             bus_kind, local_index, latency));
+    tick(10);
+  endtask
+
   task automatic test_latency();
     longint largest;
     longint largest_multicast;
@@ -1043,6 +1072,10 @@ module cluster_hub_tb;
     // multicasts, reported on their own line
     single_operand("row 2 multicast from core 16", 16, TYPE_ROW_MULTICAST, 16, largest_multicast);
     single_operand("column 6 multicast from core 62", 62, TYPE_COLUMN_MULTICAST, 6, largest_multicast);
+    // back-to-back operands from every port on both of its buses
+    for (int column_phase = 0; column_phase < 2; column_phase++)
+      for (int k = 0; k < 8; k++)
+        back_to_back_round(column_phase, k);
     $display("FIGURE uncontended_latency_cycles %0d", largest);
     $display("FIGURE pin_latency_cycles %0d", largest + 1);
     $display("FIGURE multicast_latency_cycles %0d", largest_multicast);
