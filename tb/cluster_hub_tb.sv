@@ -1356,6 +1356,24 @@ module cluster_hub_tb;
     reference.check_operands_drained(label);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Every data bit from every port on both of its buses
+  // --------------------------------------------------------------------------
+
+  // The pattern of the other runs keeps the sender's index in bits 21:16,
+  // so half of the ports never set bit 21. Here each port sends all ones,
+  // all zeros and both alternating words to a row and a column neighbour.
+  task automatic data_bits_phase();
+    logic [63:0] words [4];
+    words = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0, 64'h5555_5555_5555_5555, 64'hAAAA_AAAA_AAAA_AAAA};
+    for (int p = 0; p < CORES; p++)
+      foreach (words[w]) begin
+        cores[p].send(TYPE_OPERAND, 6'((p / 8) * 8 + (p % 8 + 1) % 8), words[w]);
+        cores[p].send(TYPE_OPERAND, 6'(((p / 8 + 1) % 8) * 8 + p % 8), words[w]);
+      end
+    settle("bus rules: data bits");
+  endtask
+
   function automatic int bus_member(bit column_bus, int line, int local_index);
     return column_bus ? local_index * 8 + line : line * 8 + local_index;
   endfunction
@@ -1517,6 +1535,9 @@ module cluster_hub_tb;
       report_error($sformatf("case 6: a free port's operand took %0d cycles beside busy list heads", waited));
     feed_clear();
     settle("bus rules: case 6");
+
+    // every data bit on every bus
+    data_bits_phase();
 
     // round-robin order on every lane
     fairness_phase(0);
