@@ -1374,6 +1374,31 @@ module cluster_hub_tb;
     settle("bus rules: data bits");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Two senders per bus, for every pair of local indices
+  // --------------------------------------------------------------------------
+
+  // With only two senders offering, the search often wraps past both of them
+  // and takes the plain request order. Each sender spreads its operands
+  // over four receivers, so both are eligible in the same cycles, and every
+  // grant must go to exactly one of them with its own data.
+  task automatic sender_pairs_phase(bit column_phase);
+    string label;
+    int senders [2];
+    label = column_phase ? "bus rules: sender pairs on the column buses" :
+                           "bus rules: sender pairs on the row buses";
+    for (int first = 0; first < 8; first++)
+      for (int second = first + 1; second < 8; second++) begin
+        senders = '{first, second};
+        for (int line = 0; line < 8; line++)
+          for (int n = 0; n < 4; n++)
+            foreach (senders[s])
+              send_operand(bus_member(column_phase, line, senders[s]), TYPE_OPERAND,
+                           bus_member(column_phase, line, (senders[s] + 1 + n) % 8));
+        settle(label);
+      end
+  endtask
+
   function automatic int bus_member(bit column_bus, int line, int local_index);
     return column_bus ? local_index * 8 + line : line * 8 + local_index;
   endfunction
@@ -1536,8 +1561,10 @@ module cluster_hub_tb;
     feed_clear();
     settle("bus rules: case 6");
 
-    // every data bit on every bus
+    // data bits and sender pairs on every bus
     data_bits_phase();
+    sender_pairs_phase(0);
+    sender_pairs_phase(1);
 
     // round-robin order on every lane
     fairness_phase(0);
