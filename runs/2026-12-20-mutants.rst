@@ -48,3 +48,87 @@ reading the specification's pipeline, not on a proof.
 
 After the new tests the mutant check catches 29 of 30 and 19 of 20 (survivors
 22 and 98, the latter being 97 under the new draw's numbering).
+
+Second mutant run and its survivors
+===================================
+
+Sign-off's mutant check was run again on commit a4bec7d in a clean clone
+(mutants-2). It passed its bars, catching 27 of 30 mutants over all modules
+and 18 of 20 in control logic. Its survivors are listed below with the check
+that answers each. The last column is the verdict of the mutant check on the
+commit that adds the tests.
+
+==========  ================================================  =================================================  ==========
+Survivor    Mutant                                            Test added                                         Now
+==========  ================================================  =================================================  ==========
+10          bus 3, first merge stage, bit 21 of the word of   all ones, all zeros and both alternating words     caught
+            ports 0 and 1 stuck at 0                          from every port on its row and column bus
+23          read clock of bus 8's queue, low half, inverted   none, harmless at LANES = 1 (below)                survives
+26          bus 0 lane 0, request 3 dropped from the search   every pair of senders alone on every bus           caught
+            ahead of item 7
+96          sync table bank enable stuck at 1                 none, harmless (below)                             survives
+107         lead_valid of a port cleared in the cycle after   two operands back to back from every port on       caught
+            its grant                                         both of its buses, each within 5 cycles
+==========  ================================================  =================================================  ==========
+
+Survivor 10 lived because the bench's operand pattern holds the sender's
+index in bits 21:16, so no port of rows 0 to 3 sets bit 21 on its row bus.
+Survivor 26 needs ports 3 and 7 of bus 0 eligible together with no request
+past the round-robin pointer. Where every port sends, a lower port is
+nearly always eligible, and where two ports send to one receiver each, the
+slot credit keeps them in alternate cycles. Survivor 107 needs two entries
+of one port to different receivers of one bus, which no earlier run sent
+back to back while the bus was otherwise idle.
+
+With the new tests (commit 7391441) the mutant check on the same draw
+(mutants-3, 612 s) catches 29 of 30 and 19 of 20. Survivors 23 and 96
+remain, for the reasons given below. The bench's eight runs pass and take
+16.5 s in all.
+
+Each new check was seen to fail on its mutant. The bench was built against
+the mutant check's own mutated copy of the RTL, outside the repository, and
+run with the mutant selected.
+
+=========  ==========  ======================================================================
+Mutant     Run         First error
+=========  ==========  ======================================================================
+10         bus_rules   operand at core 26 from core 25: got data ffffffffffdfffff, expected
+                       ffffffffffffffff
+26         bus_rules   operand at core 0 from core 7: got data 49763e1f7dc70117, expected
+                       4866360e6d870106
+107        latency     back-to-back operands of row index 3 took 6 cycles, the limit is 5
+=========  ==========  ======================================================================
+
+Why 23 changes no pin
+---------------------
+
+Survivor 23 is survivor 22 of mutants-1 under the new draw. The inverted
+read clock samples the read enable and address at the falling edge inside
+the cycle of the read instead of at the rising edge that ends it. Both come
+from flip-flops (the registered list grant and the list head), so the same
+word is read half a cycle early. The word is taken only through the lane
+register, at the edge that ends the cycle after the read, and at LANES = 1
+the lane holds for that cycle, so the next read comes at the earliest one
+cycle later. A divert cannot sample the word either, because no divert is
+granted in the hold cycle. The written entry is never the one being read,
+since a list head is never free. In functional operation no pin can
+differ. Only a scan load could set a list grant in two consecutive cycles
+and show the early word, and that state is not reachable from reset.
+
+Why 96 changes no pin
+---------------------
+
+Survivor 96 is survivor 98 of mutants-1 (97 in the draw before it). With
+the enable stuck at 1, an idle bank reads at the address of the request in
+the issue register. The write enables are unchanged, so the table contents
+are too. A request issued in cycle I is read at the end of I, and the read
+data register loads the bank's output at the end of I + 1. The extra reads
+of that bank come at the end of I + 1 at the earliest, so the register
+holds the right entry in cycle I + 2, which is the only cycle in which the
+modify stage holds that request. Every valid cycle of the modify stage
+therefore sees the right entry or a bypassed one. The entry of a stage
+that is not valid reaches no output: the object response is captured by
+the management unit only with its valid flag, table writes and the wait
+table follow the write-back stage's valid and set flags, and the bypasses
+take only from valid stages. The extra reads therefore reach no pin. This
+rests on reading the pipeline and the table, not on a proof.
