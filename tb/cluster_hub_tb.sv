@@ -1021,6 +1021,35 @@ module cluster_hub_tb;
     tick(20);
   endtask
 
+  // One port sends two operands in consecutive cycles to two receivers of a
+  // bus, on every bus at once. The second is the port's next entry when the
+  // first is granted and must be granted in the cycle after, with the same
+  // latency as a single operand.
+  task automatic back_to_back_round(bit column_phase, int local_index);
+    longint latency;
+    int waited;
+    string bus_kind;
+    bus_kind = column_phase ? "column" : "row";
+    reference.largest_latency = 0;
+    for (int line = 0; line < 8; line++)
+      for (int step = 1; step <= 2; step++)
+        send_operand(bus_member(column_phase, line, local_index), TYPE_OPERAND,
+                     bus_member(column_phase, line, (local_index + step) % 8));
+    waited = 0;
+    while ((reference.operands_outstanding > 0 || !cores_idle()) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    latency = reference.largest_latency - 1;
+    if (waited >= 200)
+      report_error($sformatf("latency: back-to-back operands of %s index %0d never arrived",
+                             bus_kind, local_index));
+    else if (latency > 5)
+      report_error($sformatf("latency: back-to-back operands of %s index %0d took %0d cycles, the limit is 5",
+                             bus_kind, local_index, latency));
+    tick(10);
+  endtask
+
   task automatic test_latency();
     longint largest;
     longint largest_multicast;
@@ -1043,6 +1072,10 @@ module cluster_hub_tb;
     // multicasts, reported on their own line
     single_operand("row 2 multicast from core 16", 16, TYPE_ROW_MULTICAST, 16, largest_multicast);
     single_operand("column 6 multicast from core 62", 62, TYPE_COLUMN_MULTICAST, 6, largest_multicast);
+    // back-to-back operands from every port on both of its buses
+    for (int column_phase = 0; column_phase < 2; column_phase++)
+      for (int k = 0; k < 8; k++)
+        back_to_back_round(column_phase, k);
     $display("FIGURE uncontended_latency_cycles %0d", largest);
     $display("FIGURE pin_latency_cycles %0d", largest + 1);
     $display("FIGURE multicast_latency_cycles %0d", largest_multicast);
@@ -1323,6 +1356,49 @@ module cluster_hub_tb;
     reference.check_operands_drained(label);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Every data bit from every port on both of its buses
+  // --------------------------------------------------------------------------
+
+  // The pattern of the other runs keeps the sender's index in bits 21:16,
+  // so half of the ports never set bit 21. Here each port sends all ones,
+  // all zeros and both alternating words to a row and a column neighbour.
+  task automatic data_bits_phase();
+    logic [63:0] words [4];
+    words = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0, 64'h5555_5555_5555_5555, 64'hAAAA_AAAA_AAAA_AAAA};
+    for (int p = 0; p < CORES; p++)
+      foreach (words[w]) begin
+        cores[p].send(TYPE_OPERAND, 6'((p / 8) * 8 + (p % 8 + 1) % 8), words[w]);
+        cores[p].send(TYPE_OPERAND, 6'(((p / 8 + 1) % 8) * 8 + p % 8), words[w]);
+      end
+    settle("bus rules: data bits");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Two senders per bus, for every pair of local indices
+  // --------------------------------------------------------------------------
+
+  // With only two senders offering, the search often wraps past both of them
+  // and takes the plain request order. Each sender spreads its operands
+  // over four receivers, so both are eligible in the same cycles, and every
+  // grant must go to exactly one of them with its own data.
+  task automatic sender_pairs_phase(bit column_phase);
+    string label;
+    int senders [2];
+    label = column_phase ? "bus rules: sender pairs on the column buses" :
+                           "bus rules: sender pairs on the row buses";
+    for (int first = 0; first < 8; first++)
+      for (int second = first + 1; second < 8; second++) begin
+        senders = '{first, second};
+        for (int line = 0; line < 8; line++)
+          for (int n = 0; n < 4; n++)
+            foreach (senders[s])
+              send_operand(bus_member(column_phase, line, senders[s]), TYPE_OPERAND,
+                           bus_member(column_phase, line, (senders[s] + 1 + n) % 8));
+        settle(label);
+      end
+  endtask
+
   function automatic int bus_member(bit column_bus, int line, int local_index);
     return column_bus ? local_index * 8 + line : line * 8 + local_index;
   endfunction
@@ -1484,6 +1560,11 @@ module cluster_hub_tb;
       report_error($sformatf("case 6: a free port's operand took %0d cycles beside busy list heads", waited));
     feed_clear();
     settle("bus rules: case 6");
+
+    // data bits and sender pairs on every bus
+    data_bits_phase();
+    sender_pairs_phase(0);
+    sender_pairs_phase(1);
 
     // round-robin order on every lane
     fairness_phase(0);
