@@ -82,7 +82,36 @@ ci-clean-clone         a402da3   .ci/run on a fresh clone with its own HOME: 8 p
 models                 492231c   both Murphi models finish with no error (3,591,648 and
                                  1,972,722 states, 83 s and 158 s); 9 negative runs each
                                  give a counterexample
+ci-a4bec7d             a4bec7d   .ci/run on a fresh clone with its own HOME, 65 minutes:
+                                 17 of 19 steps pass. bench (lock, design, bench, coverage
+                                 99.4% of lines and 98.6% of branches, mutants 27 of 30 and
+                                 18 of 20) 738 s; synthesis 85 s; placement 323 s; clock
+                                 212 s; detailed route 676 s; equivalence EQUIVALENT in
+                                 144 s; four-state, scan shift, utilization and SLVT checks
+                                 and their failing cases pass. early failed its sdc check
+                                 (scan ports given 0 ps against the limits' 270 ps) and the
+                                 floorplan check lost the mem_clk chains behind more than 4
+                                 repeaters; both are mended in a8a7a3c
+mutants-3              f6fa4c6   29 of 30 and 19 of 20 caught in 612 s; survivors 23 and
+                                 96 argued harmless (mutants record)
+ci2-a8a7a3c            a8a7a3c   the steps that a8a7a3c changed, on a fresh clone: synthesis
+                                 157 s, placement 363 s, global route 26 s, early sign-off
+                                 SIGNOFF PARTIAL with placement (taps), sdc 23 of 23,
+                                 constrained 19 of 19 and exceptions 3 of 3 passing in
+                                 1,541 s, floorplan check and its failing case pass
+bench-37ca052          37ca052   make bench on a fresh clone, 11 minutes: lock N/A, design,
+                                 bench (8 runs), coverage (99.4% of lines, 98.6% of
+                                 branches) and mutants (29 of 30, 19 of 20; survivors 23
+                                 and 96) pass
 =====================  ========  ==========================================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 087c1db, the last change that placement
+reports called for (each bus's own copy of the settings). From then on an
+RTL change needs a reason from a report, a review or a failing test,
+written in its commit and in this folder.
 
 Records
 =======

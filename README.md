@@ -28,9 +28,9 @@ each run and a record of each.
 |---|---|---|---|---|
 | Sustained operands per lane and cycle | at least 0.98 | 0.9914 (15.86 operands a cycle on 16 lanes) | met | ci-a4bec7d, `test=workload` |
 | Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | ci-a4bec7d, `test=latency` |
-| Bench runs, all together | at most 40 s | 19.1 s of simulation for all eight runs | met | ci-a4bec7d |
-| Line and branch coverage of the RTL | at least 90% | 99.4% of lines, 98.6% of branches | met | ci-a4bec7d |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (1 equivalent, 1 set aside) and 18 of 20; survivors listed in runs/2026-12-20-mutants.rst | met | ci-a4bec7d |
+| Bench runs, all together | at most 40 s | 29.9 s of simulation for all eight runs, on a machine shared with two layout runs | met | bench-37ca052 |
+| Line and branch coverage of the RTL | at least 90% | 99.4% of lines, 98.6% of branches | met | bench-37ca052 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 96 argued harmless in runs/2026-12-20-mutants.rst | met | bench-37ca052 |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
 | Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 227,735, with 73,894 flip-flops and 2,971 clock gates | met | place-006385e |
