@@ -26,7 +26,7 @@ regroute        1 min       2.9 GB     2,334 tracks over capacity on 1,680 gcell
 route           9 min       7.9 GB     13 violations left: 4 M1 corner spacing, 3 cut spacing,
                                        3 end of line, 3 shorts
 eco             9 min       7.6 GB     the 13 nets rerouted after their wires were destroyed came
-                                       out open; 16 violations, extraction refused (RCX-0577)
+                                       out open; 16 violations, extraction refused
 ==============  ==========  =========  =============================================================
 
 An earlier detailed route of the same kind (route-exp, on the clocked
