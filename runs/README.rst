@@ -98,7 +98,10 @@ ci2-a8a7a3c            a8a7a3c   the steps that a8a7a3c changed, on a fresh clon
                                  157 s, placement 363 s, global route 26 s, early sign-off
                                  SIGNOFF PARTIAL with placement (taps), sdc 23 of 23,
                                  constrained 19 of 19 and exceptions 3 of 3 passing in
-                                 1,541 s, floorplan check and its failing case pass
+                                 1,541 s, floorplan check and its failing case pass; then
+                                 equivalence (EQUIVALENT, 93 s), four-state, scan shift,
+                                 clock 171 s, SLVT check, regroute 54 s and detailed route
+                                 496 s pass
 bench-37ca052          37ca052   make bench on a fresh clone, 11 minutes: lock N/A, design,
                                  bench (8 runs), coverage (99.4% of lines, 98.6% of
                                  branches) and mutants (29 of 30, 19 of 20; survivors 23
