@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source scripts/views.tcl
 source scripts/limits.tcl
 set def_file    [env_or CHECK_DEF $results_dir/4_clock.def]
 set corner      [env_or CHECK_CORNER ss]
@@ -16,13 +17,7 @@ if {![dict exists $corners $corner]} {
 }
 set tag [dict get $corners $corner]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
+read_physical_views
 foreach flavor $threshold_flavors {
   foreach kind $cell_lib_kinds {
     read_liberty $lib_dir/asap7sc7p5t_[format $kind $flavor $tag]

@@ -4,16 +4,11 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source scripts/views.tcl
 source scripts/limits.tcl
 set def_file [env_or CHECK_DEF $results_dir/4_clock.def]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
+read_physical_views
 read_def $def_file
 
 set block [ord::get_db_block]

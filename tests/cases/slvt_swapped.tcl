@@ -7,17 +7,12 @@
 # over its limit, and the SLVT check must report it.
 
 source flow/settings.tcl
+source scripts/views.tcl
 set input_def  [env_or CASE_INPUT_DEF $results_dir/4_clock.def]
 set output_def [env_or CASE_DEF $results_dir/check_test/slvt_swapped.def]
 file mkdir [file dirname $output_def]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
+read_physical_views
 read_def $input_def
 
 set swapped 0

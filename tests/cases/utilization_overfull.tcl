@@ -8,17 +8,12 @@
 # utilization. Decaps would not do, since the check counts them as fill.
 
 source flow/settings.tcl
+source scripts/views.tcl
 set input_def  [env_or CASE_INPUT_DEF $results_dir/2_place.def]
 set output_def [env_or CASE_DEF $results_dir/check_test/overfull.def]
 file mkdir [file dirname $output_def]
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
+read_physical_views
 read_def $input_def
 
 set block  [ord::get_db_block]
