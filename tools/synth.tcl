@@ -58,9 +58,11 @@ set list [open $out_dir/libraries.txt w]
 puts $list [join $libraries \n]
 close $list
 
-# Cells the platform bars, the flop without a scan twin, and the full
-# adder, whose sum output takes about 100 ps a stage at SS
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7*}
+# Cells the platform bars, the flop without a scan twin, the full adder,
+# whose sum output takes about 100 ps a stage at SS, and AOI221x1, whose
+# pins the router could not reach cleanly (M1 corner spacing at 4 of its
+# 34 cells)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7* AOI221x1_ASAP7*}
 
 # ----------------------------------------------------------------------------
 # Design
