@@ -168,11 +168,19 @@ shift_hold_report 4_clock_tree
 
 repair_timing -setup -setup_margin $setup_margin
 
-if {$hold_repair_frees_scan_enable} {
-  unset_case_analysis [get_ports scan_en]
-}
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# Hold repair may also use the delay cells, which the other stages bar with
+# the small cells: one of them gives the delay of several buffers on fewer
+# tracks. In a trial with HB1xp67 to HB4xp67 on the placement of run
+# ci2-a8a7a3c they took the hold cells from 48,870 to 37,201. Hold cells
+# that make room for themselves move other cells and cost setup slack (-65
+# ps after hold repair in that run), so setup is repaired again, and a last
+# hold pass pads what that repair shortened: setup went to +1.1 ps and hold
+# stayed at +1.1 ps.
+source flow/repair.tcl
+
+repair_hold
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
 
 detailed_placement
 optimize_mirroring

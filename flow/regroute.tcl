@@ -8,6 +8,7 @@ set input_database $results_dir/4_clock.odb
 set clock_tree_built 1
 source flow/setup.tcl
 source flow/report.tcl
+source flow/repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -64,16 +65,15 @@ estimate_parasitics -global_routing
 read_sdc $sdc_file
 stage_report 5_regroute_routed
 
-# Repair is only worth a new route where the route has no overflow, since
-# detailed routing waits for that anyway
-if {$overflow == 0} {
+# Timing is repaired here, on the global routes, wherever detailed routing
+# will start from them. The routed database does not take a new global
+# route well (see the ECO stage), so the last repair comes before detailed
+# routing. On the clock stage of the delay-cell trial this took setup from
+# -24.0 to 0.0 ps and hold at FF from -17.9 to +0.8 ps on the global routes.
+if {$overflow <= $route_overflow_limit} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  if {$hold_repair_frees_scan_enable} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
+  repair_hold
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $reports_dir/regroute_congestion.rpt

@@ -150,7 +150,9 @@ set reset_tree_buffer BUFx12f_ASAP7_75t_L
 set reset_tree_group  8
 set reset_tree_span   40.0
 # Cells kept out of repairs, as in synthesis
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7*}
+# AOI221x1 is barred as in synthesis: 4 of its 34 cells carried M1 corner
+# spacing violations that the router could not clear
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7* AOI221x1_ASAP7*}
 
 # Share of a port band's box that its ports fill in the first pass
 set port_band_density 0.70
@@ -185,6 +187,10 @@ set hold_repair_frees_scan_enable 1
 
 set setup_margin          0
 set hold_margin           10
+
+# Delay cells that hold repair may use. HB4xp67 is left out: 73 of the 87
+# violations that one detailed route left were M1 corner spacing at its pins.
+set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # -----------------------------------------------------------------------------
 # Routing
