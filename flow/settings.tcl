@@ -209,5 +209,7 @@ set route_overflow_limit 3000
 # The kit has one set of extraction rules, which serves both corners
 set extraction_rules   [dict create ss $platform_dir/rcx_patterns.rules ff $platform_dir/rcx_patterns.rules]
 
-# Fill, widest first
-set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill of each threshold flavor, widest first, since each row gap takes
+# the implant of its neighbours
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
