@@ -31,6 +31,7 @@ RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
 .PHONY: all synth floorplan placement place groute clock regroute route eco final layout pictures \
         picture lint bench early equivalence model signoff check-floorplan test-check-floorplan \
+        check-route test-check-route \
         check-clock check-utilization check-slvt test-check-clock test-check-utilization \
         test-check-slvt FORCE
 all: synth
@@ -218,6 +219,31 @@ test-check-slvt: $(CLOCK_DB)
 	$(LAYOUT_ENV) CASE_INPUT_DEF=$(CLOCK_DEF) CASE_DEF=$(CHECK_TEST)/slvt_swapped.def \
 	  openroad -exit -no_init tests/cases/slvt_swapped.tcl > $(CHECK_TEST)/make_slvt_swapped.log 2>&1
 	$(call expect_miss,scripts/check_slvt_share.tcl,$(CHECK_TEST)/slvt_swapped.def,,slvt_swapped,slvt_share)
+
+# Routing violations that the detailed route left, against the pending
+# list: the check fails on any that signoff/pending does not count
+ROUTE_DRC_REPORT ?= $(LAYOUT_DIR)/reports/route_drc.rpt
+
+check-route: $(ROUTE_DB)
+	python3 scripts/check_route_violations.py $(ROUTE_DRC_REPORT) signoff/pending
+
+# The check must fail on a report with one violation more than the list
+# counts, and on one whose lines it cannot read
+test-check-route: $(ROUTE_DB)
+	@mkdir -p $(CHECK_TEST)
+	python3 tests/cases/route_violations_extra.py $(ROUTE_DRC_REPORT) signoff/pending $(CHECK_TEST)/route_extra.rpt
+	@if python3 scripts/check_route_violations.py $(CHECK_TEST)/route_extra.rpt signoff/pending \
+	      > $(CHECK_TEST)/route_extra.log 2>&1; then \
+	   echo "check_route_violations.py passed the bad case route_extra"; exit 1; \
+	 fi
+	@grep "MISS route_violations" $(CHECK_TEST)/route_extra.log
+	@printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbox lost\n' > $(CHECK_TEST)/route_garbled.rpt
+	@if python3 scripts/check_route_violations.py $(CHECK_TEST)/route_garbled.rpt signoff/pending \
+	      > $(CHECK_TEST)/route_garbled.log 2>&1; then \
+	   echo "check_route_violations.py passed the bad case route_garbled"; exit 1; \
+	 fi
+	@grep "MISS unparsed" $(CHECK_TEST)/route_garbled.log
+	@echo "check_route_violations.py fails both bad cases, as it must"
 
 # Pictures in doc/images: the placed layout and the router's overflow map of
 # the first global route. Both files are written here and committed.
