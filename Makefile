@@ -31,7 +31,7 @@ RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
 .PHONY: all synth floorplan placement place groute clock regroute route eco final layout pictures \
         picture lint bench early equivalence model signoff check-floorplan test-check-floorplan \
-        check-route test-check-route \
+        check-route test-check-route check-slack test-check-slack \
         check-clock check-utilization check-slvt test-check-clock test-check-utilization \
         test-check-slvt FORCE
 all: synth
@@ -244,6 +244,25 @@ test-check-route: $(ROUTE_DB)
 	 fi
 	@grep "MISS unparsed" $(CHECK_TEST)/route_garbled.log
 	@echo "check_route_violations.py fails both bad cases, as it must"
+
+# Worst setup and hold slack on the extracted wires of the ECO stage,
+# against the pending list
+SLACK_SUMMARY ?= $(LAYOUT_DIR)/reports/7_eco_summary.rpt
+
+check-slack: $(ECO_DB)
+	python3 scripts/check_slack.py $(SLACK_SUMMARY) signoff/pending
+
+# The check must fail on a summary whose setup slack is 1 ps worse than
+# the pending list allows
+test-check-slack: $(ECO_DB)
+	@mkdir -p $(CHECK_TEST)
+	python3 tests/cases/slack_worse.py $(SLACK_SUMMARY) signoff/pending $(CHECK_TEST)/slack_worse.rpt
+	@if python3 scripts/check_slack.py $(CHECK_TEST)/slack_worse.rpt signoff/pending \
+	      > $(CHECK_TEST)/slack_worse.log 2>&1; then \
+	   echo "check_slack.py passed the bad case slack_worse"; exit 1; \
+	 fi
+	@grep "MISS slack" $(CHECK_TEST)/slack_worse.log
+	@echo "check_slack.py fails slack_worse, as it must"
 
 # Pictures in doc/images: the placed layout and the router's overflow map of
 # the first global route. Both files are written here and committed.
