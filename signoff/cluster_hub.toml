@@ -81,6 +81,41 @@ from   = ["u_stream_unit.g_engine*.u_engine.hold_*"]
 reason = "Transfer parameters, loaded before the request rises and held until done is seen, so the memory side reads them only behind its synchronized request"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awsize", "axi_awburst", "axi_arsize", "axi_arburst"]
+reason = "Every burst is INCR with 32-byte beats, so size and burst type are fixed by the interface"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid[2]", "axi_bid[3]", "axi_rid[2]", "axi_rid[3]"]
+reason = "Transaction IDs are {2'b00, engine}, so the upper ID bits of a response carry nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "A response is an error when bit 1 is set (SLVERR or DECERR); bit 0 only tells OKAY from EXOKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mgmt_in_data[25]", "mgmt_in_data[26]", "mgmt_in_data[27]",
+           "mgmt_in_data[28]", "mgmt_in_data[29]", "mgmt_in_data[30]",
+           "mgmt_in_data[31]", "mgmt_in_data[32]", "mgmt_in_data[33]",
+           "mgmt_in_data[34]", "mgmt_in_data[35]", "mgmt_in_data[36]",
+           "mgmt_in_data[37]", "mgmt_in_data[38]", "mgmt_in_data[39]",
+           "mgmt_in_data[40]", "mgmt_in_data[41]", "mgmt_in_data[42]",
+           "mgmt_in_data[43]", "mgmt_in_data[44]", "mgmt_in_data[45]",
+           "mgmt_in_data[46]", "mgmt_in_data[47]", "mgmt_in_data[48]",
+           "mgmt_in_data[49]", "mgmt_in_data[50]", "mgmt_in_data[51]",
+           "mgmt_in_data[52]", "mgmt_in_data[53]", "mgmt_in_data[54]",
+           "mgmt_in_data[55]", "mgmt_in_data[56]", "mgmt_in_data[57]",
+           "mgmt_in_data[58]", "mgmt_in_data[59]"]
+reason = "Header bits 59 to 25 of a management packet are ignored, and a data word uses bits 31 to 0 only"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
