@@ -12,7 +12,7 @@
 #     other cell locked), their nets' wires destroyed, an incremental global
 #     route and a detailed route: 15,465 violations;
 #   - an incremental global route that changed nothing, then a detailed
-#     route: 252 violations;
+#     route: 91 violations after 4 passes, then 252 to 263;
 #   - the place-and-route tool's own repair of routed timing: 263
 #     violations after 12 minutes, and it was stopped;
 #   - the tool's own mending of leftover markers: 6 left.
