@@ -55,29 +55,46 @@ EQUIV_CMD       = $(EQUIV) --config
 EQUIV_REF_CMD   = $(SYNTH) ref --threads $(EQUIV_THREADS)
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder and reads copies one level below.
-define EQUIV_RECIPE
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# each run has a real folder $(1) and reads copies in $(1)/in.
+
+# Reference of the RTL, without the outputs $(2)
+define EQUIV_REFERENCE
+	rm -rf $(1) && mkdir -p $(1)/in
 	$(EQUIV_REF_CMD) --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  $(addprefix -I,$(RTL_INC)) -o $(EQUIV_DIR)/in/reference.v \
-	  --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	  $(addprefix -I,$(RTL_INC)) $(addprefix --remove-port ,$(2)) -o $(1)/in/reference.v \
+	  --findings $(1)/findings.txt $(RTL_FILES) > $(1)/reference.log 2>&1
+endef
+
+# Job from the template $(2), with the hints of synthesis
+define EQUIV_JOB_FILL
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
 	golden_x=free; \
-	if grep -Eq '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt; then \
+	if grep -Eq '^(x|z|undriven|full_case|parallel_case) ' $(1)/findings.txt; then \
 	  golden_x=dont_care; \
 	  echo "equivalence: the RTL leaves values open, so its x may take any value:"; \
-	  grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' $(EQUIV_DIR)/findings.txt; \
+	  grep -E '^(x|z|undriven|full_case|parallel_case) |can pass the end' $(1)/findings.txt; \
 	fi; \
 	sed -e 's|@TOP@|$(TOP)|g' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	    -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	    $(2) > $(1)/job.yaml
+endef
+
+# The exit code is kept in $(1)/exit_code, so that a test can tell a
+# difference from no answer
+define EQUIV_CHECK
+	cd "$$(realpath $(1))" && status=0 && { $(EQUIV_CMD) job.yaml > run.log 2>&1 || status=$$?; } \
+	  && echo $$status > exit_code && { test $$status -eq 0 || { tail -5 run.log; exit 1; }; }
+endef
+
+define EQUIV_RECIPE
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR))
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	$(call EQUIV_JOB_FILL,$(EQUIV_DIR),$(EQUIV_JOB))
 	@# Keys that the hints ask for, such as clock gates taken as enables
 	sed -n 's/^# the job needs //p' $(EQUIV_DIR)/in/hints/hints.lec | tee -a $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CMD) job.yaml > run.log 2>&1 \
-	  || { tail -5 run.log; exit 1; }
+	$(call EQUIV_CHECK,$(EQUIV_DIR))
 	tail -1 $(EQUIV_DIR)/run.log | tee $@
 endef
 
