@@ -99,6 +99,34 @@ define EQUIV_RECIPE
 endef
 
 # ----------------------------------------------------------------------------
+# Equivalence checking of the routed netlist
+# ----------------------------------------------------------------------------
+
+EQUIV_ROUTED_JOB := tools/eqcheck_routed_job.yaml
+
+# Exit code of a proof that found a difference, as against 2, no answer
+EQUIV_EXIT_DIFFERENT := 1
+
+# The checker drops instances of cells without a function, such as the tap
+# and filler cells, and counts them in its claim. The copy goes without
+# them, so that the job can stop at any other drop (no_guess).
+EQUIV_PHYSICAL_CELLS := TAPCELL\w*|FILLER\w*|DECAP\w*
+
+# $(1) is the routed netlist and $(2) the run's folder. The outputs in
+# $(SCAN_OUTPUTS) are taken off both designs, since the chains drive them
+# in the layout and the RTL ties them low. The keys that the hints ask for
+# are left out, because no_guess refuses a key that changes nothing, and
+# clock_gates: as_enables is one in the routed netlist.
+define EQUIV_ROUTED_RECIPE
+	$(call EQUIV_REFERENCE,$(2),$(SCAN_OUTPUTS))
+	python3 scripts/strip_netlist.py $(1) $(2)/in/netlist.v --drop-cells '$(EQUIV_PHYSICAL_CELLS)' \
+	  --drop-ports $(SCAN_OUTPUTS) | tee $(2)/strip.log
+	$(call EQUIV_JOB_FILL,$(2),$(EQUIV_ROUTED_JOB))
+	$(call EQUIV_CHECK,$(2))
+	tail -1 $(2)/run.log | tee $@
+endef
+
+# ----------------------------------------------------------------------------
 # Versions, part of the content stamps of the stages
 # ----------------------------------------------------------------------------
 
