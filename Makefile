@@ -386,6 +386,48 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha
 	$(EQUIV_RECIPE)
 
 # ----------------------------------------------------------------------------
+# Equivalence of the routed netlist and the RTL
+# ----------------------------------------------------------------------------
+
+# The routed netlist is read as it is and never made here, so this target
+# does not start the layout. ROUTED_NETLIST may name another netlist.
+ROUTED_NETLIST       ?= $(LAYOUT_DIR)/final.v
+EQUIV_ROUTED_DIR     ?= $(BUILD)/equivalence_routed
+EQUIV_ROUTED_SCRIPTS := tools/tools.mk scripts/strip_netlist.py
+EQUIV_FAULT_DIR      := $(BUILD)/equivalence_routed_fault
+EQUIV_FAULT_NETLIST  := $(BUILD)/equivalence_routed_fault.v
+
+# The scan chains drive these outputs in the layout, and the RTL ties them low
+SCAN_OUTPUTS         := scan_out
+
+.PHONY: equivalence-routed test-equivalence-routed
+
+equivalence-routed: $(EQUIV_ROUTED_DIR)/passed
+
+$(STAMPS)/$(notdir $(EQUIV_ROUTED_DIR)).sha: $(SYNTH_NETLIST) FORCE
+	@test -f $(ROUTED_NETLIST) || { echo "equivalence-routed: no routed netlist $(ROUTED_NETLIST)"; exit 1; }
+	$(call stamp,$(ROUTED_NETLIST) $(RTL_FILES) $(EQUIV_ROUTED_JOB) $(EQUIV_ROUTED_SCRIPTS),"LANES=$(LANES)" "$(EQUIV_VERSION)")
+
+$(EQUIV_ROUTED_DIR)/passed: $(STAMPS)/$(notdir $(EQUIV_ROUTED_DIR)).sha
+	$(call EQUIV_ROUTED_RECIPE,$(ROUTED_NETLIST),$(EQUIV_ROUTED_DIR))
+
+# The proof must find the difference in a copy of the routed netlist with one
+# gate in front of a register changed. No answer or a time-out fails the test.
+test-equivalence-routed:
+	@test -f $(ROUTED_NETLIST) || { echo "test-equivalence-routed: no routed netlist $(ROUTED_NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_FAULT_DIR)
+	python3 tests/cases/routed_netlist_fault.py $(ROUTED_NETLIST) $(EQUIV_FAULT_NETLIST)
+	@if $(MAKE) --no-print-directory equivalence-routed ROUTED_NETLIST=$(EQUIV_FAULT_NETLIST) \
+	      EQUIV_ROUTED_DIR=$(EQUIV_FAULT_DIR) > $(EQUIV_FAULT_DIR).log 2>&1; then \
+	   echo "equivalence-routed passed the netlist with a changed gate"; exit 1; \
+	 fi
+	@code=$$(cat $(EQUIV_FAULT_DIR)/exit_code 2>/dev/null || echo none); \
+	 test "$$code" = "$(EQUIV_EXIT_DIFFERENT)" || \
+	   { tail -5 $(EQUIV_FAULT_DIR).log; echo "equivalence-routed ended with $$code, not with a difference"; exit 1; }
+	@rm -f $(EQUIV_FAULT_NETLIST)
+	@echo "equivalence-routed finds the changed gate, as it must"
+
+# ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
 

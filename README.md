@@ -122,6 +122,7 @@ its inputs change.
 | `make picture`, `make pictures` | the final layout, and the placed layout with its overflow map, into doc/images |
 | `make early` | sign-off's early check of constraints and taps on the placed DEF |
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
+| `make equivalence-routed`, `make test-equivalence-routed` | proves the routed netlist (`ROUTED_NETLIST`, by default `build/full/final.v`) equal to the RTL with `scan_en` low, and its failing case |
 | `make model` | the two Murphi models of the lock and barrier protocol (outside CI) |
 | `make signoff` | the whole sign-off on the final layout |
 
