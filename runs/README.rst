@@ -53,6 +53,13 @@ clock-4            bb245ad   global route     -87.6      -5,932        +0.8    2
                                               routes)    on routes)                                           and 49,249 hold buffers
 route-exp          none      detailed route   not read   not read      --      2,028 edg.  8      not read    not read                 first-full-pass
 flow-028b411       028b411   detailed route   -126.8     -335          +1.0    2,334       13     not read    not read                 first-full-pass
+eco-trials         none      ECO trials       not read   not read      --      --          6 to   not read    not read                 routed-layout
+                                                                                                   15,465
+final-ci2          67294d5   GDS              -62.6      -1,181        -5.2    2,010       5      58,597      not read                 routed-layout
+clock-hb           none      detailed route   0.0        0.0           +0.8    1,731       87     not read    37,201 hold cells        routed-layout
+flow-841839a       841839a   GDS              -35.2      -226          +4.5    1,926       1      58,949      319,909 with 11,194      routed-layout
+                                                                                                              taps, 44 macros and
+                                                                                                              1,257,603 fill cells
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -62,7 +69,14 @@ and gives the figures of the README. clock-2 is ``make clock regroute`` on
 the commit named, from the database of place-release. clock-3 and clock-4
 are ``make clock regroute`` on the commit named, both from the placement
 of commit 3323ea3 (``make place``). clock-1 ran on a
-version of the clock stage that was not committed.
+version of the clock stage that was not committed. eco-trials are changes of the routed
+database of ci2-a8a7a3c, outside the make flow, each with its count of
+violations after it. final-ci2 is that route taken through the ECO and
+final stages of commit 67294d5. clock-hb is the clock, global route and
+detailed route stages with hold repair on HB1xp67 to HB4xp67, from the
+placement of ci2-a8a7a3c; its slack is on the global routes after their
+repair. flow-841839a is ``make final`` from synthesis on commit 841839a,
+with figures on the extracted wires of the ECO stage.
 
 Verification runs
 =================

@@ -117,8 +117,10 @@ its inputs change.
 | `make clock` | clock trees of both clocks, then setup and hold repair |
 | `make check-clock`, `make test-check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF, and its failing case |
 | `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
-| `make regroute` | the global route after the clock trees, with antenna repair |
-| `make route`, `make eco`, `make final` | detailed routing, the last repair on the routed design, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make regroute` | the global route after the clock trees, with antenna repair and the last setup and hold repair |
+| `make route`, `make eco`, `make final` | detailed routing, extraction and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make check-route`, `make test-check-route` | the router's leftover violations against `signoff/pending`, and its failing cases |
+| `make check-slack`, `make test-check-slack` | the worst setup and hold slack on the extracted wires against `signoff/pending`, and its failing case |
 | `make picture`, `make pictures` | the final layout, and the placed layout with its overflow map, into doc/images |
 | `make early` | sign-off's early check of constraints and taps on the placed DEF |
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
