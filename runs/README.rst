@@ -120,6 +120,22 @@ bench-37ca052          37ca052   make bench on a fresh clone, 11 minutes: lock N
                                  bench (8 runs), coverage (99.4% of lines, 98.6% of
                                  branches) and mutants (29 of 30, 19 of 20; survivors 23
                                  and 96) pass
+equiv-routed-ci2       f2cada6   make equivalence-routed on the final netlist of final-ci2
+                                 (1,593,737 instances, 1,270,765 of them fill): EQUIVALENT
+                                 with scan_en low and the scan outputs taken off, 115 s at
+                                 4 threads, 6.6 GB; make test-equivalence-routed ends not
+                                 equivalent on one AND2 changed to an OR2 (1,112 s of the
+                                 1,800 s budget), as it must
+ci-cbb37fa             cbb37fa   .ci/run on a fresh clone with its own HOME, 67 minutes on
+                                 a machine shared with the whole sign-off: 22 of 22 steps
+                                 pass. bench 609 s, synthesis 101 s, placement 359 s,
+                                 early 1,225 s, clock 234 s, global route 129 s, detailed
+                                 route 910 s (1 violation, listed), ECO stage 78 s (setup
+                                 -35.2 ps, listed; hold +4.5 ps), equivalence 86 s; the
+                                 layout figures equal those of flow-841839a
+equiv-routed-841839a   cbb37fa   make equivalence-routed on the final netlist of
+                                 flow-841839a: EQUIVALENT with scan_en low, about 2
+                                 minutes at 4 threads
 =====================  ========  ==========================================================
 
 RTL freeze

@@ -9,18 +9,20 @@ height) from one RTL. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
-![Placed cluster_hub, revision full](doc/images/cluster_hub_place.png)
+![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the placed design of run `flow-028b411` (made by `make
-pictures`), whose placement figures equal those of `place-006385e`: sync
-tables at the west end, stream buffers at the east end, bus queue macros in
-the middle band, north and south pins in core-column order. The router's overflow map of the same run
-is [doc/images/cluster_hub_groute_overflow.png](doc/images/cluster_hub_groute_overflow.png).
+The picture shows the routed and filled layout of run `flow-841839a` (made
+by `make picture`). The placed design of run `flow-028b411` is
+[doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
+`make pictures`): sync tables at the west end, stream buffers at the east
+end, bus queue macros in the middle band, north and south pins in
+core-column order. The router's overflow map of the same run is
+[doc/images/cluster_hub_groute_overflow.png](doc/images/cluster_hub_groute_overflow.png).
 
 ## Targets and results
 
 The design has been taken through placement, clock trees, detailed routing,
-the ECO stage and a merged GDS at LANES = 1. The figures come from the runs
+the ECO stage, fill and a merged GDS at LANES = 1. The figures come from the runs
 named in the last column; [runs/](runs/) has the run table, the commit of
 each run and a record of each.
 
@@ -39,11 +41,12 @@ each run and a record of each.
 | SLVT share of cells | at most 35% | 13.5% after placement | met | place-006385e |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
-| Global route overflow | none before detailed routing | 1,756 tracks at the first route, 2,334 after the tree; the router clears all but 13 violations | open | place-006385e, flow-028b411 |
-| Setup at SS and hold at FF after the clock trees | no miss | setup WNS -126.8 ps, TNS -335 ps; hold +1.0 ps on placement estimates, -7.2 ps on the global routes | open | flow-028b411 |
-| Clock insertion delay of core_clk | at most 380 ps | 483.0 ps at SS, 354.5 ps at FF | open | flow-028b411 |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 41.3 and 22.8 ps at SS, 45.3 and 24.3 ps at FF | met | flow-028b411 |
-| Detailed routing | no violation | 13 violations, 3 of them shorts | open | flow-028b411 |
+| Global route overflow | none before detailed routing | 1,926 gcell edges after the tree, 1,802 after the repair on the global routes | open | flow-841839a |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS -35.2 ps, TNS -226 ps, all on core port inputs; hold +4.5 ps at FF, shift hold +4.9 ps | setup open | flow-841839a |
+| Clock insertion delay of core_clk | at most 380 ps | 513.8 ps at SS, 393.3 ps at FF | open | flow-841839a |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 56.8 and 22.8 ps at SS, 64.7 and 25.9 ps at FF | skew open at FF | flow-841839a |
+| Detailed routing | no violation | 1 violation (V4 cut spacing over a stream buffer macro) | open | flow-841839a |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 115 s (routed netlist of ci2-a8a7a3c) | met | equiv-routed-ci2 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | ci-a4bec7d |
 | GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | not made on the current netlist | open | |
