@@ -136,6 +136,11 @@ ci-cbb37fa             cbb37fa   .ci/run on a fresh clone with its own HOME, 67 
 equiv-routed-841839a   cbb37fa   make equivalence-routed on the final netlist of
                                  flow-841839a: EQUIVALENT with scan_en low, about 2
                                  minutes at 4 threads
+whole-841839a          219d51e   signoff run (whole, both modes, -j 4 --record) on the
+                                 layout of flow-841839a, stopped after 4 hours with no
+                                 verdict: 18 checks pass, DRC, slack and electrical fail,
+                                 routing, ir, clocks, sdc, constrained, exceptions, goals
+                                 and record not judged (excerpt in runs/excerpts)
 =====================  ========  ==========================================================
 
 RTL freeze

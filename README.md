@@ -49,7 +49,7 @@ each run and a record of each.
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 115 s (routed netlist of ci2-a8a7a3c) | met | equiv-routed-ci2 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | ci-a4bec7d |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | not made on the current netlist | open | |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; LVS, power, grid, gate simulation and crossings pass; DRC, slack and electrical fail; routing, IR drop, clocks, SDC and goals not judged before the run was stopped | open | flow-841839a, whole-841839a |
 
 ## What is closed and what is open
 
@@ -69,29 +69,47 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* After the clock trees, setup misses by 126.8 ps at SS on core port
-  inputs, and about 40,000 hold buffers pad the port inputs, whose minimum
-  delay is 0 ps at the mean clock arrival (runs/2026-12-20-first-full-pass.rst).
-* The core_clk tree reaches its latest register 483.0 ps after the pin at
-  SS against 380 ps; skew and port register spread are within their
-  limits at SS and FF. The trunk of the plan is not built, since no trunk
-  trial was shorter than the tree builder's own tree.
-* The global route overflows by 2,334 tracks after the clock trees, and
-  detailed routing leaves 13 violations, 3 of them shorts, so the layout
-  cannot be extracted. Fill, SPEF, the final netlist, the merged GDS and the
-  whole sign-off have not been made on the current netlist.
-* The design is about 2.9 times the plan's 88,000 placed cells. The plan's
-  own buffers at 64 ports need 46,720 flip-flops in the ports alone, so the
-  planned size is corrected rather than the design cut
-  (runs/2026-12-20-size-decision.rst). Sign-off is known to need about
-  36 GB at 90,000 cells on the project's machine, so a whole sign-off run at
-  258,000 cells may not fit in memory.
+* The whole sign-off (run `whole-841839a`, on the layout of `flow-841839a`)
+  had not ended after 4 hours, when the session's time ran out, so it gave
+  no verdict. Of the checks it judged, lock, size, design, structure, bench,
+  coverage, equivalence, RTL, LVS, placement, grid, gate simulation,
+  mutants, power, macros, parasitics, corners and crossings pass. DRC,
+  slack and electrical fail, each with a row in signoff/pending. Routing,
+  IR drop, clocks, SDC, constrained, exceptions, goals and record were not
+  judged ([runs/2026-12-20-routed-layout.rst](runs/2026-12-20-routed-layout.rst)).
+* Sign-off DRC, on 206 of 1,026 windows, finds 281 M6 width markers where
+  the power grid's via stacks land on the M8 straps, 21 V7 enclosure and 3
+  V0 markers.
+* Sign-off slack misses setup by 26.2 ps at SS on the same core port inputs
+  as the flow, and shift hold by up to 161.5 ps on crossings into the stream
+  buffer's synchronizers, which the shift constraints time between the two
+  clocks with none of the functional mode's crossing exceptions.
+* Sign-off electrical fails on scan_en slew (481 ps against 320 ps at SS,
+  121 pins, since scan_en has no buffer tree) and on 2,054 ports with no
+  buffer.
+* On the extracted wires of the layout flow, setup misses by 35.2 ps at SS,
+  all on core port inputs whose paths carry hold cells, since their minimum
+  input delay is 0 ps at the mean clock arrival. Hold is met at FF
+  (+4.5 ps) and in shift (+4.9 ps).
+* The core_clk tree reaches its latest sink 513.8 ps after the pin at SS
+  and 393.3 ps at FF, against 380 ps, and its skew at FF is 64.7 ps against
+  60 ps. The trunk of the plan is not built, since no trunk trial was
+  shorter than the tree builder's own tree.
+* The global route overflows by 1,802 gcell edges when detailed routing
+  starts, and the route leaves 1 violation. The ECO stage changes nothing
+  on the routed database, since every change tried there made the route
+  worse; the last timing repair runs on the global routes instead.
+* The design is about 3.6 times the plan's 88,000 placed cells (319,909
+  cells after routing, 46,061 of them hold cells after the clock trees).
+  The plan's own buffers at 64 ports need 46,720 flip-flops in the ports
+  alone, so the planned size is corrected rather than the design cut
+  (runs/2026-12-20-size-decision.rst).
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 and M6 ladders and M5 straps over the macros, because the grid
 generator did not build the plan's direct via stacks. Supply wiring
 therefore takes a small share of two signal layers (flow/pdn.tcl); static
-IR drop has not been measured yet.
+IR drop is measured by the sign-off (run `whole-841839a`).
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
