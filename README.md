@@ -109,7 +109,7 @@ The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 and M6 ladders and M5 straps over the macros, because the grid
 generator did not build the plan's direct via stacks. Supply wiring
 therefore takes a small share of two signal layers (flow/pdn.tcl); static
-IR drop is measured by the sign-off (run `whole-841839a`).
+IR drop has not been judged yet: the whole run `whole-841839a` was stopped before its IR check.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
