@@ -170,15 +170,18 @@ extraction). Its other misses have causes that the flow did not look at.
 
 * Shift hold fails by up to 161.5 ps at 57 ends, paths from the Gray
   pointers of the stream buffer into the first stages of their
-  synchronizers. The shift
-  constraints time core_clk and mem_clk together, as one tester time base,
-  and carry none of the crossing exceptions of the functional mode, so the
-  difference of the two trees' latencies counts as hold. The shift
-  constraints need the same crossing exceptions as the func mode.
+  synchronizers. The shift constraints time core_clk and mem_clk together,
+  as one tester time base, and carry none of the crossing exceptions of
+  the functional mode, so the difference of the two trees' latencies
+  counts as hold. The shift constraints need the same crossing exceptions
+  as the func mode.
 * Slew at SS breaks the 320 ps limit at 121 pins, up to 481 ps, nearly all
   scan enable pins of scan flip-flops and the buffers of the scan_en net
-  (14 pins at TT and FF). scan_en is held at 0 by case analysis in the flow's
-  functional timing, and its net got no buffer tree.
+  (14 pins at TT and FF). scan_en reaches the worst pins through ten
+  repair inverters from the port, one of them INVx1, and the last (INVx2)
+  drives 15 scan enable pins and a buffer, with 481 ps at the worst pin.
+  The flow's functional timing holds scan_en at 0 by case analysis, which
+  likely kept repair from mending its slew; that cause is not proved.
 * 2,054 ports meet logic with no buffer between, since the flow puts no
   buffer on the ports.
 * DRC, on 206 of the die's 1,026 windows: 281 markers of M6.W.2 (M6 wider
@@ -188,4 +191,5 @@ extraction). Its other misses have causes that the flow did not look at.
   ladders, where the grid's via stacks from M5 to M8 put pads on M6 as
   tall as the 1.6 um straps; that cause is read from their places, not
   proved. 154,857 further markers in 19 rules that stock blocks
-  break too are not judged. The deck ran for 168 minutes at 4 jobs.
+  break too are not judged. The check ended 168 minutes into the run, its
+  deck windows sharing the 4 jobs with the other checks.

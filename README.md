@@ -46,10 +46,10 @@ each run and a record of each.
 | Clock insertion delay of core_clk | at most 380 ps | 513.8 ps at SS, 393.3 ps at FF | open | flow-841839a |
 | Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 56.8 and 22.8 ps at SS, 64.7 and 25.9 ps at FF | skew open at FF | flow-841839a |
 | Detailed routing | no violation | 1 violation (V4 cut spacing over a stream buffer macro) | open | flow-841839a |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 115 s (routed netlist of ci2-a8a7a3c) | met | equiv-routed-ci2 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, about 2 minutes | met | equiv-routed-841839a |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | ci-a4bec7d |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; LVS, power, grid, gate simulation and crossings pass; DRC, slack and electrical fail; routing, IR drop, clocks, SDC and goals not judged before the run was stopped | open | flow-841839a, whole-841839a |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; LVS, power, grid, gate simulation and crossings pass; DRC, slack and electrical fail; routing, IR drop, clocks, SDC, constrained, exceptions, goals and record not judged before the run was stopped | open | flow-841839a, whole-841839a |
 
 ## What is closed and what is open
 
@@ -61,7 +61,10 @@ coverage, the four-state simulation from X through both resets, the scan
 shift through every chain of the placed netlist, the size decision
 (LANES = 1), constraints for both modes, synthesis with equivalence, and
 placement within the placed timing goal, with the middle cut inside its
-budget (runs/2026-12-20-placement-timing.rst).
+budget (runs/2026-12-20-placement-timing.rst). The routed layout of
+`flow-841839a` reaches a merged GDS, its netlist is proved equal to the
+RTL, and the sign-off's LVS, grid, power, gate simulation, crossing and
+equivalence checks pass on it (runs/2026-12-20-routed-layout.rst).
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -85,8 +88,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   buffer's synchronizers, which the shift constraints time between the two
   clocks with none of the functional mode's crossing exceptions.
 * Sign-off electrical fails on scan_en slew (481 ps against 320 ps at SS,
-  121 pins, since scan_en has no buffer tree) and on 2,054 ports with no
-  buffer.
+  121 pins at the end of the net's repair inverters, which the flow's
+  functional timing holds at 0) and on 2,054 ports with no buffer.
 * On the extracted wires of the layout flow, setup misses by 35.2 ps at SS,
   all on core port inputs whose paths carry hold cells, since their minimum
   input delay is 0 ps at the mean clock arrival. Hold is met at FF
