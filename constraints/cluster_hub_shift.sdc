@@ -7,9 +7,10 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The tester drives both clock pins at the shift rate from one time base, so
-# the two clocks are timed together in this mode. No functional path crosses
-# between them while scan_en is high and the resets are held.
+# The tester drives both clock pins at the shift rate from one time base.
+# Each scan chain holds flip-flops of one clock only, so no shift path
+# crosses between the clocks; the crossings of the functional mode are still
+# in the netlist and get the functional mode's exceptions below.
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name mem_clk  -period 5000 [get_ports mem_clk]
 
@@ -30,6 +31,23 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports core_rst_n]
 # The tester holds memory reset inactive while it shifts
 set_case_analysis 1 [get_ports mem_rst_n]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The functional crossings (Gray pointers and status bits into two-flop
+# synchronizers) reach the synchronizers' data pins, which a flip-flop does
+# not capture while scan_en is high. They keep the functional mode's bound of
+# one core_clk period so that the layout meets it in either mode, and have no
+# hold check, as in the functional mode.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mem_clk]
+# Bound of the mem_clk to core_clk crossings, as above
+set_max_delay 680 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks core_clk]
+# No hold check between the clocks on the functional crossings
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk]
+# No hold check between the clocks on the functional crossings, as above
+set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
 # Derates
