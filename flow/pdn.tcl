@@ -37,10 +37,15 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $m8_pitch \
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2 - $strap_width}] -offset $m9_offset
 
-# V6 and V8 arrays need wider cut pitches than pdngen's own
+# V6 and V8 arrays need wider cut pitches than pdngen's own. A stack from
+# M5 to M8 leaves M6 and M7 pads as tall as the M8 strap it lands under,
+# and M6 may be at most 640 nm across: the whole sign-off of flow-841839a
+# found 281 M6 width markers at such pads, 0.288 by 1.536 um, and 21 V7
+# enclosure markers where the V7 array of a stack was taller than its M7
+# pad. The stack's arrays are therefore held to stack_rows rows of cuts.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
@@ -53,6 +58,6 @@ define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_hal
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen

@@ -123,6 +123,9 @@ set m8_pitch         10.800
 set m8_frame_offset  2.700
 set macro_strap_width 0.120
 set macro_strap_pitch 1.536
+# Rows of cuts in each via of a stack from M5 to M8: six rows at the
+# 0.078 um cut pitch make pads 0.444 um tall, under M6's 0.64 um at most
+set stack_rows       6
 set supply_volts     0.70
 set ir_budget        0.03
 
