@@ -181,6 +181,7 @@ source flow/repair.tcl
 repair_hold
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+buffer_bare_ports
 
 detailed_placement
 optimize_mirroring

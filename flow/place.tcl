@@ -32,9 +32,17 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 stitch_scan_chains $reports_dir/scan_chains.rpt
 global_connect
 
-# Electrical and setup repair, then legal placement
+# Electrical and setup repair, then legal placement. Every port that
+# switches gets a buffer of its own, which later repairs keep: the whole
+# sign-off of flow-841839a found 2,054 ports that met logic directly.
+# scan_en is freed from its functional case analysis for buffering and
+# electrical repair, since both leave a port under case analysis alone: in
+# flow-841839a it reached 121 scan enable pins with 481 ps of slew at SS.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 build_reset_tree
 estimate_parasitics -placement

@@ -74,6 +74,7 @@ if {$overflow <= $route_overflow_limit} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_hold
+  buffer_bare_ports
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $reports_dir/regroute_congestion.rpt

@@ -16,3 +16,56 @@ proc repair_hold {} {
   set_dont_use $hold_delay_cells
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Every port that switches has a buffer of its own between it and the
+# logic, which sign-off's electrical check asks for. Placement gives each
+# port one, but later repairs may trade one for an inverter or hang a gate
+# on the port's net: in the first run with port buffers, 20 ports met an
+# inverter or a gate by the end. Such ports get a buffer again here. Clock
+# ports (the tree's root buffers stand there), unread inputs and outputs
+# tied to a constant are left as they are.
+proc is_port_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc buffer_bare_ports {} {
+  global port_buffer_cell
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set cells [lmap iterm $iterms {$iterm getInst}]
+    } else {
+      set cells {}
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+      if {[llength $cells] == 1 && [string match TIE* [[[lindex $cells 0] getMaster] getName]]} {
+        continue
+      }
+    }
+    set bare 0
+    foreach cell $cells {
+      if {![is_port_buffer $cell]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]]
+      incr buffered
+    }
+  }
+  puts "Port buffers: $buffered ports given a buffer again"
+}

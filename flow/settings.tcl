@@ -195,6 +195,10 @@ set hold_margin           10
 # violations that one detailed route left were M1 corner spacing at its pins.
 set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
+# Buffer put back on a port that the repairs left with none, the cell that
+# placement's port buffering chose
+set port_buffer_cell      BUFx3_ASAP7_75t_SL
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
