@@ -166,7 +166,9 @@ test-check-floorplan: $(PLACE_DB)
 	 fi
 	@grep -q "MISS pin_side" $(LAYOUT_DIR)/check_test/check.log || \
 	   { echo "check-floorplan failed without MISS pin_side"; exit 1; }
-	@echo "check-floorplan fails the moved pin, as it must"
+	@grep -q "MISS macro_channels" $(LAYOUT_DIR)/check_test/check.log || \
+	   { echo "check-floorplan failed without MISS macro_channels"; exit 1; }
+	@echo "check-floorplan fails the moved pin and the moved macro, as it must"
 
 # Clock, utilization and SLVT checks. CHECK_STAGE names the layout that
 # they read, and each check exits non-zero over its limit.

@@ -56,6 +56,16 @@ proc site_snap {x {direction 0}} {
   return [expr {$core_lx + $sites * $site_width}]
 }
 
+# Greatest x at or below the given one that puts the centres of an R0
+# macro's west pins macro_pin_track_offset east of an M5 track
+proc pins_off_m5_track {x} {
+  global track_grid macro_pin_centre macro_pin_track_offset
+  lassign [dict get $track_grid M5] offset pitch
+  set shift [expr {$macro_pin_centre - $offset - $macro_pin_track_offset}]
+  set tracks [expr {floor(($x + $shift) / $pitch + 1e-6)}]
+  return [format %.3f [expr {$tracks * $pitch - $shift}]]
+}
+
 proc place_stack {upper lower x orientation} {
   global stack_split stack_gap dbu
   foreach inst [list $upper $lower] position {upper lower} {
@@ -129,7 +139,15 @@ set west_end [expr {$column_x(0) + $queue_width}]
 
 # The read buffer faces the AXI side across its own channel, and the write
 # buffer shares a channel with the column 7 queue.
-set x [expr {$core_ux - $buffer_width}]
+# That stack is the only macro placed by the core's edge rather than on
+# the site grid, and its west pins' centres came 16 nm east of an M5 track:
+# every violation left by detailed routing in flow-841839a (1) and in the
+# first run with port buffers (10 of 12) was a V4 cut at those pins. With
+# the centres on a track, every pin of the column wanted that one track,
+# and 635 violations were left. The write buffers, the same macro facing
+# the same way, have their pins' centres 28 nm east of a track and leave
+# none, so the read buffer stack moves west to stand as they do.
+set x [pins_off_m5_track [expr {$core_ux - $buffer_width}]]
 place_stack [lindex $read_buffer 2] [lindex $read_buffer 3] $x R0
 set x [site_snap [expr {$x - $channel_width - $buffer_width}] -1]
 place_stack [lindex $read_buffer 0] [lindex $read_buffer 1] $x MY

@@ -86,6 +86,12 @@ set track_grid {
 }
 set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 
+# The macros' signal pins are 24 nm squares on M4 at their west edge (R0),
+# so their centres lie this far inside the edge, and the stack by the east
+# edge puts them this far east of an M5 track, as the write buffers stand
+set macro_pin_centre       0.012
+set macro_pin_track_offset 0.028
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
