@@ -60,6 +60,15 @@ clock-hb           none      detailed route   0.0        0.0           +0.8    1
 flow-841839a       841839a   GDS              -35.2      -226          +4.5    1,926       1      58,949      319,909 with 11,194      routed-layout
                                                                                                               taps, 44 macros and
                                                                                                               1,257,603 fill cells
+ports-1            none      GDS merge        -8.6       -44.8         +7.3    950         12     58,026      not read                 signoff-fixes
+                             stopped
+ports-2            none      ECO stage        -2.3       -3.7          +4.9    1,083       635    not read    not read                 signoff-fixes
+flow-fb5a01b       fb5a01b   GDS              -7.8       -77.0         +5.2    1,088       0      58,397      313,328 with 11,194      signoff-fixes
+                                                                                                              taps, 44 macros and
+                                                                                                              1,278,013 fill cells
+ports-3            none      global route     -0.2 on    -0.2 on       +4.6    1,121       --     not read    32,084 hold cells        signoff-fixes
+                             after the tree,  routes     routes
+                             route stopped
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -76,7 +85,12 @@ final stages of commit 67294d5. clock-hb is the clock, global route and
 detailed route stages with hold repair on HB1xp67 to HB4xp67, from the
 placement of ci2-a8a7a3c; its slack is on the global routes after their
 repair. flow-841839a is ``make final`` from synthesis on commit 841839a,
-with figures on the extracted wires of the ECO stage.
+with figures on the extracted wires of the ECO stage. ports-1 is the flow
+of commits 2cf4445 and 4a7b937 without the port fix-up after the last
+repairs, and ports-2 adds a trial placement of the east read buffer stack;
+both ran on uncommitted scripts, as did ports-3, which kept the port
+buffers out of hold repair's resizing. flow-fb5a01b is ``make final`` on commit
+fb5a01b from the synthesized netlist of ci-cbb37fa, whose inputs it shares.
 
 Verification runs
 =================
@@ -141,6 +155,18 @@ whole-841839a          219d51e   signoff run (whole, both modes, -j 4 --record) 
                                  verdict: 18 checks pass, DRC, slack and electrical fail,
                                  routing, ir, clocks, sdc, constrained, exceptions, goals
                                  and record not judged (excerpt in runs/excerpts)
+whole-eccd281          eccd281   signoff run (whole, -j 6 --record) on the layout of
+                                 flow-841839a with the shift crossing exceptions, stopped
+                                 after 111 minutes for the layout of flow-fb5a01b: lock,
+                                 design, size, structure, bench, placement, coverage,
+                                 equiv, rtl, mutants, lvs and gatesim pass
+equiv-routed-fb5a01b   fb5a01b   make equivalence-routed on the final netlist of
+                                 flow-fb5a01b: EQUIVALENT with scan_en low, 134 s at 4
+                                 threads, 6.7 GB
+early-fb5a01b          fb5a01b   make early on the placed DEF of flow-fb5a01b: SIGNOFF
+                                 PARTIAL, placement, exceptions, constrained and sdc pass
+                                 (14 exceptions, 2,892 excepted ends, 315,820 timed ends),
+                                 27 minutes
 =====================  ========  ==========================================================
 
 RTL freeze
@@ -160,3 +186,6 @@ Records
 * 2026-12-20-placement-timing.rst: the operand merge tree, the reset tree and the timing fixes that closed placement.
 * 2026-12-20-mutants.rst: the survivors of the first mutant run and the tests that followed.
 * 2026-12-20-clock-tree.rst: tree settings, macro clock pins, hold buffers and the overflow after the tree.
+* 2026-12-20-scan-restitch.rst: scan chains along the clock leaves, and the trunk trials.
+* 2026-12-20-routed-layout.rst: ECO trials, violations by cell, hold repair with delay cells, the GDS and the first whole sign-off.
+* 2026-12-21-signoff-fixes.rst: the shift crossings, the grid's via stacks, port buffers and scan_en, the east read buffer stack, and the second whole sign-off.
