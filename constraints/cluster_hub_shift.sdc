@@ -80,14 +80,33 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set mem_outside  [at_mean_arrival mem_clk]
 
-# Scan ports
-set scan_inputs  [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+# Scan ports. Chains 77 to 79 are the mem_clk chains of the layout's scan
+# plan, so their ports are timed on mem_clk, as in the functional mode, and
+# no shift path crosses between the clocks.
+set mem_chains   {77 78 79}
+set scan_inputs  [get_ports scan_en]
+set scan_outputs {}
+set mem_scan_in  {}
+set mem_scan_out {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> direction chain
+  if {$chain in $mem_chains} {
+    lappend mem_scan_$direction $port
+  } elseif {$direction eq "in"} {
+    lappend scan_inputs $port
+  } else {
+    lappend scan_outputs $port
+  }
+}
 
 set_input_delay  {*}$core_outside -max 1000 $scan_inputs
 set_input_delay  {*}$core_outside -min 0    $scan_inputs
 set_output_delay {*}$core_outside -max 1000 $scan_outputs
 set_output_delay {*}$core_outside -min 0    $scan_outputs
+set_input_delay  {*}$mem_outside  -max 1000 $mem_scan_in
+set_input_delay  {*}$mem_outside  -min 0    $mem_scan_in
+set_output_delay {*}$mem_outside  -max 1000 $mem_scan_out
+set_output_delay {*}$mem_outside  -min 0    $mem_scan_out
 
 # Core links and management link
 set core_inputs  [get_ports {core_in_valid* core_in_data* core_in_type* core_in_dest* core_out_credit*
