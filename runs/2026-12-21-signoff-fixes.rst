@@ -182,4 +182,40 @@ where that check looks for them; it was stopped at once and started again
 from a checkout where that check finds them.
 
 Run whole-5e70e34 (``signoff run signoff/cluster_hub.toml -j 8 --record``
-on commit 5e70e34, the layout of flow-fb5a01b) is recorded below.
+on commit 5e70e34, the layout of flow-fb5a01b) started at 02:27 and was
+stopped at the session's end, after about 3 hours 40 minutes, with no
+verdict and no runs/signoff.csv. Its six timing sessions (one a mode and
+corner, about 25 minutes each) ran one after the other, and the routing
+check's strips only once they had ended. The excerpt is
+runs/excerpts/whole-5e70e34.txt.
+
+* Pass: lock, design, size, structure, bench, coverage, equiv, rtl,
+  crossings, mutants, placement, gatesim, lvs, parasitics, corners, grid.
+* DRC, open: 6 markers of V0.M1.AUX.3 inside cells on the 206 sampled
+  windows; no M6.W.2 or V7.M7.EN.1 marker is left.
+* Slack, open: func setup -2.3 ps at SS at 3 ends (core_in_dest[219] into
+  push_mask[15] of port 36). In shift, setup -1,157.8 ps at SS at 3 ends,
+  the worst from scan_in[79], and output setup -771.8 ps at 3 ends, the
+  worst to scan_out[78]: the shift constraints timed every scan port on core_clk, so the
+  ports of the mem_clk chains became crossings under the 680 ps bound of
+  eccd281 with their 1,000 ps budget. Commit 6cded36 times them on mem_clk;
+  on the extracted wires of flow-fb5a01b the layout flow's own timing then
+  reads shift setup +128.3 ps at SS and +418.9 ps at FF, and an early
+  sign-off on the placed DEF with those constraints (run early-6cded36)
+  passes sdc, constrained and exceptions. Shift hold is met at every corner
+  (+6.8 ps at FF), where whole-841839a read -161.5 ps.
+* Electrical, failed: slew up to 766.6 ps against 320 ps at SS at 273
+  pins, 73 at TT and 62 at FF, in both modes: 215 scan enable pins of the
+  operand buses' lane registers and 58 pins of the scan_en tree's buffers.
+  Every port has a buffer now. The flow repairs the scan_en tree only at
+  placement, and its stage reports hold scan_en at 0, so they do not show
+  the miss; a timing session of the layout flow with scan_en free reads
+  687.3 ps on the extracted wires of flow-fb5a01b. The next step is an
+  electrical repair with scan_en free after the last hold repair, and a
+  stage report with scan_en free; neither was made in this session.
+* Not judged: routing, power, ir, macros, clocks, sdc, constrained,
+  exceptions, goals and record. By the stop, the routing check's first
+  three strips (x below 171 um) had found 184 markers of the technology
+  LEF's rules: 97 end-of-line keep-out, 17 end-of-line spacing, 41 metal
+  spacing, 18 corner spacing and 11 minimum width, where the layout flow's
+  detailed route reported none. Their cause is not read yet.

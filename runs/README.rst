@@ -163,6 +163,15 @@ whole-eccd281          eccd281   signoff run (whole, -j 6 --record) on the layou
 equiv-routed-fb5a01b   fb5a01b   make equivalence-routed on the final netlist of
                                  flow-fb5a01b: EQUIVALENT with scan_en low, 134 s at 4
                                  threads, 6.7 GB
+whole-5e70e34          5e70e34   signoff run (whole, -j 8 --record) on the layout of
+                                 flow-fb5a01b, stopped at the session's end after about
+                                 3 hours 40 minutes with no verdict: 16 checks pass, DRC
+                                 and slack open, electrical fails (scan_en slew); routing,
+                                 power, ir, macros, clocks, sdc, constrained, exceptions,
+                                 goals and record not judged (excerpt in runs/excerpts)
+early-6cded36          6cded36   signoff run --early on the placed DEF of flow-fb5a01b
+                                 with the mem_clk chains' scan ports on mem_clk: SIGNOFF
+                                 PARTIAL, placement, exceptions, constrained and sdc pass
 early-fb5a01b          fb5a01b   make early on the placed DEF of flow-fb5a01b: SIGNOFF
                                  PARTIAL, placement, exceptions, constrained and sdc pass
                                  (14 exceptions, 2,892 excepted ends, 315,820 timed ends),

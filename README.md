@@ -11,7 +11,7 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the routed and filled layout of run `flow-841839a` (made
+The picture shows the routed and filled layout of run `flow-fb5a01b` (made
 by `make picture`). The placed design of run `flow-028b411` is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
@@ -37,19 +37,19 @@ each run and a record of each.
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
 | Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 227,735, with 73,894 flip-flops and 2,971 clock gates | met | place-006385e |
 | Placed cells | about 88,000 (plan) | 257,928 cells and 11,194 taps | planned size corrected | place-006385e |
-| Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 54.7% after placement | met | place-006385e |
-| SLVT share of cells | at most 35% | 13.5% after placement | met | place-006385e |
+| Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 55.5% after placement with the port buffers | met | flow-fb5a01b |
+| SLVT share of cells | at most 35% | 12.5% after the clock stage | met | flow-fb5a01b |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
-| Global route overflow | none before detailed routing | 1,926 gcell edges after the tree, 1,802 after the repair on the global routes | open | flow-841839a |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS -35.2 ps, TNS -226 ps, all on core port inputs; hold +4.5 ps at FF, shift hold +4.9 ps | setup open | flow-841839a |
-| Clock insertion delay of core_clk | at most 380 ps | 513.8 ps at SS, 393.3 ps at FF | open | flow-841839a |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 56.8 and 22.8 ps at SS, 64.7 and 25.9 ps at FF | skew open at FF | flow-841839a |
-| Detailed routing | no violation | 1 violation (V4 cut spacing over a stream buffer macro) | open | flow-841839a |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, about 2 minutes | met | equiv-routed-841839a |
+| Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 948 after the repair on the global routes | open | flow-fb5a01b |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS -7.8 ps, TNS -77.0 ps, all on core port inputs; hold +5.2 ps at FF, shift hold +5.9 ps | setup open | flow-fb5a01b |
+| Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-fb5a01b |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-fb5a01b |
+| Detailed routing | no violation | no violation | met | flow-fb5a01b |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 134 s | met | equiv-routed-fb5a01b |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
-| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin as it must | met | ci-a4bec7d |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; LVS, power, grid, gate simulation and crossings pass; DRC, slack and electrical fail; routing, IR drop, clocks, SDC, constrained, exceptions, goals and record not judged before the run was stopped | open | flow-841839a, whole-841839a |
+| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-fb5a01b |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; LVS, gate simulation, crossings, mutants, coverage, equivalence and placement pass; DRC open on 6 markers of one rule; slack open (func setup -2.3 ps, shift setup from the mem_clk chains' scan ports); electrical fails (scan_en slew); routing, power, IR drop, macros, clocks, SDC, constrained, exceptions, goals and record not judged before the run was stopped at the session's end | open | flow-fb5a01b, whole-5e70e34 |
 
 ## What is closed and what is open
 
@@ -62,9 +62,9 @@ shift through every chain of the placed netlist, the size decision
 (LANES = 1), constraints for both modes, synthesis with equivalence, and
 placement within the placed timing goal, with the middle cut inside its
 budget (runs/2026-12-20-placement-timing.rst). The routed layout of
-`flow-841839a` reaches a merged GDS, its netlist is proved equal to the
-RTL, and the sign-off's LVS, grid, power, gate simulation, crossing and
-equivalence checks pass on it (runs/2026-12-20-routed-layout.rst).
+`flow-fb5a01b` reaches a merged GDS with no violation left by detailed
+routing, clock skew within 60 ps at both corners, and its netlist proved
+equal to the RTL (runs/2026-12-21-signoff-fixes.rst).
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -72,47 +72,48 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* The whole sign-off (run `whole-841839a`, on the layout of `flow-841839a`)
-  had not ended after 4 hours, when the session's time ran out, so it gave
-  no verdict. Of the checks it judged, lock, size, design, structure, bench,
-  coverage, equivalence, RTL, LVS, placement, grid, gate simulation,
-  mutants, power, macros, parasitics, corners and crossings pass. DRC,
-  slack and electrical fail, each with a row in signoff/pending. Routing,
-  IR drop, clocks, SDC, constrained, exceptions, goals and record were not
-  judged ([runs/2026-12-20-routed-layout.rst](runs/2026-12-20-routed-layout.rst)).
-* Sign-off DRC, on 206 of 1,026 windows, finds 281 M6 width markers where
-  the power grid's via stacks land on the M8 straps, 21 V7 enclosure and 3
-  V0 markers.
-* Sign-off slack misses setup by 26.2 ps at SS on the same core port inputs
-  as the flow, and shift hold by up to 161.5 ps on crossings into the stream
-  buffer's synchronizers, which the shift constraints time between the two
-  clocks with none of the functional mode's crossing exceptions.
-* Sign-off electrical fails on scan_en slew (481 ps against 320 ps at SS,
-  121 pins at the end of the net's repair inverters, which the flow's
-  functional timing holds at 0) and on 2,054 ports with no buffer.
-* On the extracted wires of the layout flow, setup misses by 35.2 ps at SS,
-  all on core port inputs whose paths carry hold cells, since their minimum
-  input delay is 0 ps at the mean clock arrival. Hold is met at FF
-  (+4.5 ps) and in shift (+4.9 ps).
-* The core_clk tree reaches its latest sink 513.8 ps after the pin at SS
-  and 393.3 ps at FF, against 380 ps, and its skew at FF is 64.7 ps against
-  60 ps. The trunk of the plan is not built, since no trunk trial was
-  shorter than the tree builder's own tree.
-* The global route overflows by 1,802 gcell edges when detailed routing
-  starts, and the route leaves 1 violation. The ECO stage changes nothing
-  on the routed database, since every change tried there made the route
-  worse; the last timing repair runs on the global routes instead.
-* The design is about 3.6 times the plan's 88,000 placed cells (319,909
-  cells after routing, 46,061 of them hold cells after the clock trees).
-  The plan's own buffers at 64 ports need 46,720 flip-flops in the ports
-  alone, so the planned size is corrected rather than the design cut
-  (runs/2026-12-20-size-decision.rst).
+* The whole sign-off of the layout of `flow-fb5a01b` (run `whole-5e70e34`,
+  [runs/2026-12-21-signoff-fixes.rst](runs/2026-12-21-signoff-fixes.rst))
+  was stopped after about 3 hours 40 minutes at the session's end, with no verdict. Lock, design, size, structure, bench,
+  coverage, equivalence, RTL, crossings, mutants, placement, gate
+  simulation and LVS pass. DRC is open on 6 markers of V0.M1.AUX.3 inside
+  cells; the M6 and V7 markers of the first whole run are gone. Slack
+  is open on func setup at SS (-2.3 ps, core port inputs) and on shift setup
+  (-1,157.8 ps at SS) from the scan ports of the mem_clk chains, which the
+  shift constraints timed on core_clk; commit 6cded36 times them on
+  mem_clk, which sign-off has not judged yet. Shift hold is met. Electrical
+  fails on scan_en slew (766.6 ps against 320 ps at SS, 273 pins), since
+  the flow repairs the scan_en tree only at placement. Grid, parasitics and corners pass as
+  well. Routing, power, IR drop, macros, clocks, SDC, constrained,
+  exceptions, goals and record were not judged; by then the routing
+  check's first three strips, west of x = 171 um, had found 184 markers of
+  the technology LEF's rules (end-of-line keep-out and spacing, metal and
+  corner spacing, minimum width), where the layout flow's detailed route
+  reported none. No runs/signoff.csv was written.
+* On the extracted wires of the layout flow, setup misses by 7.8 ps at SS
+  (TNS -77.0 ps), all on core port inputs whose paths carry hold cells,
+  since their minimum input delay is 0 ps at the mean clock arrival. Hold
+  is met at FF (+5.2 ps) and in shift (+5.9 ps).
+* The core_clk tree reaches its latest sink 539.0 ps after the pin at SS
+  and 409.7 ps at FF, against 380 ps. The trunk of the plan is not built,
+  since no trunk trial was shorter than the tree builder's own tree.
+* The global route overflows by 948 gcell edges when detailed routing
+  starts, nearly all horizontal, though detailed routing leaves no
+  violation. The ECO stage changes nothing on the routed database, since
+  every change tried there made the route worse; the last timing repair
+  runs on the global routes instead.
+* The design is about 3.6 times the plan's 88,000 placed cells (313,328
+  cells after routing, 30,762 of them hold cells after the clock trees and
+  10,658 port buffers). The plan's own buffers at 64 ports need 46,720
+  flip-flops in the ports alone, so the planned size is corrected rather
+  than the design cut (runs/2026-12-20-size-decision.rst).
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
-through M5 and M6 ladders and M5 straps over the macros, because the grid
-generator did not build the plan's direct via stacks. Supply wiring
-therefore takes a small share of two signal layers (flow/pdn.tcl); static
-IR drop has not been judged yet: the whole run `whole-841839a` was stopped before its IR check.
+through M5 ladders and M5 straps over the macros, because the grid
+generator did not build the plan's direct via stacks. The stacks from M5 to
+M8 are held to six rows of cuts, so that their M6 pads stay within M6's
+width limit. Supply wiring therefore takes a small share of two signal
+layers (flow/pdn.tcl). Static IR drop has not been judged yet: neither whole run reached the IR check.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
