@@ -33,11 +33,14 @@ stitch_scan_chains $reports_dir/scan_chains.rpt
 global_connect
 
 # Electrical and setup repair, then legal placement. Every port that
-# switches gets a buffer of its own, which later repairs keep: the whole
-# sign-off of flow-841839a found 2,054 ports that met logic directly.
-# scan_en is freed from its functional case analysis for buffering and
-# electrical repair, since both leave a port under case analysis alone: in
-# flow-841839a it reached 121 scan enable pins with 481 ps of slew at SS.
+# switches gets a buffer of its own, which later repairs mostly keep (the
+# clock and regroute stages mend the rest): the whole sign-off of
+# flow-841839a found 2,054 ports that met logic directly. scan_en is freed
+# from its functional case analysis for buffering and electrical repair,
+# since both leave a port under case analysis alone: in flow-841839a it
+# reached 121 scan enable pins with 481 ps of slew at SS. This is the only
+# electrical repair of the scan_en tree, and the whole sign-off of
+# flow-fb5a01b still read 766.6 ps there (signoff/pending).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
