@@ -122,8 +122,8 @@ set overlaps {}
 set narrow   {}
 set minimum_channel [expr {$channel_width - $site_width - 0.001}]
 # A gap narrower than one site holds no cell and counts as closed: the read
-# buffer stack by the east edge stands 16 nm inside it, so that its pins
-# lie on the M5 tracks
+# buffer stack by the east edge stands 36 nm inside it, so that its pins
+# stand off the M5 tracks as the write buffers' pins do
 set closed_gap [expr {$site_width - 0.001}]
 foreach first $macros {
   lassign $first name_a - - ax0 ay0 ax1 ay1

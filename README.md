@@ -74,17 +74,17 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 * The whole sign-off of the layout of `flow-fb5a01b` (run `whole-5e70e34`,
   [runs/2026-12-21-signoff-fixes.rst](runs/2026-12-21-signoff-fixes.rst))
-  was stopped after about 3 hours 40 minutes at the session's end, with no verdict. Lock, design, size, structure, bench,
-  coverage, equivalence, RTL, crossings, mutants, placement, gate
-  simulation and LVS pass. DRC is open on 6 markers of V0.M1.AUX.3 inside
+  was stopped after about 3 hours 40 minutes at the session's end, with
+  no verdict. Lock, design, size, structure, bench, coverage, equivalence,
+  RTL, crossings, mutants, placement, gate simulation and LVS pass. DRC is open on 6 markers of V0.M1.AUX.3 inside
   cells; the M6 and V7 markers of the first whole run are gone. Slack
   is open on func setup at SS (-2.3 ps, core port inputs) and on shift setup
   (-1,157.8 ps at SS) from the scan ports of the mem_clk chains, which the
   shift constraints timed on core_clk; commit 6cded36 times them on
   mem_clk, which sign-off has not judged yet. Shift hold is met. Electrical
   fails on scan_en slew (766.6 ps against 320 ps at SS, 273 pins), since
-  the flow repairs the scan_en tree only at placement. Grid, parasitics and corners pass as
-  well. Routing, power, IR drop, macros, clocks, SDC, constrained,
+  the flow repairs the scan_en tree only at placement. Grid, parasitics
+  and corners pass as well. Routing, power, IR drop, macros, clocks, SDC, constrained,
   exceptions, goals and record were not judged; by then the routing
   check's first three strips, west of x = 171 um, had found 184 markers of
   the technology LEF's rules (end-of-line keep-out and spacing, metal and
