@@ -158,7 +158,7 @@ estimate_parasitics -placement
 set clock_tree_built 1
 read_sdc $sdc_file
 
-stage_report 4_clock_tree
+stage_report 4_clock_tree -placement
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -193,7 +193,7 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-stage_report 4_clock
+stage_report 4_clock -placement
 shift_hold_report 4_clock
 hold_buffer_report 4_clock
 

@@ -30,7 +30,11 @@ proc scene_worst_slack {scene side} {
   return $worst
 }
 
-proc stage_report {stage} {
+# estimate is the option of the stage's wire estimate (-placement or
+# -global_routing), or empty where the wires are extracted. The estimate
+# leaves out wires of nets under a constant, so it is made again for the
+# electrical report with scan_en free.
+proc stage_report {stage {estimate ""}} {
   global reports_dir
 
   report_checks -path_delay max -scenes ss -group_path_count 5 \
@@ -39,6 +43,16 @@ proc stage_report {stage} {
     -fields {slew capacitance fanout} > $reports_dir/${stage}_hold_ff.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports_dir/${stage}_electrical.rpt
+  unset_case_analysis [get_ports scan_en]
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports_dir/${stage}_electrical_scan_free.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  if {$estimate ne ""} {
+    estimate_parasitics $estimate
+  }
   report_clock_latency > $reports_dir/${stage}_clock_latency.rpt
   report_clock_skew -setup > $reports_dir/${stage}_clock_skew.rpt
   report_clock_skew -hold >> $reports_dir/${stage}_clock_skew.rpt
