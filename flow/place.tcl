@@ -38,9 +38,13 @@ global_connect
 # flow-841839a found 2,054 ports that met logic directly. scan_en is freed
 # from its functional case analysis for buffering and electrical repair,
 # since both leave a port under case analysis alone: in flow-841839a it
-# reached 121 scan enable pins with 481 ps of slew at SS. This is the only
-# electrical repair of the scan_en tree, and the whole sign-off of
-# flow-fb5a01b still read 766.6 ps there (signoff/pending).
+# reached 121 scan enable pins with 481 ps of slew at SS. The estimate here
+# is made while scan_en is still held at 0, and it leaves out the wires of
+# nets under a constant, so this repair sees scan_en's pins but not its
+# wires. A trial that estimated again first (run scanfree-1) repaired the
+# tree here but left the detailed route with 14 violations. The scan_en
+# tree is repaired in full on the global routes, before the last hold
+# repair (regroute.tcl).
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs

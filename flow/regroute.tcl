@@ -63,16 +63,22 @@ check_antennas
 
 estimate_parasitics -global_routing
 read_sdc $sdc_file
-stage_report 5_regroute_routed
+stage_report 5_regroute_routed -global_routing
 
 # Timing is repaired here, on the global routes, wherever detailed routing
 # will start from them. The routed database does not take a new global
 # route well (see the ECO stage), so the last repair comes before detailed
 # routing. On the clock stage of the delay-cell trial this took setup from
 # -24.0 to 0.0 ps and hold at FF from -17.9 to +0.8 ps on the global routes.
+# The scan_en tree is repaired here too, with scan_en free, before the last
+# hold repair: hold cells and long wires on it had broken the slew limit at
+# 273 scan enable pins (766.6 ps at SS in the whole sign-off of
+# flow-fb5a01b), which the stage reports did not show while scan_en was
+# held at 0.
 if {$overflow <= $route_overflow_limit} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
+  repair_design_scan_free -global_routing
   repair_hold
   buffer_bare_ports
   detailed_placement
@@ -81,7 +87,7 @@ if {$overflow <= $route_overflow_limit} {
   set overflow [overflow_summary $reports_dir/regroute_congestion.rpt $reports_dir/regroute_overflow.rpt]
   puts "Regroute: $overflow gcell edges over capacity after repair"
   estimate_parasitics -global_routing
-  stage_report 5_regroute
+  stage_report 5_regroute -global_routing
 }
 
 write_guides $results_dir/5_regroute.guide

@@ -17,6 +17,21 @@ proc repair_hold {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Electrical repair with scan_en free, so that the scan_en tree is repaired
+# with the rest. The estimate leaves out wires of nets under a constant, so
+# it is made again once scan_en is free: on the clock stage of
+# flow-fb5a01b, the scan enable pins read at most 265.8 ps of slew right
+# after unset_case_analysis and 611.9 ps (234 pins over 320 ps) after a new
+# estimate, and repair_design then added 95 buffers and left 303.1 ps. The
+# argument is the estimate's option: -placement or -global_routing.
+proc repair_design_scan_free {estimate} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics $estimate
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics $estimate
+}
+
 # Every port that switches has a buffer of its own between it and the
 # logic, which sign-off's electrical check asks for. Placement gives each
 # port one, but later repairs may trade one for an inverter or hang a gate
