@@ -69,6 +69,17 @@ flow-fb5a01b       fb5a01b   GDS              -7.8       -77.0         +5.2    1
 ports-3            none      global route     -0.2 on    -0.2 on       +4.6    1,121       --     not read    32,084 hold cells        signoff-fixes
                              after the tree,  routes     routes
                              route stopped
+scanfree-1         none      detailed route,  -5.0 on    -5.0 on       +5.1    1,080       14     not read    23,673 hold cells        scan-enable-tree
+                             stopped          routes     routes
+flow-e3d1cd8       e3d1cd8   GDS              -5.6       -57.8         +6.1    957         0      58,425      313,607 with 11,194      scan-enable-tree
+                                                                                                              taps, 44 macros and
+                                                                                                              1,277,067 fill cells
+scanfree-3         none      ECO stage,       -6.3       -55.9         +6.6    993         0      58,427      not read                 scan-enable-tree
+                             stopped (disk
+                             full)
+short-e3d1cd8      e3d1cd8   detailed route   -18.3 on   -28.7 on      +1.5    2,198       14     not read    not read                 scan-enable-tree
+                             (ECO stage       routes     routes
+                             refused)
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -91,6 +102,16 @@ repairs, and ports-2 adds a trial placement of the east read buffer stack;
 both ran on uncommitted scripts, as did ports-3, which kept the port
 buffers out of hold repair's resizing. flow-fb5a01b is ``make final`` on commit
 fb5a01b from the synthesized netlist of ci-cbb37fa, whose inputs it shares.
+flow-e3d1cd8 is ``make final`` on commit e3d1cd8 from the same netlist. Commits e3d1cd8 and dba258f, and the commits of
+the records of these runs, were made on a machine that was shut down
+before they landed; the same layout scripts stand on main as commits
+4f30a09 and b6ca859, and the runs named after e3d1cd8 and dba258f keep
+their names.
+scanfree-1 (scripts on a side branch, not in main) and scanfree-3 (scripts
+not committed) are trials of the scan_en repair; their overflow is after
+the repair on the global routes. short-e3d1cd8 is ``make final REVISION=short``
+on commit e3d1cd8 from the same netlist, the first run of the short
+revision at full size.
 
 Verification runs
 =================
@@ -176,6 +197,27 @@ early-fb5a01b          fb5a01b   make early on the placed DEF of flow-fb5a01b: S
                                  PARTIAL, placement, exceptions, constrained and sdc pass
                                  (14 exceptions, 2,892 excepted ends, 315,820 timed ends),
                                  27 minutes
+whole-659304d          659304d   signoff run (whole, -j 10 --record) on the layout of
+                                 flow-fb5a01b, ended without a verdict after about 2.5
+                                 hours when the machine's disk filled: lock, design, size,
+                                 structure, bench, coverage, equiv, mutants, rtl and
+                                 gatesim pass, DRC open on the 6 V0.M1.AUX.3 markers
+equiv-routed-e3d1cd8   e3d1cd8   make equivalence-routed on the final netlist of
+                                 flow-e3d1cd8: EQUIVALENT with scan_en low, 119 s
+whole-dba258f          dba258f   signoff run (whole, -j 12 --record) on the layout of
+                                 flow-e3d1cd8, stopped by the out-of-memory killer after
+                                 50 minutes: lock, design, size, structure, bench,
+                                 coverage, mutants, equiv and placement pass; its shift
+                                 timing at FF read slew 209.5 ps at worst, setup +421.3
+                                 ps, hold +5.7 ps (excerpt in runs/excerpts)
+only4-dba258f          dba258f   signoff run --only electrical,slack (-j 4) on the layout
+                                 of flow-e3d1cd8, ended at the session's end with its
+                                 timing sessions run one at a time: no verdict; func at
+                                 SS setup -1.8 ps (4 paths of its report, core port
+                                 inputs), hold +18.7 ps, worst slew 289.0 ps; func at TT
+                                 setup +90.9 ps, slew 214.3 ps; func at FF setup +131.6
+                                 ps, hold +5.7 ps, slew 209.5 ps; shift at SS and TT not
+                                 reached
 =====================  ========  ==========================================================
 
 RTL freeze
@@ -198,3 +240,4 @@ Records
 * 2026-12-20-scan-restitch.rst: scan chains along the clock leaves, and the trunk trials.
 * 2026-12-20-routed-layout.rst: ECO trials, violations by cell, hold repair with delay cells, the GDS and the first whole sign-off.
 * 2026-12-21-signoff-fixes.rst: the shift crossings, the grid's via stacks, port buffers and scan_en, the east read buffer stack, and the second whole sign-off.
+* 2026-12-21-scan-enable-tree.rst: the scan_en tree's slew and its repair on the global routes, the V0 markers, and the third whole sign-off.

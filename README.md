@@ -11,7 +11,7 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the routed and filled layout of run `flow-fb5a01b` (made
+The picture shows the routed and filled layout of run `flow-e3d1cd8` (made
 by `make picture`). The placed design of run `flow-028b411` is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
@@ -37,19 +37,20 @@ each run and a record of each.
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
 | Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 227,735, with 73,894 flip-flops and 2,971 clock gates | met | place-006385e |
 | Placed cells | about 88,000 (plan) | 257,928 cells and 11,194 taps | planned size corrected | place-006385e |
-| Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 55.5% after placement with the port buffers | met | flow-fb5a01b |
-| SLVT share of cells | at most 35% | 12.5% after the clock stage | met | flow-fb5a01b |
+| Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 55.5% after placement with the port buffers | met | flow-e3d1cd8 |
+| SLVT share of cells | at most 35% | 12.5% after the clock stage | met | flow-e3d1cd8 |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
-| Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 948 after the repair on the global routes | open | flow-fb5a01b |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS -7.8 ps, TNS -77.0 ps, all on core port inputs; hold +5.2 ps at FF, shift hold +5.9 ps | setup open | flow-fb5a01b |
-| Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-fb5a01b |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-fb5a01b |
-| Detailed routing | no violation | no violation | met | flow-fb5a01b |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 134 s | met | equiv-routed-fb5a01b |
+| Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 957 after the repair on the global routes | open | flow-e3d1cd8 |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS -5.6 ps, TNS -57.8 ps, all on core port inputs; hold +6.1 ps at FF, shift hold +6.1 ps | setup open | flow-e3d1cd8 |
+| Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-e3d1cd8 |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-e3d1cd8 |
+| Detailed routing | no violation | no violation | met | flow-e3d1cd8 |
+| Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 119 s | met | equiv-routed-e3d1cd8 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
-| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-fb5a01b |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; LVS, gate simulation, crossings, mutants, coverage, equivalence and placement pass; DRC open on 6 markers of one rule; slack open (func setup -2.3 ps, shift setup from the mem_clk chains' scan ports); electrical fails (scan_en slew); routing, power, IR drop, macros, clocks, SDC, constrained, exceptions, goals and record not judged before the run was stopped at the session's end | open | flow-fb5a01b, whole-5e70e34 |
+| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no whole run has reached a verdict (stopped at a session's end, by a full disk, by the out-of-memory killer); passed in them: lock, design, size, structure, bench, coverage, equivalence, mutants and placement on both layouts, and RTL, crossings, gate simulation, LVS, parasitics, corners and grid on `flow-fb5a01b`; DRC open on 6 markers of one rule; electrical and slack not yet judged on `flow-e3d1cd8`, whose finished timing sessions read setup -1.8 ps at func SS (4 core port input paths) and no pin over the slew limit (289.0 ps at worst; 766.6 ps at 273 pins on `flow-fb5a01b`); routing, power, IR drop, macros, clocks, SDC, constrained, exceptions, goals and record not judged on a routed layout | open | whole-5e70e34, whole-659304d (flow-fb5a01b); whole-dba258f, only4-dba258f (flow-e3d1cd8) |
 
 ## What is closed and what is open
 
@@ -62,9 +63,10 @@ shift through every chain of the placed netlist, the size decision
 (LANES = 1), constraints for both modes, synthesis with equivalence, and
 placement within the placed timing goal, with the middle cut inside its
 budget (runs/2026-12-20-placement-timing.rst). The routed layout of
-`flow-fb5a01b` reaches a merged GDS with no violation left by detailed
-routing, clock skew within 60 ps at both corners, and its netlist proved
-equal to the RTL (runs/2026-12-21-signoff-fixes.rst).
+`flow-e3d1cd8` reaches a merged GDS with no violation left by detailed
+routing, clock skew within 60 ps at both corners, the scan_en tree within
+the slew limit by the flow's timing, and its netlist proved equal to the
+RTL (runs/2026-12-21-scan-enable-tree.rst).
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -72,39 +74,49 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* The whole sign-off of the layout of `flow-fb5a01b` (run `whole-5e70e34`,
-  [runs/2026-12-21-signoff-fixes.rst](runs/2026-12-21-signoff-fixes.rst))
-  was stopped after about 3 hours 40 minutes at the session's end, with
-  no verdict. Lock, design, size, structure, bench, coverage, equivalence,
-  RTL, crossings, mutants, placement, gate simulation and LVS pass. DRC is open on 6 markers of V0.M1.AUX.3 inside
-  cells; the M6 and V7 markers of the first whole run are gone. Slack
-  is open on func setup at SS (-2.3 ps, core port inputs) and on shift setup
-  (-1,157.8 ps at SS) from the scan ports of the mem_clk chains, which the
-  shift constraints timed on core_clk; commit 6cded36 times them on
-  mem_clk, which sign-off has not judged yet. Shift hold is met. Electrical
-  fails on scan_en slew (766.6 ps against 320 ps at SS, 273 pins), since
-  the flow repairs the scan_en tree only at placement. Grid, parasitics
-  and corners pass as well. Routing, power, IR drop, macros, clocks, SDC, constrained,
-  exceptions, goals and record were not judged; by then the routing
-  check's first three strips, west of x = 171 um, had found 184 markers of
-  the technology LEF's rules (end-of-line keep-out and spacing, metal and
-  corner spacing, minimum width), where the layout flow's detailed route
-  reported none. No runs/signoff.csv was written.
-* On the extracted wires of the layout flow, setup misses by 7.8 ps at SS
-  (TNS -77.0 ps), all on core port inputs whose paths carry hold cells,
+* No whole sign-off has reached a verdict yet, and no runs/signoff.csv
+  exists ([runs/2026-12-21-scan-enable-tree.rst](runs/2026-12-21-scan-enable-tree.rst)).
+  whole-5e70e34 (layout of `flow-fb5a01b`) was stopped at the end of a
+  session, whole-659304d (the same layout) ended when the machine's disk
+  filled, and whole-dba258f (layout of `flow-e3d1cd8`) was stopped by the
+  out-of-memory killer at -j 12. Across them, lock, design, size,
+  structure, bench, coverage, equivalence, RTL, crossings, mutants,
+  placement, gate simulation, LVS, parasitics, corners and grid pass on
+  `flow-fb5a01b`, and lock, design, size, structure, bench, coverage,
+  mutants, equivalence and placement on `flow-e3d1cd8`. DRC is open on 6
+  markers of V0.M1.AUX.3 on `flow-fb5a01b`, where the router put M1
+  patches beside a pin over the cell's V0; it has not run on
+  `flow-e3d1cd8`. Electrical and slack ran alone on `flow-e3d1cd8`
+  (run only4-dba258f) but did not end: its finished timing sessions read
+  setup -1.8 ps at func SS on 4 core port input paths, and no pin over
+  the slew limit (289.0 ps at worst, against 766.6 ps at 273 pins on
+  `flow-fb5a01b`). Routing, power, IR drop, macros,
+  clocks, SDC, constrained, exceptions, goals and record have not been
+  judged on a routed layout (the early runs pass SDC, constrained and
+  exceptions on the placed design); the routing check's first strips on `flow-fb5a01b` found 184
+  markers of the technology LEF's rules where the layout flow's detailed
+  route reported none.
+* The scan_en tree broke the slew limit at 273 pins of `flow-fb5a01b`
+  (766.6 ps at SS), since the wire estimate leaves out nets under a
+  constant and the flow's repairs and reports held scan_en at 0. The layout
+  flow now repairs the tree on the global routes with scan_en free, and
+  reports slew with scan_en free at each stage: on `flow-e3d1cd8` a timing
+  session on the extracted wires reads 294.8 ps at worst.
+* On the extracted wires of the layout flow, setup misses by 5.6 ps at SS
+  (TNS -57.8 ps), all on core port inputs whose paths carry hold cells,
   since their minimum input delay is 0 ps at the mean clock arrival. Hold
-  is met at FF (+5.2 ps) and in shift (+5.9 ps).
+  is met at FF (+6.1 ps) and in shift (+6.1 ps).
 * The core_clk tree reaches its latest sink 539.0 ps after the pin at SS
   and 409.7 ps at FF, against 380 ps. The trunk of the plan is not built,
   since no trunk trial was shorter than the tree builder's own tree.
-* The global route overflows by 948 gcell edges when detailed routing
+* The global route overflows by 957 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
   violation. The ECO stage changes nothing on the routed database, since
   every change tried there made the route worse; the last timing repair
   runs on the global routes instead.
-* The design is about 3.6 times the plan's 88,000 placed cells (313,328
-  cells after routing, 30,762 of them hold cells after the clock trees and
-  10,658 port buffers). The plan's own buffers at 64 ports need 46,720
+* The design is about 3.6 times the plan's 88,000 placed cells (313,607
+  cells after routing in `flow-e3d1cd8`, 30,762 of them hold cells after
+  the clock trees and 10,658 port buffers). The plan's own buffers at 64 ports need 46,720
   flip-flops in the ports alone, so the planned size is corrected rather
   than the design cut (runs/2026-12-20-size-decision.rst).
 
@@ -113,15 +125,16 @@ through M5 ladders and M5 straps over the macros, because the grid
 generator did not build the plan's direct via stacks. The stacks from M5 to
 M8 are held to six rows of cuts, so that their M6 pads stay within M6's
 width limit. Supply wiring therefore takes a small share of two signal
-layers (flow/pdn.tcl). Static IR drop has not been judged yet: neither whole run reached the IR check.
+layers (flow/pdn.tcl). Static IR drop has not been judged yet: no whole run has reached the IR check.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
 runs/2026-12-20-mutants.rst. The block is one flat level, so flat timing
 across levels is the level's own timing. Figures that rest on the macros'
-typical-only views are estimates. The `short` revision has not been built
-at full size (its floorplan passed the floorplan check on an early netlist
-only).
+typical-only views are estimates. The `short` revision's first run at full
+size (`short-e3d1cd8`) left 14 violations after detailed routing, 10 of
+them shorts, on 2,198 gcell edges of overflow, so it has no routed layout
+yet.
 
 ## Building
 
@@ -142,7 +155,7 @@ its inputs change.
 | `make clock` | clock trees of both clocks, then setup and hold repair |
 | `make check-clock`, `make test-check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF, and its failing case |
 | `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
-| `make regroute` | the global route after the clock trees, with antenna repair and the last setup and hold repair |
+| `make regroute` | the global route after the clock trees, with antenna repair, the last setup repair, an electrical repair with `scan_en` free, and the last hold repair |
 | `make route`, `make eco`, `make final` | detailed routing, extraction and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
 | `make check-route`, `make test-check-route` | the router's leftover violations against `signoff/pending`, and its failing cases |
 | `make check-slack`, `make test-check-slack` | the worst setup and hold slack on the extracted wires against `signoff/pending`, and its failing case |
