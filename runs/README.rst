@@ -80,6 +80,9 @@ scanfree-3         none      ECO stage,       -6.3       -55.9         +6.6    9
 short-e3d1cd8      e3d1cd8   detailed route   -18.3 on   -28.7 on      +1.5    2,198       14     not read    not read                 scan-enable-tree
                              (ECO stage       routes     routes
                              refused)
+flow-b6ca859       b6ca859   GDS              -5.6       -57.8         +6.1    957         0      not read    not read                 whole-signoff
+margin-1           none      ECO stage        -23.7      -43.8         +6.4    1,058       0      not read    not read                 whole-signoff
+ports-4            none      ECO stage        -6.3       -70.3         +4.4    1,061       0      not read    32,084 hold cells        whole-signoff
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -107,6 +110,9 @@ the records of these runs, were made on a machine that was shut down
 before they landed; the same layout scripts stand on main as commits
 4f30a09 and b6ca859, and the runs named after e3d1cd8 and dba258f keep
 their names.
+flow-b6ca859 is ``make final`` on commit b6ca859 from synthesis, in a new
+build, and repeats every stage figure of flow-e3d1cd8. margin-1 and ports-4
+are trials on uncommitted scripts from its synthesized netlist.
 scanfree-1 (scripts on a side branch, not in main) and scanfree-3 (scripts
 not committed) are trials of the scan_en repair; their overflow is after
 the repair on the global routes. short-e3d1cd8 is ``make final REVISION=short``
@@ -218,6 +224,17 @@ only4-dba258f          dba258f   signoff run --only electrical,slack (-j 4) on t
                                  setup +90.9 ps, slew 214.3 ps; func at FF setup +131.6
                                  ps, hold +5.7 ps, slew 209.5 ps; shift at SS and TT not
                                  reached
+whole-d1581eb          d1581eb   signoff run (-j 8, --record) on the layout of
+                                 flow-b6ca859: stopped by the out-of-memory killer after
+                                 one hour, with eight compile jobs of the gate simulation
+                                 beside it; lock, design, size, structure, bench,
+                                 coverage, equiv, mutants and rtl had passed
+whole2-d1581eb         d1581eb   signoff run (-j 4, --record) on the layout of
+                                 flow-b6ca859: ended with the session after 3 hours 40
+                                 minutes, no verdict; 18 checks pass, drc open (6 markers
+                                 of V0.M1.AUX.3), slack open (func SS setup -1.8 ps),
+                                 routing 8 of 10 strips (409 markers on the check's tile
+                                 lines, listed as tool:), 8 checks not reached
 =====================  ========  ==========================================================
 
 RTL freeze
@@ -241,3 +258,4 @@ Records
 * 2026-12-20-routed-layout.rst: ECO trials, violations by cell, hold repair with delay cells, the GDS and the first whole sign-off.
 * 2026-12-21-signoff-fixes.rst: the shift crossings, the grid's via stacks, port buffers and scan_en, the east read buffer stack, and the second whole sign-off.
 * 2026-12-21-scan-enable-tree.rst: the scan_en tree's slew and its repair on the global routes, the V0 markers, and the third whole sign-off.
+* 2026-12-21-whole-signoff.rst: the layout rebuilt, the whole sign-off at -j 8 and -j 4, the routing check's markers, the V0 markers' cause and two trials on the core port inputs.

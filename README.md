@@ -12,7 +12,7 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
 The picture shows the routed and filled layout of run `flow-e3d1cd8` (made
-by `make picture`). The placed design of run `flow-028b411` is
+by `make picture`), which run `flow-b6ca859` repeats stage for stage. The placed design of run `flow-028b411` is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
 end, bus queue macros in the middle band, north and south pins in
@@ -50,7 +50,7 @@ each run and a record of each.
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 119 s | met | equiv-routed-e3d1cd8 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no whole run has reached a verdict (stopped at a session's end, by a full disk, by the out-of-memory killer); passed in them: lock, design, size, structure, bench, coverage, equivalence, mutants and placement on both layouts, and RTL, crossings, gate simulation, LVS, parasitics, corners and grid on `flow-fb5a01b`; DRC open on 6 markers of one rule; electrical and slack not yet judged on `flow-e3d1cd8`, whose finished timing sessions read setup -1.8 ps at func SS (4 core port input paths) and no pin over the slew limit (289.0 ps at worst; 766.6 ps at 273 pins on `flow-fb5a01b`); routing, power, IR drop, macros, clocks, SDC, constrained, exceptions, goals and record not judged on a routed layout | open | whole-5e70e34, whole-659304d (flow-fb5a01b); whole-dba258f, only4-dba258f (flow-e3d1cd8) |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; the whole run ended with the session before its verdict; passed in it: lock, design, size, structure, bench, coverage, equivalence, placement, grid, LVS, RTL, crossings, macros, gate simulation, mutants, electrical, parasitics and corners; DRC open on 6 markers of V0.M1.AUX.3; slack open on func setup at SS (-1.8 ps, 4 core port inputs); routing check 8 of 10 strips, its markers listed as a fault of the check (tool:); power, IR drop, clocks, SDC, constrained, exceptions, goals and record not reached | open | whole2-d1581eb (flow-b6ca859) |
 
 ## What is closed and what is open
 
@@ -75,27 +75,27 @@ commit and in runs/.
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 * No whole sign-off has reached a verdict yet, and no runs/signoff.csv
-  exists ([runs/2026-12-21-scan-enable-tree.rst](runs/2026-12-21-scan-enable-tree.rst)).
-  whole-5e70e34 (layout of `flow-fb5a01b`) was stopped at the end of a
-  session, whole-659304d (the same layout) ended when the machine's disk
-  filled, and whole-dba258f (layout of `flow-e3d1cd8`) was stopped by the
-  out-of-memory killer at -j 12. Across them, lock, design, size,
-  structure, bench, coverage, equivalence, RTL, crossings, mutants,
-  placement, gate simulation, LVS, parasitics, corners and grid pass on
-  `flow-fb5a01b`, and lock, design, size, structure, bench, coverage,
-  mutants, equivalence and placement on `flow-e3d1cd8`. DRC is open on 6
-  markers of V0.M1.AUX.3 on `flow-fb5a01b`, where the router put M1
-  patches beside a pin over the cell's V0; it has not run on
-  `flow-e3d1cd8`. Electrical and slack ran alone on `flow-e3d1cd8`
-  (run only4-dba258f) but did not end: its finished timing sessions read
-  setup -1.8 ps at func SS on 4 core port input paths, and no pin over
-  the slew limit (289.0 ps at worst, against 766.6 ps at 273 pins on
-  `flow-fb5a01b`). Routing, power, IR drop, macros,
-  clocks, SDC, constrained, exceptions, goals and record have not been
-  judged on a routed layout (the early runs pass SDC, constrained and
-  exceptions on the placed design); the routing check's first strips on `flow-fb5a01b` found 184
-  markers of the technology LEF's rules where the layout flow's detailed
-  route reported none.
+  exists ([runs/2026-12-21-whole-signoff.rst](runs/2026-12-21-whole-signoff.rst)).
+  The latest, whole2-d1581eb on the layout of `flow-b6ca859` (which
+  repeats every stage figure of `flow-e3d1cd8`), ran 3 hours 40 minutes at
+  -j 4 and ended with the session. In it lock, design, size, structure,
+  bench, coverage, equivalence, placement, grid, LVS, RTL, crossings,
+  macros, gate simulation, mutants, electrical (both modes, every corner),
+  parasitics and corners pass. DRC is open on 6 markers of V0.M1.AUX.3,
+  where a router wire on M1 crosses or touches a pin's arm at the cell's
+  own V0, which the cells' LEF views do not show. Slack is open on func
+  setup at SS only: -1.8 ps at 4 core port inputs. The routing check had
+  done 8 of its 10 strips; power, IR drop, clocks, SDC, constrained,
+  exceptions, goals and record were not started (the early runs pass SDC,
+  constrained and exceptions on the placed design). At -j 8 a whole run
+  was stopped by the out-of-memory killer (whole-d1581eb), so it needs -j
+  4, and more than the 3 hours 40 minutes that whole2-d1581eb had.
+* The routing check is listed as a fault of the sign-off command (a pending
+  row whose reason starts with 'tool:'): 408 of its 409 markers on
+  `flow-b6ca859` lie within 0.1 um of lines 2 um from the bounds of the
+  check's own 17 um tiles, where the layout flow's detailed route reports
+  no violation. The flow's own check of the router's report
+  (`make check-route`) stands in for it.
 * The scan_en tree broke the slew limit at 273 pins of `flow-fb5a01b`
   (766.6 ps at SS), since the wire estimate leaves out nets under a
   constant and the flow's repairs and reports held scan_en at 0. The layout
