@@ -176,6 +176,10 @@ The project needs:
 
 * `signoff`, the sign-off command, configured in [signoff/](signoff/). Only
   its verdict SIGNOFF PASS is a sign-off.
+  Its routing check is listed as wrong for this design (the row
+  `cluster_hub:routing` in signoff/pending, whose reason starts with
+  'tool:'); the layout flow's check of the router's own report
+  (`make check-route`) stands in for it until that is settled.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step
   each one runs.
