@@ -61,7 +61,7 @@ slack          OPEN     setup -1.8 ps at func SS, 4 of 151,932 endpoints,
                         4.2 ps in all, core port inputs (core_in_dest[219]
                         into push_mask[15] of port 36 the worst), listed
 corners        PASS     11 of 11
-routing        not      8 of its 10 strips done, x below 420.9 um: 409
+routing        not      8 strips done, to x = 420.9 of 539.6 um: 409
                ended    markers (below)
 power, ir,     not      not reached
 clocks, sdc,   reached
@@ -87,7 +87,7 @@ The scan_en tree, which broke the slew limit at 273 pins of flow-fb5a01b,
 is within it in both modes at every corner, and electrical passes. The run
 printed no verdict and wrote no runs/signoff.csv: at 18:36 its routing
 check waited behind a single-threaded session of another check (22
-minutes in), with two strips left, and power, IR drop, clocks, SDC,
+minutes in), with the east 118.7 um of the die left, and power, IR drop, clocks, SDC,
 constrained, exceptions, goals and record not started. The session's
 landing time came first, and the run ended with the session.
 

@@ -233,7 +233,7 @@ whole2-d1581eb         d1581eb   signoff run (-j 4, --record) on the layout of
                                  flow-b6ca859: ended with the session after 3 hours 40
                                  minutes, no verdict; 18 checks pass, drc open (6 markers
                                  of V0.M1.AUX.3), slack open (func SS setup -1.8 ps),
-                                 routing 8 of 10 strips (409 markers on the check's tile
+                                 routing 8 strips, to x = 420.9 um (409 markers on the check's tile
                                  lines, listed as tool:), 8 checks not reached
 =====================  ========  ==========================================================
 

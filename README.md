@@ -12,7 +12,8 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
 The picture shows the routed and filled layout of run `flow-e3d1cd8` (made
-by `make picture`), which run `flow-b6ca859` repeats stage for stage. The placed design of run `flow-028b411` is
+by `make picture`), which run `flow-b6ca859` repeats stage for stage. The
+placed design of run `flow-028b411` is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
 end, bus queue macros in the middle band, north and south pins in
@@ -50,7 +51,7 @@ each run and a record of each.
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 119 s | met | equiv-routed-e3d1cd8 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; the whole run ended with the session before its verdict; passed in it: lock, design, size, structure, bench, coverage, equivalence, placement, grid, LVS, RTL, crossings, macros, gate simulation, mutants, electrical, parasitics and corners; DRC open on 6 markers of V0.M1.AUX.3; slack open on func setup at SS (-1.8 ps, 4 core port inputs); routing check 8 of 10 strips, its markers listed as a fault of the check (tool:); power, IR drop, clocks, SDC, constrained, exceptions, goals and record not reached | open | whole2-d1581eb (flow-b6ca859) |
+| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; the whole run ended with the session before its verdict; passed in it: lock, design, size, structure, bench, coverage, equivalence, placement, grid, LVS, RTL, crossings, macros, gate simulation, mutants, electrical, parasitics and corners; DRC open on 6 markers of V0.M1.AUX.3; slack open on func setup at SS (-1.8 ps, 4 core port inputs); routing check 8 strips done, to x = 420.9 of 539.6 um, its markers listed as a fault of the check (tool:); power, IR drop, clocks, SDC, constrained, exceptions, goals and record not reached | open | whole2-d1581eb (flow-b6ca859) |
 
 ## What is closed and what is open
 
@@ -85,7 +86,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   where a router wire on M1 crosses or touches a pin's arm at the cell's
   own V0, which the cells' LEF views do not show. Slack is open on func
   setup at SS only: -1.8 ps at 4 core port inputs. The routing check had
-  done 8 of its 10 strips; power, IR drop, clocks, SDC, constrained,
+  done 8 strips, to x = 420.9 um of the die's 539.6 um; power, IR drop, clocks, SDC, constrained,
   exceptions, goals and record were not started (the early runs pass SDC,
   constrained and exceptions on the placed design). At -j 8 a whole run
   was stopped by the out-of-memory killer (whole-d1581eb), so it needs -j
