@@ -31,7 +31,7 @@ RTL_INC   ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
 .PHONY: all synth floorplan placement place groute clock regroute route eco final layout pictures \
         picture lint bench early equivalence model signoff check-floorplan test-check-floorplan \
-        check-route test-check-route check-slack test-check-slack \
+        check-route test-check-route check-slack test-check-slack test-vt-swap \
         check-clock check-utilization check-slvt test-check-clock test-check-utilization \
         test-check-slvt FORCE
 all: synth
@@ -265,6 +265,14 @@ test-check-slack: $(ECO_DB)
 	 fi
 	@grep "MISS slack" $(CHECK_TEST)/slack_worse.log
 	@echo "check_slack.py fails slack_worse, as it must"
+
+# The check of the ECO stage's threshold swaps must accept a swap to a twin
+# and refuse another cell size, a moved cell and an added cell
+test-vt-swap:
+	@mkdir -p $(CHECK_TEST)
+	$(LAYOUT_ENV) CASE_DIR=$(CHECK_TEST) $(PNR_CMD) -log $(CHECK_TEST)/vt_swap_cases.log tests/cases/vt_swap_cases.tcl
+	@grep -q "all 4 cases went as they must" $(CHECK_TEST)/vt_swap_cases.log || \
+	   { echo "test-vt-swap: no verdict in $(CHECK_TEST)/vt_swap_cases.log"; exit 1; }
 
 # Pictures in doc/images: the placed layout and the router's overflow map of
 # the first global route. Both files are written here and committed.

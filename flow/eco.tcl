@@ -1,13 +1,14 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
 # The routed database: leftover routing violations written down, parasitics
-# extracted at both corners and timing reported
+# extracted at both corners, setup repaired by threshold swaps, and timing
+# reported
 # -----------------------------------------------------------------------------
 #
-# This stage changes no cell and no wire. Every way tried of changing the
-# routed database made its route worse, since the router takes any new
-# global route of it badly (trials on the route of run ci2-a8a7a3c, which
-# had 5 violations, none of them a short):
+# This stage moves no cell and changes no wire. Every way tried of changing
+# the routed database's wires made its route worse, since the router takes
+# any new global route of it badly (trials on the route of run ci2-a8a7a3c,
+# which had 5 violations, none of them a short):
 #   - cells within 1.5 um of each violation moved apart (padding, every
 #     other cell locked), their nets' wires destroyed, an incremental global
 #     route and a detailed route: 15,465 violations;
@@ -16,14 +17,18 @@
 #   - the place-and-route tool's own repair of routed timing: 263
 #     violations after 12 minutes, and it was stopped;
 #   - the tool's own mending of leftover markers: 6 left.
-# So the last timing repair runs on the global routes, before detailed
-# routing (regroute stage), and what the route leaves is listed here.
+# So the timing repair that changes wires runs on the global routes, before
+# detailed routing (regroute stage), and what the route leaves is listed
+# here. On the extracted wires, the last setup misses are repaired by
+# swapping cells to a faster threshold flavor of the same drawing, which
+# needs no new wire (vt_swap.tcl).
 
 source flow/settings.tcl
 set input_database $results_dir/6_route.odb
 set clock_tree_built 1
 source flow/setup.tcl
 source flow/report.tcl
+source flow/vt_swap.tcl
 
 # -----------------------------------------------------------------------------
 # Routing violations
@@ -77,6 +82,8 @@ if {$shorts > 0} {
 # follow the mean clock arrival on these wires
 extract_corners $results_dir/7_eco
 read_sdc $sdc_file
+threshold_swaps $vt_swap_setup_margin $vt_swap_rounds $vt_swap_ends $hold_margin \
+  $reports_dir/vt_swap.rpt
 stage_report 7_eco
 shift_hold_report 7_eco
 

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # route.tcl
-# Detailed routing of the signals on M1 to M7
+# Detailed routing of the signals on M2 to M7, to the cells' pins on M1
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl

@@ -212,7 +212,11 @@ set port_buffer_cell      BUFx3_ASAP7_75t_SL
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set top_signal_layer   M7
-set route_bottom_layer M1
+# The router draws no wire on M1 and reaches the cells' M1 pins through V1.
+# With M1 wires, sign-off's DRC found 6 markers of V0.M1.AUX.3 where a
+# router wire on M1 crossed or touched a pin's arm at the cell's own V0,
+# which the cells' LEF views leave out (run whole2-d1581eb).
+set route_bottom_layer M2
 set layer_adjustment   0.25
 set antenna_margin     30
 
@@ -226,3 +230,13 @@ set extraction_rules   [dict create ss $platform_dir/rcx_patterns.rules ff $plat
 # the implant of its neighbours
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# ECO stage
+# -----------------------------------------------------------------------------
+
+# Setup slack that the threshold swaps on the routed database aim for
+set vt_swap_setup_margin 5
+# Rounds of swaps, and the ends under the margin taken in each
+set vt_swap_rounds       10
+set vt_swap_ends         400
