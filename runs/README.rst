@@ -83,6 +83,10 @@ short-e3d1cd8      e3d1cd8   detailed route   -18.3 on   -28.7 on      +1.5    2
 flow-b6ca859       b6ca859   GDS              -5.6       -57.8         +6.1    957         0      not read    not read                 whole-signoff
 margin-1           none      ECO stage        -23.7      -43.8         +6.4    1,058       0      not read    not read                 whole-signoff
 ports-4            none      ECO stage        -6.3       -70.3         +4.4    1,061       0      not read    32,084 hold cells        whole-signoff
+m2-1               none      ECO stage        -6.5       -76.9         +7.3    957         0      not read    not read                 signoff-verdict
+flow-6692e35       6692e35   GDS              +4.7       0.0           +7.3    957         0      58,425      313,607 with 11,194      signoff-verdict
+                                                                                                              taps, 44 macros and
+                                                                                                              1,277,067 fill cells
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -112,7 +116,12 @@ before they landed; the same layout scripts stand on main as commits
 their names.
 flow-b6ca859 is ``make final`` on commit b6ca859 from synthesis, in a new
 build, and repeats every stage figure of flow-e3d1cd8. margin-1 and ports-4
-are trials on uncommitted scripts from its synthesized netlist.
+are trials on uncommitted scripts from its synthesized netlist. m2-1 is
+the route and ECO stages with M2 as the lowest routing layer, on
+uncommitted scripts, from the regroute database of flow-b6ca859.
+flow-6692e35 is ``make final`` on commit 6692e35 from synthesis, in a new
+build; its ECO stage kept 129 threshold swaps, and its WNS is after them
+(-6.5 ps before).
 scanfree-1 (scripts on a side branch, not in main) and scanfree-3 (scripts
 not committed) are trials of the scan_en repair; their overflow is after
 the repair on the global routes. short-e3d1cd8 is ``make final REVISION=short``
@@ -235,7 +244,33 @@ whole2-d1581eb         d1581eb   signoff run (-j 4, --record) on the layout of
                                  of V0.M1.AUX.3), slack open (func SS setup -1.8 ps),
                                  routing 8 strips, to x = 420.9 um (409 markers on the check's tile
                                  lines, listed as tool:), 8 checks not reached
+whole-b36a6ea          b36a6ea   signoff run (-j 4, --record) on the layout of
+                                 flow-b6ca859, 4 hours 56 minutes: SIGNOFF FAIL, the first
+                                 verdict; 21 checks pass (routing among them), drc and
+                                 slack open on listed items, ir fails (VDD 7.91%, VSS
+                                 4.40%), sdc, constrained, exceptions and clocks end in
+                                 an error at their audit session's 60-minute time-out;
+                                 runs/signoff.csv written (excerpt in runs/excerpts)
+drc-6692e35            6692e35   signoff run --only drc (-j 4) on the layout of
+                                 flow-6692e35, 1,995 s: no marker of a judged rule on
+                                 its 206 windows; the only failing item asks that the
+                                 pending row cluster_hub:drc be removed, which is done
+slack-6692e35          6692e35   signoff run --only slack (-j 2) on the layout of
+                                 flow-6692e35, 4,231 s: 42 of 43 items pass, setup
+                                 +6.8 ps and hold +6.9 ps at worst over both modes and
+                                 all corners; the only failing item asks that the
+                                 pending row cluster_hub:slack be removed, which is done
+equiv-routed-6692e35   6692e35   make equivalence-routed on the final netlist of
+                                 flow-6692e35: EQUIVALENT with scan_en low, 53 s
+rest-6692e35           6692e35   signoff run --only routing,ir,clocks,power,goals (-j 3)
+                                 on the layout of flow-6692e35, beside the whole run:
+                                 stopped by the out-of-memory killer after 20 minutes
+                                 (its main process at 16.2 GB), no result
 =====================  ========  ==========================================================
+
+signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
+--record`` wrote in run whole-b36a6ea; the command writes it, and it is
+committed as written.
 
 RTL freeze
 ==========
@@ -259,3 +294,4 @@ Records
 * 2026-12-21-signoff-fixes.rst: the shift crossings, the grid's via stacks, port buffers and scan_en, the east read buffer stack, and the second whole sign-off.
 * 2026-12-21-scan-enable-tree.rst: the scan_en tree's slew and its repair on the global routes, the V0 markers, and the third whole sign-off.
 * 2026-12-21-whole-signoff.rst: the layout rebuilt, the whole sign-off at -j 8 and -j 4, the routing check's markers, the V0 markers' cause and two trials on the core port inputs.
+* 2026-12-21-signoff-verdict.rst: the whole sign-off of flow-b6ca859 to its end, routing above M1, and threshold swaps in the ECO stage.

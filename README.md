@@ -11,8 +11,8 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the routed and filled layout of run `flow-e3d1cd8` (made
-by `make picture`), which run `flow-b6ca859` repeats stage for stage. The
+The picture shows the routed and filled layout of run `flow-6692e35` (made
+by `make picture`). The
 placed design of run `flow-028b411` is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
@@ -39,19 +39,20 @@ each run and a record of each.
 | Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 227,735, with 73,894 flip-flops and 2,971 clock gates | met | place-006385e |
 | Placed cells | about 88,000 (plan) | 257,928 cells and 11,194 taps | planned size corrected | place-006385e |
 | Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 55.5% after placement with the port buffers | met | flow-e3d1cd8 |
-| SLVT share of cells | at most 35% | 12.5% after the clock stage | met | flow-e3d1cd8 |
+| SLVT share of cells | at most 35% | 15.0% in the final layout, 12.5% after the clock stage | met | flow-6692e35 |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
-| Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 957 after the repair on the global routes | open | flow-e3d1cd8 |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS -5.6 ps, TNS -57.8 ps, all on core port inputs; hold +6.1 ps at FF, shift hold +6.1 ps | setup open | flow-e3d1cd8 |
+| Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 957 after the repair on the global routes | open | flow-6692e35 |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +4.7 ps, TNS 0 after 129 threshold swaps in the ECO stage (-6.5 ps before them); hold +7.3 ps at FF, shift hold +8.2 ps; sign-off's timing: setup +6.8 ps, hold +6.9 ps over both modes and all corners | met | flow-6692e35, slack-6692e35 |
 | Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-e3d1cd8 |
 | Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-e3d1cd8 |
-| Detailed routing | no violation | no violation | met | flow-e3d1cd8 |
+| Detailed routing | no violation | no violation, no router wire on M1, 51 s | met | flow-6692e35 |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 119 s | met | equiv-routed-e3d1cd8 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 53 s | met | equiv-routed-6692e35 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
-| GDS, whole sign-off, IR drop, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; the whole run ended with the session before its verdict; passed in it: lock, design, size, structure, bench, coverage, equivalence, placement, grid, LVS, RTL, crossings, macros, gate simulation, mutants, electrical, parasitics and corners; DRC open on 6 markers of V0.M1.AUX.3; slack open on func setup at SS (-1.8 ps, 4 core port inputs); routing check 8 strips done, to x = 420.9 of 539.6 um, its markers listed as a fault of the check (tool:); power, IR drop, clocks, SDC, constrained, exceptions, goals and record not reached | open | whole2-d1581eb (flow-b6ca859) |
+| Static IR drop per rail | at most 3% | VDD 7.91% (55.4 mV) at the bus queue macros, VSS 4.40% | open | whole-b36a6ea (flow-b6ca859's grid, which flow-6692e35 keeps) |
+| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; whole sign-off on flow-b6ca859: SIGNOFF FAIL with 21 checks passed (lock, design, size, structure, bench, coverage, equivalence, placement, RTL, LVS, gate simulation, crossings, power, grid, mutants, electrical, parasitics, corners, macros, routing, goals), IR drop failed, SDC, constrained, exceptions and clocks stopped at sign-off's own time-out (listed as tool:), DRC and slack open; on flow-6692e35 sign-off's DRC and slack pass (only the pending rows to remove failed) | open | whole-b36a6ea, drc-6692e35, slack-6692e35 |
 
 ## What is closed and what is open
 
@@ -64,10 +65,14 @@ shift through every chain of the placed netlist, the size decision
 (LANES = 1), constraints for both modes, synthesis with equivalence, and
 placement within the placed timing goal, with the middle cut inside its
 budget (runs/2026-12-20-placement-timing.rst). The routed layout of
-`flow-e3d1cd8` reaches a merged GDS with no violation left by detailed
-routing, clock skew within 60 ps at both corners, the scan_en tree within
-the slew limit by the flow's timing, and its netlist proved equal to the
-RTL (runs/2026-12-21-scan-enable-tree.rst).
+`flow-6692e35` reaches a merged GDS with no violation left by detailed
+routing, setup and hold met on the extracted wires, clock skew within 60
+ps at both corners, the scan_en tree within the slew limit by the flow's
+timing, and its
+netlist proved equal to the RTL; sign-off's DRC and timing checks pass on
+it (runs/2026-12-21-signoff-verdict.rst). Detailed routing draws no wire
+on M1 and reaches the cells' pins through V1, and the ECO stage repairs
+the last setup misses by threshold swaps, which need no new wire.
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -75,46 +80,32 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* No whole sign-off has reached a verdict yet, and no runs/signoff.csv
-  exists ([runs/2026-12-21-whole-signoff.rst](runs/2026-12-21-whole-signoff.rst)).
-  The latest, whole2-d1581eb on the layout of `flow-b6ca859` (which
-  repeats every stage figure of `flow-e3d1cd8`), ran 3 hours 40 minutes at
-  -j 4 and ended with the session. In it lock, design, size, structure,
-  bench, coverage, equivalence, placement, grid, LVS, RTL, crossings,
-  macros, gate simulation, mutants, electrical (both modes, every corner),
-  parasitics and corners pass. DRC is open on 6 markers of V0.M1.AUX.3,
-  where a router wire on M1 crosses or touches a pin's arm at the cell's
-  own V0, which the cells' LEF views do not show. Slack is open on func
-  setup at SS only: -1.8 ps at 4 core port inputs. The routing check had
-  done 8 strips, to x = 420.9 um of the die's 539.6 um; power, IR drop, clocks, SDC, constrained,
-  exceptions, goals and record were not started (the early runs pass SDC,
-  constrained and exceptions on the placed design). At -j 8 a whole run
-  was stopped by the out-of-memory killer (whole-d1581eb), so it needs -j
-  4, and more than the 3 hours 40 minutes that whole2-d1581eb had.
-* The routing check is listed as a fault of the sign-off command (a pending
-  row whose reason starts with 'tool:'): 408 of its 409 markers on
-  `flow-b6ca859` lie within 0.1 um of lines 2 um from the bounds of the
-  check's own 17 um tiles, where the layout flow's detailed route reports
-  no violation. The flow's own check of the router's report
-  (`make check-route`) stands in for it.
-* The scan_en tree broke the slew limit at 273 pins of `flow-fb5a01b`
-  (766.6 ps at SS), since the wire estimate leaves out nets under a
-  constant and the flow's repairs and reports held scan_en at 0. The layout
-  flow now repairs the tree on the global routes with scan_en free, and
-  reports slew with scan_en free at each stage: on `flow-e3d1cd8` a timing
-  session on the extracted wires reads 294.8 ps at worst.
-* On the extracted wires of the layout flow, setup misses by 5.6 ps at SS
-  (TNS -57.8 ps), all on core port inputs whose paths carry hold cells,
-  since their minimum input delay is 0 ps at the mean clock arrival. Hold
-  is met at FF (+6.1 ps) and in shift (+6.1 ps).
+* The whole sign-off has reached its first verdict, SIGNOFF FAIL, on the
+  layout of `flow-b6ca859` (whole-b36a6ea, 4 hours 56 minutes at -j 4,
+  runs/signoff.csv written; runs/2026-12-21-signoff-verdict.rst). 21
+  checks pass. DRC (6 markers of V0.M1.AUX.3) and slack (func setup -1.8
+  ps at SS) were open on that layout; the layout that main now builds,
+  `flow-6692e35`, passes both checks in sign-off's own runs (drc-6692e35,
+  slack-6692e35) but has had no whole run yet.
+* Static IR drop fails: VDD drops 7.91% at the supply pins of the bus
+  queue macros in the middle band and up to 5.7% in the logic, VSS 4.40%
+  beside the same macros, against 3%. The grid is to be strengthened.
+* sdc, constrained, exceptions and clocks end in an error: their shared
+  audit session, one a mode, runs to sign-off's own time-out of 60
+  minutes, having done about 1,630 of the design's 10,853 ports, so it
+  would need about 6.7 hours a mode. They are listed as faults of the
+  sign-off command (pending rows whose reason starts with 'tool:');
+  sign-off's early mode on the placed design (`make early`, in CI) passes
+  sdc, constrained and exceptions, and the project's clock check
+  (`make check-clock`) stands in for clocks.
 * The core_clk tree reaches its latest sink 539.0 ps after the pin at SS
   and 409.7 ps at FF, against 380 ps. The trunk of the plan is not built,
   since no trunk trial was shorter than the tree builder's own tree.
 * The global route overflows by 957 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
-  violation. The ECO stage changes nothing on the routed database, since
-  every change tried there made the route worse; the last timing repair
-  runs on the global routes instead.
+  violation. The ECO stage changes no wire on the routed database, since
+  every change of wires tried there made the route worse; the timing
+  repairs that change wires run on the global routes instead.
 * The design is about 3.6 times the plan's 88,000 placed cells (313,607
   cells after routing in `flow-e3d1cd8`, 30,762 of them hold cells after
   the clock trees and 10,658 port buffers). The plan's own buffers at 64 ports need 46,720
@@ -126,7 +117,9 @@ through M5 ladders and M5 straps over the macros, because the grid
 generator did not build the plan's direct via stacks. The stacks from M5 to
 M8 are held to six rows of cuts, so that their M6 pads stay within M6's
 width limit. Supply wiring therefore takes a small share of two signal
-layers (flow/pdn.tcl). Static IR drop has not been judged yet: no whole run has reached the IR check.
+layers (flow/pdn.tcl). Sign-off's IR check fails on it (VDD 7.91%, VSS
+4.40%, against 3%; listed in signoff/pending), so the grid is to be
+strengthened.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
@@ -157,7 +150,8 @@ its inputs change.
 | `make check-clock`, `make test-check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF, and its failing case |
 | `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
 | `make regroute` | the global route after the clock trees, with antenna repair, the last setup repair, an electrical repair with `scan_en` free, and the last hold repair |
-| `make route`, `make eco`, `make final` | detailed routing, extraction and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make route`, `make eco`, `make final` | detailed routing, extraction, threshold swaps for the last setup misses and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make test-vt-swap` | the ECO stage's check that only threshold swaps changed the routed design, on its good and bad cases |
 | `make check-route`, `make test-check-route` | the router's leftover violations against `signoff/pending`, and its failing cases |
 | `make check-slack`, `make test-check-slack` | the worst setup and hold slack on the extracted wires against `signoff/pending`, and its failing case |
 | `make picture`, `make pictures` | the final layout, and the placed layout with its overflow map, into doc/images |
@@ -177,10 +171,14 @@ The project needs:
 
 * `signoff`, the sign-off command, configured in [signoff/](signoff/). Only
   its verdict SIGNOFF PASS is a sign-off.
-  Its routing check is listed as wrong for this design (the row
-  `cluster_hub:routing` in signoff/pending, whose reason starts with
-  'tool:'); the layout flow's check of the router's own report
-  (`make check-route`) stands in for it until that is settled.
+  Its checks sdc, constrained, exceptions and clocks can't finish on this
+  design within the command's own time-out (rows in signoff/pending whose
+  reason starts with 'tool:'): sign-off's early mode on the placed design
+  (`make early`) stands in for the first three, and the project's clock
+  check (`make check-clock`) for clocks. Its routing check, listed as
+  wrong in earlier runs, passes in version 1.6d.
+  A whole run of this design needs -j 4 (more runs out of memory) and
+  about 5 hours.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step
   each one runs.
