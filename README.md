@@ -44,8 +44,8 @@ each run and a record of each.
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
 | Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 957 after the repair on the global routes | open | flow-6692e35 |
 | Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +4.7 ps, TNS 0 after 129 threshold swaps in the ECO stage (-6.5 ps before them); hold +7.3 ps at FF, shift hold +8.2 ps; sign-off's timing: setup +6.8 ps, hold +6.9 ps over both modes and all corners | met | flow-6692e35, slack-6692e35 |
-| Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-e3d1cd8 |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-e3d1cd8 |
+| Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-6692e35 |
+| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-6692e35 |
 | Detailed routing | no violation | no violation, no router wire on M1, 51 s | met | flow-6692e35 |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 53 s | met | equiv-routed-6692e35 |
@@ -68,9 +68,8 @@ budget (runs/2026-12-20-placement-timing.rst). The routed layout of
 `flow-6692e35` reaches a merged GDS with no violation left by detailed
 routing, setup and hold met on the extracted wires, clock skew within 60
 ps at both corners, the scan_en tree within the slew limit by the flow's
-timing, and its
-netlist proved equal to the RTL; sign-off's DRC and timing checks pass on
-it (runs/2026-12-21-signoff-verdict.rst). Detailed routing draws no wire
+timing, and its netlist proved equal to the RTL; sign-off's DRC and
+timing checks pass on it (runs/2026-12-21-signoff-verdict.rst). Detailed routing draws no wire
 on M1 and reaches the cells' pins through V1, and the ECO stage repairs
 the last setup misses by threshold swaps, which need no new wire.
 
@@ -107,7 +106,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   every change of wires tried there made the route worse; the timing
   repairs that change wires run on the global routes instead.
 * The design is about 3.6 times the plan's 88,000 placed cells (313,607
-  cells after routing in `flow-e3d1cd8`, 30,762 of them hold cells after
+  cells after routing in `flow-6692e35`, 30,762 of them hold cells after
   the clock trees and 10,658 port buffers). The plan's own buffers at 64 ports need 46,720
   flip-flops in the ports alone, so the planned size is corrected rather
   than the design cut (runs/2026-12-20-size-decision.rst).
