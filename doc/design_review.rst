@@ -245,8 +245,9 @@ target.
        netlist of place-release 70,733.
    * - R11
      - Open. place-0 placed 258,593 cells and place-release 265,375 at
-       LANES = 1, against the 88,000 planned, so the planned size is
-       corrected to the measured one and LANES = 1 is kept. The hold buffers
+       LANES = 1, against the 88,000 planned, so the size target is missed
+       and listed as a miss of sign-off's size check, and LANES = 1 is kept
+       as the smaller. The hold buffers
        and the macro clock pins wait for the first clock tree run.
    * - R12
      - Open. No clock tree has been built yet.

@@ -30,18 +30,16 @@ buffers, so that sync responses and stream traffic never wait behind operands
 that a core has not read.
 
 The sizing parameter ``LANES`` (1 or 2) sets the lanes of every bus, and every
-unit is written for both values. One lane halves the bus throughput. The first
-estimate gave about 88,000 placed cells at LANES = 2 and 59,000 at LANES = 1,
-and LANES was to take the value whose placed count comes nearest 88,000. That
-size is not reached at either value with the buffers that this specification
-requires. The first complete synthesis (synth-complete-1) gave 213,264 cells
-at LANES = 1 and 294,571 at LANES = 2, and the placed count adds about a
-quarter. The planned size is therefore replaced by the measured one. LANES = 1
-is the value built, because LANES = 2 gives 289,578 to 294,571 synthesized
-cells, over the 264,000 that sign-off accepts for the synthesized netlist. The
-figures are derived in section 16.1. Two revisions are built from the same RTL
-and netlist. Revision ``full`` has the full height, and revision ``short``
-gives up the south 7% of the height to the next core tile.
+unit is written for both values. One lane halves the bus throughput. The
+required size, about 88,000 placed cells, is missed. The first estimate gave
+about 88,000 placed cells at LANES = 2 and 59,000 at LANES = 1, but the buffers,
+slots and registers that this specification requires hold about 70,000 flops at
+LANES = 1 on their own. The first complete synthesis (synth-complete-1) gave
+213,264 cells at LANES = 1 and 294,571 at LANES = 2, and placement, the clock
+trees and hold repair add about 40% more. LANES = 1 is the value built, because
+it is the smaller. The figures are derived in section 16.1. Two revisions are
+built from the same RTL and netlist. Revision ``full`` has the full height, and
+revision ``short`` gives up the south 7% of the height to the next core tile.
 
 
 2 Units
@@ -1283,17 +1281,17 @@ register, and most flops of the netlist also drive an inverter. A trial
 synthesis of the sync manager alone gave about 9,100 cells, against 4,000
 estimated.
 
-The plan's 88,000 placed cells is therefore not reached at either value of
-LANES with the buffers that this specification requires, and the planned
-size is corrected to the measured one, about 213,000 synthesized and 265,000
-placed cells at LANES = 1 (place-release). LANES = 1 is chosen, because
-LANES = 2 gives 289,578 to 294,571 synthesized cells in synth-complete-1 and
-synth-complete-2, over the 264,000 cells that sign-off accepts for the
-synthesized netlist. The placed count adds the cells of placement to the
+The required size of about 88,000 placed cells is therefore missed at either
+value of LANES with the buffers that this specification requires, and it is
+listed as a miss of sign-off's size check, whose bar is 1.5 times the planned
+count (132,000 synthesized cells). LANES = 1 is chosen because it is the
+smaller, about 213,000 synthesized and 265,000 placed cells (place-release),
+against 289,578 to 294,571 synthesized cells at LANES = 2 in synth-complete-1
+and synth-complete-2. The placed count adds the cells of placement to the
 netlist, 24% in place-release: 10,828 tap cells, the scan muxes and the
-repair buffers. Hold buffers at the 2,672 macro inputs and the clock
-tree (finding R11) come on top, and their count is to be measured at the
-first clock tree run.
+repair buffers. The clock trees and hold repair (finding R11) come on top,
+with 30,762 hold cells after the clock stage of flow-6692e35 and 313,607
+cells in its routed netlist.
 
 The area is compared below. The first estimate counted about 52,000 flops at
 LANES = 1 and 64,000 at LANES = 2, at 0.36 um2 for a scan flop and about

@@ -8,7 +8,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 176000                 # ceiling: twice the planned 88,000
+cells = 88000                  # planned cells, about 88,000 as placed
 
 [limits]
 ir_drop_pct = 3                # per rail, flat block
@@ -95,3 +95,13 @@ min    = 0.98                                # operands per cycle over 16 x LANE
 [[goal]]
 figure = "bench_uncontended_latency_cycles"  # FIGURE uncontended_latency_cycles, send to receive port
 max    = 5
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Macro powers that the requirements fix for the IR drop analysis
+[power]
+macro_mw.fakeregfile_32x46  = 0.8
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram7_256x34    = 1.2

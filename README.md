@@ -36,8 +36,8 @@ each run and a record of each.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 96 argued harmless in runs/2026-12-20-mutants.rst | met | bench-37ca052 |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
-| Synthesized cells | at most 264,000 (1.5 x the limits' 176,000) | 227,735, with 73,894 flip-flops and 2,971 clock gates | met | place-006385e |
-| Placed cells | about 88,000 (plan) | 257,928 cells and 11,194 taps | planned size corrected | place-006385e |
+| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 227,735, with 73,894 flip-flops and 2,971 clock gates | missed | place-006385e |
+| Placed cells | about 88,000 | 257,928 cells and 11,194 taps after placement, 313,607 cells after routing | missed | place-006385e, flow-6692e35 |
 | Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 55.5% after placement with the port buffers | met | flow-e3d1cd8 |
 | SLVT share of cells | at most 35% | 15.0% in the final layout, 12.5% after the clock stage | met | flow-6692e35 |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
@@ -105,11 +105,12 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   violation. The ECO stage changes no wire on the routed database, since
   every change of wires tried there made the route worse; the timing
   repairs that change wires run on the global routes instead.
-* The design is about 3.6 times the plan's 88,000 placed cells (313,607
-  cells after routing in `flow-6692e35`, 30,762 of them hold cells after
-  the clock trees and 10,658 port buffers). The plan's own buffers at 64 ports need 46,720
-  flip-flops in the ports alone, so the planned size is corrected rather
-  than the design cut (runs/2026-12-20-size-decision.rst).
+* The size target is missed: the design is about 3.6 times the required
+  88,000 placed cells (313,607 cells after routing in `flow-6692e35`, 30,762
+  of them hold cells after the clock trees and 10,658 port buffers), and
+  sign-off's size check fails at 227,735 synthesized cells against its bar
+  of 132,000. The buffers that the specification requires at 64 ports hold
+  46,720 flip-flops in the ports alone (runs/2026-12-20-size-decision.rst).
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
