@@ -13,9 +13,11 @@ port's credit pair is the operand class and bit 1 the service class.
 
 A transfer on a core link is one cycle with valid high. The links have no
 ready signal and use credits only. The management link and AXI use valid and
-ready, and a word moves at a rising edge where both are high. "Pulse" means
-high for exactly one cycle. All core and management pins are on core_clk and
-all AXI pins on mem_clk. Bits marked 0 are sent as 0 and ignored on receipt.
+ready, and a word moves at a rising edge where both are high. On the
+management link, valid and the word stay unchanged until the word moves or
+core_rst_n falls. "Pulse" means high for exactly one cycle. All core and
+management pins are on core_clk and all AXI pins on mem_clk. Bits marked 0
+are sent as 0 and ignored on receipt.
 
 
 2 Pins
@@ -235,8 +237,8 @@ first.
 A lock is granted in the order in which the manager took the acquires. When
 a barrier's last arrival is taken, the count returns to 0 and every core
 waiting on that object becomes pending. LOCK_GRANT and BARRIER_RELEASE leave
-the manager one per cycle for the whole hub, always to the farthest pending
-core, in the order below. Within a pair of rows, the lower core index goes
+the manager one per cycle for the whole hub, to the farthest pending core,
+in the order below. Within a pair of rows, the lower core index goes
 first, so all of row 0 comes before row 7. A later round of the same or
 another barrier that completes during a walk adds its cores to the pending
 cores, and the order then applies to the union.
@@ -251,9 +253,9 @@ Order  Rows
 =====  ===============
 
 The manager sends a response to a port only when that port's one-entry sync
-slot is free. The walker skips a core whose slot is still busy and releases
-it once the slot frees, so the order above holds among the cores whose slots
-are free.
+slot is free. The walker skips a core whose slot is still busy or whose own
+request is still in the manager, and sends its response once neither holds.
+The order above therefore holds only among the cores that are not skipped.
 
 The grants of one lock reach the pins in the order in which the manager took
 its acquires. One lock never has two grants waiting at once, because the
@@ -345,7 +347,7 @@ than the others, and a core without a block gets no STREAM_START.
 --------------
 
 The hub answers every descriptor with STREAM_ACCEPT, before any other
-message of the transfer. The answers are listed below.
+message of the transfer reaches the requester. The answers are listed below.
 
 =========================  ========  ======  =========================================
 Answer                     Data [1]  [0]     Index
@@ -359,7 +361,8 @@ A descriptor is busy when all four engines are in use, or when the memory side
 is not ready after a reset. A busy descriptor is not kept, and the core may
 send it again. A descriptor error is a write with pattern 4, 5, 6 or 7, a read
 with pattern 7, an address or a stride with a low bit [4:0] set, or a word
-count above 65,535 at any one core. Every descriptor error is counted in
+count above 65,535 at any one core. A descriptor error is answered as one
+even while every engine is in use. Every descriptor error is counted in
 STREAM_ERRORS and reported by an event packet with code 0x03.
 
 The hub decodes one descriptor at a time and answers it about 7 cycles after
@@ -374,12 +377,13 @@ STREAM_DESCRIPTOR_0 waits at the head of the buffer until the next service
 message of its port arrives.
 
 The tag is 6 bits, the engine in [5:4] and the engine's own sequence number
-in [3:0], which counts up with every transfer that the engine accepts.
+in [3:0], which starts at 0 after a core reset and counts up with every
+transfer that the engine accepts.
 
 5.4 Messages of a transfer
 --------------------------
 
-After STREAM_ACCEPT, every core that the transfer touches gets one
+Once a transfer is accepted, every core that it touches gets one
 STREAM_START with the tag in core_out_src and the fields below.
 
 =======  ==========================================================
@@ -407,7 +411,8 @@ is discarded, and DISCARDED_WORDS counts it. A word with the tag of a running
 write transfer waits at the head of its port's service buffer until the
 transfer takes words from that port, and the port's later service messages,
 sync requests included, wait behind it. If the transfer ends first, the word
-is then discarded. Words beyond a core's word count are handled the same way.
+is then discarded and counted in DISCARDED_WORDS. Words beyond a core's word
+count are handled the same way.
 
 The transfer ends with one STREAM_DONE to the requester, after the last
 STREAM_DATA word of the transfer has been delivered to the requester (when it
@@ -419,12 +424,13 @@ Status  Meaning
 ======  ==============================================================
 0       ok
 1       an AXI error response on any read beat or write response
-2       ended by mem_rst_n
+2       ended by mem_rst_n, whatever AXI errors came before
 ======  ==============================================================
 
 A transfer with an AXI error still runs to its end, and a read delivers every
 word, including those of the failed beats. A transfer ended by mem_rst_n
-sends no further word after its STREAM_DONE.
+sends no word to any core after its STREAM_DONE. Words already in a core's
+stream slot still reach it.
 
 A status of 1 or 2 is counted in STREAM_ERRORS and reported by an event
 packet with code 0x03 that names the requester.
@@ -441,18 +447,23 @@ axi_awid, axi_arid         {2'b00, engine}
 axi_awsize, axi_arsize     3'b101, 32 bytes a beat
 axi_awburst, axi_arburst   2'b01, INCR
 axi_awlen, axi_arlen       beats minus 1, at most 15
-axi_wstrb                  all ones, or all zeros for a beat sent after the
-                           core side has gone into reset
+axi_wstrb                  all ones, or all zeros for a beat read from the
+                           write buffer after the memory side has seen the
+                           core reset, about one core_clk and three mem_clk
+                           cycles after core_rst_n falls
 =========================  =====================================================
 
-No burst crosses a 4 KB boundary, and a block is split into bursts at
-16 beats and at every 4 KB boundary. Word k of a beat (k = 0 to 3) is
+Up to two beats read before then keep their strobes and their data, and can
+still go out after core_rst_n has fallen. Each burst ends after 16 beats, at
+a 4 KB boundary or at the end of its block, whichever comes first. An engine
+issues its bursts in memory order. Word k of a beat (k = 0 to 3) is
 data [64k+63:64k], and word 0 has the lowest address. A read burst is issued
 only when its beats have room in the engine's region of the read buffer, and
 a write burst only when all its beats are in the write buffer. Responses of
 one engine must return in order, which AXI gives for one ID. A response with
 resp[1] high is an error. axi_bid[3:2] and axi_rid[3:2] are ignored.
-axi_bready and axi_rready are high whenever the memory side is out of reset.
+axi_bready and axi_rready are high from the third rising edge of mem_clk
+after mem_rst_n rises.
 
 
 6 Management link
@@ -484,7 +495,8 @@ every arrival at the barrier an error with code 3.
 ------------------------
 
 The packets that the hub sends are listed below. A response packet is sent
-as two words in a row, and no event packet comes between them.
+as two words in a row, in consecutive cycles while mgmt_out_ready is high,
+and no event packet comes between them.
 
 ======  ================  ==========================================  ==============================
 Opcode  Packet            Header fields                               Data word
@@ -494,13 +506,15 @@ Opcode  Packet            Header fields                               Data word
 0xE     EVENT             [21:16] core, [7:0] event code              none
 ======  ================  ==========================================  ==============================
 
-The hub answers REGISTER_READ and OBJECT_READ in the order received. An
+The hub carries out packets in the order received, and a read whose answer
+cannot yet enter the two-word output buffer holds the packets behind it. An
 OBJECT_WRITE and a REGISTER_WRITE get no answer.
 
 6.3 Event packets
 -----------------
 
-The event codes are listed below. EVENT_ENABLE selects which are sent.
+The event codes are listed below. EVENT_ENABLE selects which are sent. It is
+applied when the event happens, so an event already waiting is still sent.
 
 ====  ====================  =============================================
 Code  Event                 Core field
@@ -545,8 +559,9 @@ readable.
 7 Registers
 ===========
 
-Register values sit in data bits [31:0]. Bits [63:32] read as 0 and are
-ignored on write. The registers are listed below.
+Register values sit in data bits [31:0]. Bits outside the listed fields,
+[63:32] included, read as 0 and are ignored on write. The registers are
+listed below.
 
 =======  ====================  ======  ===========  ===========================================
 Address  Name                  Access  Reset        Fields
@@ -565,7 +580,7 @@ Address  Name                  Access  Reset        Fields
 0x0100   DROPPED_OPERANDS      RC      0            illegal transfers dropped at send ports
 0x0104   SYNC_ERRORS           RC      0            SYNC_ERROR responses
 0x0108   STREAM_ERRORS         RC      0            descriptor errors and DONE status 1 or 2
-0x010C   DISCARDED_WORDS       RC      0            write words with a foreign tag
+0x010C   DISCARDED_WORDS       RC      0            write words discarded
 0x0110   RESET_STATUS          R       see below    [0] sync sweep busy, [1] memory side ready
 =======  ====================  ======  ===========  ===========================================
 
@@ -574,9 +589,9 @@ to DIVERT_CYCLES or PASSED_OVER_CYCLES stores 1. Each bus keeps a copy of
 these two registers, which takes a new value one cycle after the register. The counters (RC) are
 32 bits, saturate at 0xFFFFFFFF and clear when read. A read returns the count
 before the events of its own cycle, and those events are kept in the cleared
-counter. A read of another address returns 0, and a write to a read-only or
-unmapped address is ignored. Every register takes its reset value at a core
-reset.
+counter. A read of another address returns 0, and a write to a read-only
+(R or RC) or unmapped address is ignored. Every register takes its reset
+value at a core reset.
 
 
 8 Where requests meet
@@ -667,13 +682,13 @@ after it, are listed below.
    * - Event
      - Outcome
    * - core_rst_n alone
-     - Every transfer on core_clk in flight is lost. The memory side completes every AXI transaction already issued, with axi_wstrb low for lost words, discards the responses and clears its pointers before it reports ready.
+     - Every transfer on core_clk in flight is lost. The memory side completes every AXI transaction already issued, with the strobes of section 5.5, discards the responses and clears its pointers before it reports ready.
    * - First cycle after core_rst_n
-     - A core has no credit, so it sends nothing until the hub's credit pulses start in the 8th cycle after the synchronized release. Sync requests then wait in the service buffers until the 256-cycle sweep ends (RESET_STATUS [0] low). Operands and descriptors move as usual, and descriptors are answered busy until RESET_STATUS [1] is high. Object packets wait for the end of the sweep. mgmt_in_ready rises at the first rising edge after the synchronized release (the fourth after core_rst_n rises), and register packets are taken from then on.
+     - A core has no credit, so it sends nothing until the hub's credit pulses start in the 8th cycle after the synchronized release. Sync requests then wait in the service buffers until the 256-cycle sweep ends (RESET_STATUS [0] low). Operands and descriptors move as usual, and descriptors are answered busy until RESET_STATUS [1] is high. Object packets wait for the end of the sweep. mgmt_in_ready rises at the first rising edge after the synchronized release (the fourth after core_rst_n rises), and register packets are taken from then on. A packet behind a waiting object packet waits with it (section 6.2).
    * - mem_rst_n alone
      - AXI transactions in flight are abandoned. Each active transfer ends with STREAM_DONE status 2 to its requester. Operands and sync traffic are not affected.
    * - First cycle after mem_rst_n
-     - The AXI outputs stay low until the memory side has cleared. Descriptors are answered busy until RESET_STATUS [1] is high, two core_clk cycles after the memory side reports ready.
+     - The AXI valid outputs stay low until the memory side has cleared, and axi_bready and axi_rready are high from the third rising edge of mem_clk after mem_rst_n rises. Descriptors are answered busy until RESET_STATUS [1] is high, two core_clk cycles after the memory side reports ready.
    * - Both resets
      - The outcome of core_rst_n followed by mem_rst_n.
    * - AXI responses during mem_rst_n
@@ -694,7 +709,11 @@ The testbench prints the figures below.
 Figure                             Meaning
 =================================  ==================================================
 operands_per_lane_cycle            operands delivered per cycle in the sustained
-                                   workload, divided by 16 x LANES, at least 0.98
+                                   workload, divided by 16 x LANES, at least 0.98.
+                                   In that workload every core sends its unicasts
+                                   in turn to the other seven cores of its row and
+                                   of its column. Other spreads of destinations
+                                   give less.
 operands_per_cycle                 operands delivered per cycle in that workload
 uncontended_latency_cycles         cycles from the edge that samples core_in_valid to
                                    the edge after which core_out_valid is high, at
