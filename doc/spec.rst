@@ -182,12 +182,13 @@ n+5    the hub writes that transfer into the freed entry
 =====  ==========================================================
 
 The loop is 5 cycles, so D entries sustain D / 5 transfers per cycle. The
-throughput workload gives every port an equal share of the lanes' rate,
-16 x LANES operands per cycle over 64 ports, or LANES / 4 operands per cycle
-per port. The operand buffer of 2 x LANES entries sustains 2 x LANES / 5,
-1.6 times that share, and keeps the share while the operands wait up to 3
-cycles on average for their grant, since 2 x LANES entries at LANES / 4 per
-cycle allow a loop of 8 cycles.
+sustained workload of operands_per_lane_cycle (interface specification,
+section 11) gives every port an equal share of the lanes' rate, 16 x LANES
+operands per cycle over 64 ports, or LANES / 4 operands per cycle per port.
+The operand buffer of 2 x LANES entries sustains 2 x LANES / 5, 1.6 times that
+share, and keeps the share while the operands wait up to 3 cycles on average
+for their grant, since 2 x LANES entries at LANES / 4 per cycle allow a loop
+of 8 cycles.
 
 The values are listed below.
 
@@ -233,7 +234,7 @@ A slot therefore takes a new operand every 4 cycles, and a destination
 receives up to LANES / 4 operands per cycle from one bus and LANES / 2 from
 both, twice the workload's share per port. A lane moves one operand per
 cycle as long as its traffic is spread over at least four destinations that
-drain, which the throughput workload does. The merge needs a core_out credit
+drain, which the sustained workload does. The merge needs a core_out credit
 of the operand class, so a core that stops reading holds its slots, and the
 divert rule (section 5.3) then moves its later operands into the queue.
 
@@ -546,7 +547,7 @@ grants, and cleared by the walker, so a second round or another barrier that
 completes during a walk adds its cores to the cores still pending (case C5).
 
 The release walker sends one response per cycle, LOCK_GRANT or
-BARRIER_RELEASE, always to the farthest pending core, in the order below.
+BARRIER_RELEASE, to the farthest pending core, in the order below.
 Within a row pair, the lower core index goes first, so row 0 comes before
 row 7.
 
@@ -961,14 +962,15 @@ core_out_valid, mgmt_in_ready and mgmt_out_valid fall at once.
 
 The memory side goes on. It sees the core side's ready bit fall through its
 synchronizer and stops issuing bursts. It sends the data beats of the write
-bursts already issued with axi_wstrb low, because the transfer they belong to
-was lost, accepts and discards every response, and clears its pointers once
-no AXI transaction is open. The core side holds its own ready bit low for
-8 cycles after its reset and until its engines are idle, then raises it. The
-memory side answers with its ready bit, and the core side starts transfers
-once it sees that bit (finding R6). Until then every descriptor is answered
-busy and RESET_STATUS [1] reads 0. With no AXI transaction open, the
-handshake takes about 15 core_clk cycles.
+bursts already issued, with axi_wstrb low for every beat that it reads from
+the write buffer from then on, because the transfer they belong to was lost
+(interface specification, section 5.5). It accepts and discards every
+response, and clears its pointers once no AXI transaction is open. The core
+side holds its own ready bit low for 8 cycles after its reset and until its
+engines are idle, then raises it. The memory side answers with its ready bit,
+and the core side starts transfers once it sees that bit (finding R6). Until
+then every descriptor is answered busy and RESET_STATUS [1] reads 0. With no
+AXI transaction open, the handshake takes about 15 core_clk cycles.
 
 In the first cycle after the reset ends, a core cannot send, because it has
 no credit until the hub's first credit pulses 8 cycles later. The first sync
@@ -991,7 +993,7 @@ sync traffic are not affected.
 
 After the reset ends, the memory side keeps its ready bit low for 8 more
 mem_clk cycles, so that the core side sees it low in every case, and raises
-it when the core side's ready bit is high. The AXI outputs stay low until
+it when the core side's ready bit is high. The AXI valid outputs stay low until
 then. The core side sees the bit two core_clk
 cycles later, and the first descriptor accepted after that starts at once.
 Descriptors that arrive earlier are answered busy.
