@@ -364,18 +364,21 @@ test-four-state:
 # Scan shift through every chain of a netlist
 # ----------------------------------------------------------------------------
 
-# The chains are traced in the netlist for their lengths and inversions, then
-# a pattern of its own is shifted through each chain in the simulator with
-# scan_en high and both resets inactive. The kit ships RVT cell models only,
-# so the LVT and SLVT ones are renamed copies, made outside the repository
-# without the shared primitive tables.
-SCAN_DIR       := $(BUILD)/scan_shift
-SCAN_NETLIST   ?= $(LAYOUT_DIR)/2_place.v
+# The chains are traced in the netlist for their lengths, inversions and
+# clocks, then a pattern of its own is shifted through each chain in the
+# simulator with scan_en high and both resets inactive, on its own clock
+# with the other clock still. The kit ships RVT cell models only, so the LVT
+# and SLVT ones are renamed copies, made outside the repository without the
+# shared primitive tables.
+SCAN_STAGE     ?= final
+SCAN_NETLIST   ?= $(LAYOUT_DIR)/$(SCAN_STAGE).v
+SCAN_NAME       = $(basename $(notdir $(SCAN_NETLIST)))
+SCAN_DIR       := $(BUILD)/scan_shift/$(REVISION)
 SCAN_TOP       := cluster_hub_scan_shift_tb
 SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_CELLS     := $(SCAN_DIR)/cells
+SCAN_CELLS     := $(BUILD)/scan_shift/cells
 SCAN_MACROS     = $(filter-out models/ICG%,$(LINT_MODELS))
-SCAN_NEEDS      = $(if $(filter $(LAYOUT_DIR)/2_place.v,$(SCAN_NETLIST)),$(PLACE_DB))
+SCAN_NEEDS      = $(if $(filter $(LAYOUT_DIR)/%.v,$(SCAN_NETLIST)),$(LAYOUT_DIR)/$(SCAN_NAME).odb)
 
 .PHONY: scan-shift test-scan-shift
 
@@ -391,38 +394,42 @@ $(SCAN_CELLS)/copied:
 	done
 	touch $@
 
-# SCAN_CASE names the logs of a bad case
+# SCAN_STAGE names a layout stage whose netlist is shifted (final, or 7_eco
+# in CI, which stops at the ECO stage), and SCAN_NETLIST any other netlist.
+# A netlist of a stage is made first if it is out of date.
 scan-shift: $(SCAN_CELLS)/copied $(SCAN_NEEDS)
 	@test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan-shift: $(SCAN_NETLIST)"
 	@status=0; \
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_DIR)/chains$(SCAN_CASE).hex \
-	  > $(SCAN_DIR)/chains$(SCAN_CASE).log 2>&1 || status=1; \
-	grep -E "MISS|chains,|SCAN CHAINS" $(SCAN_DIR)/chains$(SCAN_CASE).log || tail -3 $(SCAN_DIR)/chains$(SCAN_CASE).log; \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_DIR)/chains_$(SCAN_NAME).hex \
+	  > $(SCAN_DIR)/chains_$(SCAN_NAME).log 2>&1 || status=1; \
+	grep -E "MISS|chains,|SCAN CHAINS" $(SCAN_DIR)/chains_$(SCAN_NAME).log || tail -3 $(SCAN_DIR)/chains_$(SCAN_NAME).log; \
 	$(SIM_CMD) $(SIM_NO_TIMING) $(call SIM_TOP,$(SCAN_TOP)) $(SCAN_CELLS)/*.v $(SCAN_MACROS) \
-	  $(SCAN_NETLIST) tb/$(SCAN_TOP).sv +chains=$(SCAN_DIR)/chains$(SCAN_CASE).hex \
-	  > $(SCAN_DIR)/shift$(SCAN_CASE).log 2>&1 || status=1; \
-	grep -E "^MISS|chains failed|SCAN SHIFT" $(SCAN_DIR)/shift$(SCAN_CASE).log | head -20; \
-	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift$(SCAN_CASE).log || status=1; \
+	  $(SCAN_NETLIST) tb/$(SCAN_TOP).sv +chains=$(SCAN_DIR)/chains_$(SCAN_NAME).hex \
+	  > $(SCAN_DIR)/shift_$(SCAN_NAME).log 2>&1 || status=1; \
+	grep -E "^MISS|chains failed|SCAN SHIFT" $(SCAN_DIR)/shift_$(SCAN_NAME).log | head -20; \
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift_$(SCAN_NAME).log || status=1; \
 	exit $$status
 
-# The shift must fail on a netlist with two links swapped between chains
-# and on one with a link cut, in the simulation and not only in the trace
+# The shift must fail on a netlist with two links swapped between chains,
+# on one with a link cut and on one with a flop moved to the other clock,
+# in the simulation and not only in the trace
 test-scan-shift: $(SCAN_CELLS)/copied $(SCAN_NEEDS)
-	@for fault in swap cut; do \
+	@mkdir -p $(SCAN_DIR)
+	@for fault in swap cut clock; do \
 	   python3 tests/cases/scan_netlist_fault.py $(SCAN_NETLIST) $(SCAN_DIR)/fault_$$fault.v --case $$fault || exit 1; \
-	   if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/fault_$$fault.v SCAN_CASE=_$$fault \
+	   if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/fault_$$fault.v \
 	        > $(SCAN_DIR)/fault_$$fault.log 2>&1; then \
 	     echo "scan-shift passed the netlist with a $$fault fault"; exit 1; \
 	   fi; \
-	   grep "MISS" $(SCAN_DIR)/chains_$$fault.log || \
+	   grep "MISS" $(SCAN_DIR)/chains_fault_$$fault.log || \
 	     { echo "the chain trace did not see the $$fault fault"; exit 1; }; \
-	   grep "^MISS chain" $(SCAN_DIR)/shift_$$fault.log || \
+	   grep "^MISS chain" $(SCAN_DIR)/shift_fault_$$fault.log || \
 	     { echo "the shift simulation did not fail on the $$fault fault"; exit 1; }; \
 	   rm -f $(SCAN_DIR)/fault_$$fault.v; \
 	 done
-	@echo "scan-shift fails on swapped and on cut links, as it must"
+	@echo "scan-shift fails on swapped and cut links and on a flop of the other clock, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence of the synthesized netlist and the RTL
@@ -445,9 +452,12 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha
 # ----------------------------------------------------------------------------
 
 # The routed netlist is read as it is and never made here, so this target
-# does not start the layout. ROUTED_NETLIST may name another netlist.
-ROUTED_NETLIST       ?= $(LAYOUT_DIR)/final.v
-EQUIV_ROUTED_DIR     ?= $(BUILD)/equivalence_routed
+# does not start the layout. ROUTED_STAGE names the layout stage whose
+# netlist is proved (final, or 7_eco in CI), and ROUTED_NETLIST may name
+# another netlist.
+ROUTED_STAGE         ?= final
+ROUTED_NETLIST       ?= $(LAYOUT_DIR)/$(ROUTED_STAGE).v
+EQUIV_ROUTED_DIR     ?= $(BUILD)/equivalence_routed_$(REVISION)
 EQUIV_ROUTED_SCRIPTS := tools/tools.mk scripts/strip_netlist.py
 EQUIV_FAULT_DIR      := $(BUILD)/equivalence_routed_fault
 EQUIV_FAULT_NETLIST  := $(BUILD)/equivalence_routed_fault.v

@@ -87,5 +87,6 @@ threshold_swaps $vt_swap_setup_margin $vt_swap_rounds $vt_swap_ends $hold_margin
 stage_report 7_eco
 shift_hold_report 7_eco
 
-write_db  $results_dir/7_eco.odb
-write_def $results_dir/7_eco.def
+write_db      $results_dir/7_eco.odb
+write_def     $results_dir/7_eco.def
+write_verilog $results_dir/7_eco.v

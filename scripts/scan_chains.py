@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # scan_chains.py
-# Scan chain lengths and inversions from a netlist
+# Scan chain lengths, inversions and clocks from a netlist
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -10,6 +10,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+CLOCK_PORTS = ("core_clk", "mem_clk")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
@@ -20,6 +21,7 @@ def read_netlist(path):
     body = text[text.index(");", text.index("module ")) + 2:]
     cells = {}
     sinks = collections.defaultdict(list)
+    drivers = {}
     for match in INSTANCE.finditer(body):
         master, name, connections = match.groups()
         if master in ("input", "output", "wire", "inout", "assign"):
@@ -32,17 +34,46 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 sinks[net].append((name, pin))
-    return cells, sinks
+            else:
+                drivers[net] = (name, pin)
+    return cells, sinks, drivers
+
+
+# The clock port that a net comes from, through buffers, inverters and
+# clock gates, or None
+def clock_port(net, cells, drivers, known):
+    path = []
+    port = None
+    while net not in known:
+        path.append(net)
+        if net in CLOCK_PORTS:
+            port = net
+            break
+        if net not in drivers or len(path) > 200:
+            break
+        name, pin = drivers[net]
+        master, pins = cells[name]
+        if pin == "Y" and re.match(r"(BUF|HB|INV|CKINV)", master):
+            net = pins.get("A")
+        elif pin == "GCLK" and master.startswith("ICG"):
+            net = pins.get("CLK")
+        else:
+            break
+    else:
+        port = known[net]
+    for step in path:
+        known[step] = port
+    return port
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=80)
-    parser.add_argument("--table", help="hex table for the shift testbench: {parity, length} a line")
+    parser.add_argument("--table", help="hex table for the shift testbench: {clock, parity, length} a line")
     options = parser.parse_args()
 
-    cells, sinks = read_netlist(options.netlist)
+    cells, sinks, drivers = read_netlist(options.netlist)
     if not cells:
         sys.exit(f"scan chains: no cells read from {options.netlist}")
     ports = re.search(r"input\s*\[(\d+):0\]\s*scan_in\s*;", open(options.netlist).read())
@@ -75,19 +106,22 @@ def main():
                         found.append(("mux without one flop", name, inversions))
                 elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
                     pending.append((pins["Y"], inversions))
-                elif pin == "A" and master.startswith("INV") and "Y" in pins:
+                elif pin == "A" and re.match(r"(INV|CKINV)", master) and "Y" in pins:
                     pending.append((pins["Y"], inversions + 1))
         return found
 
     failed = False
     table = []
     lengths = []
+    chains_of_clock = collections.Counter()
+    known_clocks = {}
     for chain in range(options.chains):
         net = f"scan_in[{chain}]"
         length = 0
         inversions = 0
         end = None
         visited = set()
+        clocks = collections.Counter()
         while True:
             found = next_stages(net)
             if len(found) != 1:
@@ -103,20 +137,28 @@ def main():
                 break
             visited.add(target)
             length += 1
+            clocks[clock_port(cells[target][1].get("CLK"), cells, drivers, known_clocks)] += 1
             net = cells[target][1].get("QN")
             if net is None:
                 end = f"flop {target} with no QN net"
                 break
         parity = inversions % 2
+        clock = clocks.most_common(1)[0][0] if clocks else None
+        chains_of_clock[clock] += 1
         lengths.append(length)
-        table.append(f"{parity:01x}{length:07x}")
+        table.append(f"{2 * (clock == 'mem_clk') + parity:01x}{length:07x}")
         status = "ok"
         if end != chain:
             status = f"MISS ends at {end}" if not isinstance(end, int) else f"MISS ends at scan_out[{end}]"
             failed = True
-        print(f"chain {chain:2d}  {length:5d} cells  {'inverting' if parity else 'same polarity':14s} {status}")
+        elif len(clocks) != 1 or clock is None:
+            status = "MISS clocks " + ", ".join(f"{count} on {port or 'no clock port'}" for port, count in clocks.items())
+            failed = True
+        print(f"chain {chain:2d}  {length:5d} cells  {'inverting' if parity else 'same polarity':14s} "
+              f"{clock or 'no clock':9s} {status}")
 
-    print(f"{len(lengths)} chains, {sum(lengths)} cells, longest {max(lengths)}, shortest {min(lengths)}")
+    print(f"{len(lengths)} chains, {sum(lengths)} cells, longest {max(lengths)}, shortest {min(lengths)}, "
+          + ", ".join(f"{count} on {port or 'no clock port'}" for port, count in sorted(chains_of_clock.items(), key=str)))
     if options.table:
         with open(options.table, "w") as out:
             out.write("".join(line + "\n" for line in table))

@@ -18,16 +18,18 @@ module cluster_hub_scan_shift_tb;
   // Design under test, in shift mode
   // ==========================================================================
 
-  logic                 shift_clk = 0;
+  logic                 core_clk = 0;
+  logic                 mem_clk = 0;
   logic [CHAINS-1:0]    scan_in = '0;
   logic [CHAINS-1:0]    scan_out;
 
-  // The tester drives both clock pins with the shift clock and holds both
-  // resets inactive.
+  // Each clock pin takes the shift clock in turn, with both resets held
+  // inactive. A chain is shifted on its own clock with the other clock
+  // still, so a register of the other clock on it shows as a miss.
   cluster_hub dut (
-    .core_clk        (shift_clk),
+    .core_clk        (core_clk),
     .core_rst_n      (1'b1),
-    .mem_clk         (shift_clk),
+    .mem_clk         (mem_clk),
     .mem_rst_n       (1'b1),
     .core_in_valid   ('0),
     .core_in_data    ('0),
@@ -83,10 +85,12 @@ module cluster_hub_scan_shift_tb;
   // Chains and patterns
   // ==========================================================================
 
-  // One line a chain: {inverting, length}, as traced in the netlist
+  // One line a chain: {on mem_clk, inverting, length}, as traced in the
+  // netlist
   logic [31:0] chain_table [CHAINS];
   int          length [CHAINS];
   bit          inverting [CHAINS];
+  bit          on_mem_clk [CHAINS];
 
   // A pseudo-random pattern of its own for each chain, so that a chain that
   // ends at another chain's scan_out shows the wrong bits
@@ -116,10 +120,12 @@ module cluster_hub_scan_shift_tb;
   // Shift
   // ==========================================================================
 
+  // Shifts of each clock's pass
+  int          shifts [2];
+
   initial begin
     string table_file;
-    int longest;
-    int shifts;
+    int longest [2];
     int failed;
 
     if (!$value$plusargs("chains=%s", table_file)) begin
@@ -129,7 +135,7 @@ module cluster_hub_scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       chain_table[chain] = 'x;
     $readmemh(table_file, chain_table);
-    longest = 0;
+    longest = '{0, 0};
     for (int chain = 0; chain < CHAINS; chain++) begin
       if ($isunknown(chain_table[chain]) || chain_table[chain][27:0] < 2) begin
         $error("chain table %s: no usable line for chain %0d", table_file, chain);
@@ -137,46 +143,60 @@ module cluster_hub_scan_shift_tb;
       end
       length[chain] = int'(chain_table[chain][27:0]);
       inverting[chain] = chain_table[chain][28];
-      if (length[chain] > longest)
-        longest = length[chain];
+      on_mem_clk[chain] = chain_table[chain][29];
+      if (length[chain] > longest[on_mem_clk[chain]])
+        longest[on_mem_clk[chain]] = length[chain];
     end
-    shifts = longest + WINDOW;
-    for (int chain = 0; chain < CHAINS; chain++)
-      observed[chain] = new[shifts];
 
-    // Bit k enters before edge k and is seen after edge k + length - 1
-    for (int edge_index = 0; edge_index < shifts; edge_index++) begin
+    // Bit k enters before edge k and is seen after edge k + length - 1.
+    // Pass 0 shifts the core_clk chains and pass 1 the mem_clk chains.
+    for (int pass = 0; pass < 2; pass++) begin
+      shifts[pass] = longest[pass] == 0 ? 0 : longest[pass] + WINDOW;
       for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = pattern(chain, edge_index);
-      #(SHIFT_PERIOD_NS / 2.0);
-      shift_clk = 1;
-      #(SHIFT_PERIOD_NS / 2.0);
-      shift_clk = 0;
-      for (int chain = 0; chain < CHAINS; chain++)
-        observed[chain][edge_index] = scan_out[chain];
+        if (on_mem_clk[chain] == pass)
+          observed[chain] = new[shifts[pass]];
+      for (int edge_index = 0; edge_index < shifts[pass]; edge_index++) begin
+        for (int chain = 0; chain < CHAINS; chain++)
+          scan_in[chain] = pattern(chain, edge_index);
+        #(SHIFT_PERIOD_NS / 2.0);
+        if (pass == 0)
+          core_clk = 1;
+        else
+          mem_clk = 1;
+        #(SHIFT_PERIOD_NS / 2.0);
+        core_clk = 0;
+        mem_clk = 0;
+        for (int chain = 0; chain < CHAINS; chain++)
+          if (on_mem_clk[chain] == pass)
+            observed[chain][edge_index] = scan_out[chain];
+      end
     end
 
     // Each chain must match at its own length and at neither neighbour
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      int total;
       int exact;
       int shorter;
       int longer;
-      exact = mismatches(chain, length[chain], shifts);
-      shorter = mismatches(chain, length[chain] - 1, shifts);
-      longer = mismatches(chain, length[chain] + 1, shifts);
+      total = shifts[on_mem_clk[chain]];
+      exact = mismatches(chain, length[chain], total);
+      shorter = mismatches(chain, length[chain] - 1, total);
+      longer = mismatches(chain, length[chain] + 1, total);
       if (exact != 0 || shorter == 0 || longer == 0) begin
         failed++;
-        $display("MISS chain %0d: %0d cells, %0s, %0d of %0d bits wrong at its length (%0d at one less, %0d at one more)",
-                 chain, length[chain], inverting[chain] ? "inverting" : "same polarity", exact,
-                 shifts - length[chain] + 1, shorter, longer);
+        $display("MISS chain %0d: %0d cells, %0s, on %0s, %0d of %0d bits wrong at its length (%0d at one less, %0d at one more)",
+                 chain, length[chain], inverting[chain] ? "inverting" : "same polarity",
+                 on_mem_clk[chain] ? "mem_clk" : "core_clk", exact, total - length[chain] + 1, shorter, longer);
       end
       else begin
-        $display("chain %0d: %0d cells, %0s, %0d bits returned", chain, length[chain],
-                 inverting[chain] ? "inverting" : "same polarity", shifts - length[chain] + 1);
+        $display("chain %0d: %0d cells, %0s, on %0s, %0d bits returned", chain, length[chain],
+                 inverting[chain] ? "inverting" : "same polarity", on_mem_clk[chain] ? "mem_clk" : "core_clk",
+                 total - length[chain] + 1);
       end
     end
-    $display("%0d shifts, %0d of %0d chains failed", shifts, failed, CHAINS);
+    $display("%0d shifts on core_clk and %0d on mem_clk, %0d of %0d chains failed", shifts[0], shifts[1],
+             failed, CHAINS);
     if (failed != 0)
       $error("SCAN SHIFT FAIL");
     else

@@ -48,8 +48,8 @@ each run and a record of each.
 | Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-6692e35 |
 | Detailed routing | no violation | no violation, no router wire on M1, 51 s | met | flow-6692e35 |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 53 s | met | equiv-routed-6692e35 |
-| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains; every chain shifts its pattern | met | ci-a4bec7d |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low: the final netlist in 63 s, the ECO stage's netlist, which CI proves, in 68 s | met | equiv-eco-6692e35 |
+| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, 77 on core_clk and 3 on mem_clk, at most 930 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | scan-6692e35 |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
 | Static IR drop per rail | at most 3% | VDD 7.91% (55.4 mV) at the bus queue macros, VSS 4.40% | open | whole-b36a6ea (flow-b6ca859's grid, which flow-6692e35 keeps) |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; whole sign-off on flow-b6ca859: SIGNOFF FAIL with 21 checks passed (lock, design, size, structure, bench, coverage, equivalence, placement, RTL, LVS, gate simulation, crossings, power, grid, mutants, electrical, parasitics, corners, macros, routing, goals), IR drop failed, SDC, constrained, exceptions and clocks stopped at sign-off's own time-out (listed as tool:), DRC and slack open; on flow-6692e35 sign-off's DRC and slack pass (only the pending rows to remove failed) | open | whole-b36a6ea, drc-6692e35, slack-6692e35 |
@@ -61,7 +61,7 @@ objects, 4 engines, 256-bit AXI, all 44 macros behind wrappers), the
 specification, interface and review table, the two Murphi models, the
 reference model and the self-checking bench with all eight runs passing,
 coverage, the four-state simulation from X through both resets, the scan
-shift through every chain of the placed netlist, the size decision
+shift through every chain of the final netlist, the size decision
 (LANES = 1), constraints for both modes, synthesis with equivalence, and
 placement within the placed timing goal, with the middle cut inside its
 budget (runs/2026-12-20-placement-timing.rst). The routed layout of
@@ -145,7 +145,7 @@ its inputs change.
 | `make place` | the same, then a first global route with its congestion report |
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan targets on the placed design, and its failing case |
 | `make check-utilization`, `make test-check-utilization` | utilization of the core by cell class, and its failing case |
-| `make scan-shift`, `make test-scan-shift` | a pattern shifted through every scan chain of a netlist, and its failing cases |
+| `make scan-shift`, `make test-scan-shift` | a pattern shifted through every scan chain of a netlist (`SCAN_STAGE`, by default the final netlist; CI shifts the ECO stage's `7_eco`), each chain on its own clock, and its failing cases |
 | `make clock` | clock trees of both clocks, then setup and hold repair |
 | `make check-clock`, `make test-check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF, and its failing case |
 | `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
@@ -157,7 +157,7 @@ its inputs change.
 | `make picture`, `make pictures` | the final layout, and the placed layout with its overflow map, into doc/images |
 | `make early` | sign-off's early check of constraints and taps on the placed DEF |
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
-| `make equivalence-routed`, `make test-equivalence-routed` | proves the routed netlist (`ROUTED_NETLIST`, by default `build/full/final.v`) equal to the RTL with `scan_en` low, and its failing case |
+| `make equivalence-routed`, `make test-equivalence-routed` | proves a routed netlist (`ROUTED_STAGE`, by default the final netlist; CI proves the ECO stage's `7_eco`) equal to the RTL with `scan_en` low, and its failing case |
 | `make model` | the two Murphi models of the lock and barrier protocol (outside CI) |
 | `make signoff` | the whole sign-off on the final layout |
 
