@@ -493,6 +493,39 @@ test-equivalence-routed:
 	@echo "equivalence-routed finds the changed gate, as it must"
 
 # ----------------------------------------------------------------------------
+# Pins of the two revisions
+# ----------------------------------------------------------------------------
+
+# Both DEFs are read as they are and never made here. PINS_STAGE names the
+# stage whose DEFs are compared (final, or 1_floorplan in CI, since the
+# floorplan places every pin and later stages move none).
+PINS_STAGE     ?= final
+PINS_FULL_DEF  ?= $(BUILD)/full/$(PINS_STAGE).def
+PINS_SHORT_DEF ?= $(BUILD)/short/$(PINS_STAGE).def
+PINS_TEST      := $(BUILD)/compare_pins_test
+
+.PHONY: compare-pins test-compare-pins
+
+compare-pins:
+	python3 scripts/compare_pins.py $(PINS_FULL_DEF) $(PINS_SHORT_DEF)
+
+# The comparison must fail on revision short with a west pin moved and
+# with a south pin moved along its edge
+test-compare-pins:
+	@mkdir -p $(PINS_TEST)
+	@for edge in west south; do \
+	   python3 tests/cases/pin_moved_def.py $(PINS_SHORT_DEF) $(PINS_TEST)/$${edge}_moved.def --edge $$edge || exit 1; \
+	   if python3 scripts/compare_pins.py $(PINS_FULL_DEF) $(PINS_TEST)/$${edge}_moved.def \
+	        > $(PINS_TEST)/$${edge}_moved.log 2>&1; then \
+	     echo "compare_pins.py passed the bad case $${edge}_moved"; exit 1; \
+	   fi; \
+	   grep "MISS pin_moved" $(PINS_TEST)/$${edge}_moved.log || \
+	     { echo "compare_pins.py failed $${edge}_moved without MISS pin_moved"; exit 1; }; \
+	   rm -f $(PINS_TEST)/$${edge}_moved.def; \
+	 done
+	@echo "compare_pins.py fails a moved west pin and a moved south pin, as it must"
+
+# ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
 
@@ -523,7 +556,42 @@ $(MODEL_DIR)/%.log: $(STAMPS)/model/%.sha
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds the layout from the netlist, then runs every check. It takes a
-# whole sign-off run: start one at a time on a shared machine.
-signoff: layout check-floorplan
-	signoff run $(CONFIG)
+# Both revisions are rebuilt from the netlist to GDS, ECO stage included.
+# On each, the scan chains of the final netlist are shifted, the floorplan
+# check reads the placed design, the clock, utilization and SLVT checks read
+# the final layout, the final netlist is proved equal to the RTL, and the
+# sign-off command judges the layout. The four-state simulation runs once,
+# on the RTL that both share, and the pins of the two final layouts are
+# compared last. Every part runs even if another failed, but nothing runs
+# on a revision whose layout failed, and the target fails if any part did.
+# It takes a whole sign-off run for each revision: start one at a time on
+# a shared machine.
+SIGNOFF_REVISIONS := full short
+SIGNOFF_CHECKS    := scan-shift check-floorplan check-clock check-utilization check-slvt \
+                     equivalence-routed signoff-run
+SIGNOFF_JOBS      ?= 4
+
+.PHONY: signoff-run
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  if ! $(MAKE) --no-print-directory layout REVISION=$$revision; then \
+	    failed="$$failed layout($$revision), so none of its checks"; continue; \
+	  fi; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check REVISION=$$revision CHECK_STAGE=final UTILIZATION_STAGE=final \
+	      || failed="$$failed $$check($$revision)"; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory compare-pins || failed="$$failed compare-pins"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# The configuration takes the revision as a setting, and each revision's
+# reports go to a folder of its own. Both revisions run under the design's
+# one name, so the pending list covers both, and the short revision's record
+# check compares its figures with those that runs/signoff.csv holds for
+# revision full.
+signoff-run:
+	signoff run $(CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-$(REVISION)

@@ -6,10 +6,14 @@
 include = "signoff/cluster_hub.limits.toml"
 design  = "design.json"
 
+# signoff run ... -D revision=short judges the short revision
+[vars]
+revision = "full"
+
 [files]
 synth = "build/synth/cluster_hub.v"
-def   = "build/full/final.def"
-gds   = "build/full/final.gds"
+def   = "build/$revision/final.def"
+gds   = "build/$revision/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

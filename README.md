@@ -51,6 +51,8 @@ each run and a record of each.
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low: the final netlist in 63 s, the ECO stage's netlist, which CI proves, in 68 s | met | equiv-eco-6692e35 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, 77 on core_clk and 3 on mem_clk, at most 930 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | scan-6692e35 |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
+| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x, 12.96 um north, on the floorplans of both revisions; fails on a moved west pin and a moved south pin as it must | met on the floorplans | pins-6692e35 |
+| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 60.6% of the core without fill (55.5% after placement) | open | util-final-6692e35 |
 | Static IR drop per rail | at most 3% | VDD 7.91% (55.4 mV) at the bus queue macros, VSS 4.40% | open | whole-b36a6ea (flow-b6ca859's grid, which flow-6692e35 keeps) |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; whole sign-off on flow-b6ca859: SIGNOFF FAIL with 21 checks passed (lock, design, size, structure, bench, coverage, equivalence, placement, RTL, LVS, gate simulation, crossings, power, grid, mutants, electrical, parasitics, corners, macros, routing, goals), IR drop failed, SDC, constrained, exceptions and clocks stopped at sign-off's own time-out (listed as tool:), DRC and slack open; on flow-6692e35 sign-off's DRC and slack pass (only the pending rows to remove failed) | open | whole-b36a6ea, drc-6692e35, slack-6692e35 |
 
@@ -128,7 +130,8 @@ across levels is the level's own timing. Figures that rest on the macros'
 typical-only views are estimates. The `short` revision's first run at full
 size (`short-e3d1cd8`) left 14 violations after detailed routing, 10 of
 them shorts, on 2,198 gcell edges of overflow, so it has no routed layout
-yet.
+yet. Its part of `make signoff` has therefore not run, and its pins have
+been compared with those of revision full on the floorplans only.
 
 ## Building
 
@@ -159,7 +162,9 @@ its inputs change.
 | `make equivalence` | proves the synthesized netlist equal to the RTL |
 | `make equivalence-routed`, `make test-equivalence-routed` | proves a routed netlist (`ROUTED_STAGE`, by default the final netlist; CI proves the ECO stage's `7_eco`) equal to the RTL with `scan_en` low, and its failing case |
 | `make model` | the two Murphi models of the lock and barrier protocol (outside CI) |
-| `make signoff` | the whole sign-off on the final layout |
+| `make compare-pins`, `make test-compare-pins` | the pins of the two revisions' DEFs (`PINS_STAGE`, by default the final layouts; CI compares the floorplans), and its failing cases |
+| `make signoff` | both revisions rebuilt to GDS, then on each the scan shift of the final netlist, the floorplan, clock, utilization and SLVT checks, the routed equivalence and the sign-off command; the four-state simulation once, and the pin comparison of the final layouts |
+| `make signoff-run` | the sign-off command alone on the final layout of `REVISION` |
 
 `REVISION=short` builds the short revision. `build/` may be a link to a
 folder outside the checkout. `.ci/run` runs the checks of CI in order and
@@ -178,7 +183,12 @@ The project needs:
   check (`make check-clock`) for clocks. Its routing check, listed as
   wrong in earlier runs, passes in version 1.6d.
   A whole run of this design needs -j 4 (more runs out of memory) and
-  about 5 hours.
+  about 5 hours. `make signoff` runs it once for each revision, as
+  `signoff run signoff/cluster_hub.toml -D revision=short` for the short
+  one. Both revisions run under the design's one name, so signoff/pending
+  covers both, and the short revision's record check holds its figures
+  to within 2% of revision full's in runs/signoff.csv and will fail where
+  the revisions differ by more.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step
   each one runs.
