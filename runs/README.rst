@@ -266,6 +266,28 @@ rest-6692e35           6692e35   signoff run --only routing,ir,clocks,power,goal
                                  on the layout of flow-6692e35, beside the whole run:
                                  stopped by the out-of-memory killer after 20 minutes
                                  (its main process at 16.2 GB), no result
+scan-6692e35           0fa2063   make scan-shift on the final and ECO netlists of
+                                 flow-6692e35: before the trace followed clock inverters,
+                                 chain 56 of the final netlist ended at a CKINVDCx20
+                                 rebuffer and failed its shift; after, 80 chains pass on
+                                 both (77 core_clk, 3 mem_clk, at most 930 cells), 14 s and
+                                 11 s; test-scan-shift fails its swap, cut and clock cases,
+                                 43 s
+equiv-eco-6692e35      0fa2063   make equivalence-routed on the ECO netlist of flow-6692e35
+                                 (7_eco.v, written by the ECO stage run again at 4 threads
+                                 in 64 s, database unchanged): EQUIVALENT with scan_en low,
+                                 68 s at 8 threads; on the final netlist 63 s
+pins-6692e35           ad1b4f9   make floorplan REVISION=short (17 s at 4 threads), then
+                                 make compare-pins PINS_STAGE=1_floorplan against revision
+                                 full: 4,928 north, 700 east and 295 west pins in place,
+                                 4,928 south pins at their x, 12.96 um north, 1 s;
+                                 test-compare-pins fails its moved west and south pins, 3 s
+util-final-6692e35     ad1b4f9   make check-utilization UTILIZATION_STAGE=final on
+                                 flow-6692e35: 60.6% of the core without fill against 56%
+                                 (55.5% after placement), MISS; check-slvt on the final
+                                 layout 15.0%, check-clock on final.def as at the clock
+                                 stage (insertion delay 539.0 and 409.7 ps, skew 40.2 and
+                                 47.2 ps), check-floorplan and four-state pass
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
