@@ -263,7 +263,9 @@ The loop is 5 cycles, so one port takes up to 2 words in 5 cycles, 0.4 words
 per cycle. A broadcast word goes to all its targets at once and moves at the
 same rate. The two delivery channels carry at most 2 words per cycle
 together, against about 3.0 words per core_clk cycle that the AXI read channel
-can bring (4 words a beat at 1.1 GHz). Channel 0 carries the STREAM_ACCEPT
+can bring (4 words a beat at 1.1 GHz). Each channel picks a word in every
+cycle, but never from the source that it picked in the cycle before, whose
+next word's targets are not yet known. Channel 0 carries the STREAM_ACCEPT
 answers and the messages of engines 0 and 2, and channel 1 those of engines 1
 and 3, so the messages of one engine keep their order.
 

@@ -59,24 +59,33 @@ module stream_delivery
   // Credits and target masks
   // --------------------------------------------------------------------------
 
-  // Both channels pick on every other edge. In the cycle between, the
-  // eligibility of every source is registered from the credits that
-  // already count the last picks, which keeps the credit loop to one
-  // register stage each way.
-  logic               pick_phase;
-  logic [1:0]         credit [CORES];
-  logic [CORES-1:0]   free_pulse;
-  logic [CORES-1:0]   target_mask [SOURCES];
-  logic [CORES-1:0]   wanted_by_first;
-  logic [CORES-1:0]   usable [2];
+  // Both channels pick on every edge, from requests registered in the cycle
+  // before, which cannot see that cycle's picks. A source is therefore
+  // registered only if its ports keep a credit after the worst case of those
+  // picks, one word to each port that another source requests on either
+  // channel. A picked source sits out one cycle, until its next head's
+  // targets are in flops. No port is granted more words on an edge than its
+  // count holds, so the count stays within 0 to 2. It is kept as two flags,
+  // at least one credit and two.
+  logic [CORES-1:0]        credit_one;
+  logic [CORES-1:0]        credit_two;
+  logic [CORES-1:0]        free_pulse;
+  logic [CORES-1:0]        one_credit;
+  logic [CORES-1:0]        two_credits;
+  logic [CORES-1:0]        target_mask [SOURCES];
+  logic [SOURCES-1:0]      eligible [2];
+  logic [SOURCES-1:0]      request_next;
+  logic [SOURCES-1:0]      request;
+  logic [SOURCES-1:0][7:0] request_copy;
+  logic [CORES-1:0]        claim [SOURCES];
+  logic [CORES-1:0]        claimed [2];
+  logic [CORES-1:0]        wanted_by_first;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       free_pulse <= '0;
-      pick_phase <= 1'b0;
     end else begin
       free_pulse <= stream_slot_free;
-      pick_phase <= !pick_phase;
     end
   end
 
@@ -86,22 +95,56 @@ module stream_delivery
     end
   end
 
-  // Channel 1 may use the last credit of a port only when no head of
-  // channel 0 wants that port, because both may be granted on one edge.
-  for (genvar p = 0; p < CORES; p++) begin : g_wanted
+  // Credits with the returned ones
+  assign one_credit  = credit_one | free_pulse;
+  assign two_credits = credit_two | (credit_one & free_pulse);
+
+  // Requests and their claims. Each row of ports reads its own copy of the
+  // requests, which keeps the round robin's inputs free of that load.
+  assign request_next = eligible[0] | eligible[1];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      request <= '0;
+    end else begin
+      request <= request_next;
+    end
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_claim
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        request_copy[s] <= '0;
+      end else begin
+        request_copy[s] <= {8{request_next[s]}};
+      end
+    end
+
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      assign claim[s][8*r +: 8] = target_mask[s][8*r +: 8] & {8{request_copy[s][r]}};
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_claimed
     always_comb begin
-      wanted_by_first[p] = 1'b0;
+      claimed[c] = '0;
       for (int s = 0; s < SOURCES; s++) begin
-        if (CHANNEL_SOURCES[0][s] && hits[s][p]) begin
-          wanted_by_first[p] = 1'b1;
+        if (CHANNEL_SOURCES[c][s]) begin
+          claimed[c] = claimed[c] | claim[s];
         end
       end
     end
   end
 
-  for (genvar p = 0; p < CORES; p++) begin : g_usable
-    assign usable[0][p] = (credit[p] != 2'd0);
-    assign usable[1][p] = credit[p][1] || (credit[p] != 2'd0 && !wanted_by_first[p]);
+  // Channel 1 may use the last credit of a port only when no head of
+  // channel 0 wants that port, because both may be granted on one edge.
+  always_comb begin
+    wanted_by_first = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (CHANNEL_SOURCES[0][s]) begin
+        wanted_by_first = wanted_by_first | hits[s];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -123,34 +166,47 @@ module stream_delivery
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic [SOURCES-1:0] eligible;
-    logic [SOURCES-1:0] eligible_held;
-
     // A source is ready when every port in its rows and columns is usable,
     // checked row by row
     for (genvar s = 0; s < SOURCES; s++) begin : g_source
-      logic [7:0] row_fits;
-      logic       ready;
+      logic [CORES-1:0] same;
+      logic [CORES-1:0] usable;
+      logic [7:0]       row_fits;
+      logic             ready;
+
+      // Claims of the channel's other sources
+      always_comb begin
+        same = '0;
+        for (int other = 0; other < SOURCES; other++) begin
+          if (other != s && CHANNEL_SOURCES[c][other]) begin
+            same = same | claim[other];
+          end
+        end
+      end
+
+      // A claimed port needs one credit more. On channel 1 a port that a
+      // channel 0 head wants needs one more too, and a port claimed on
+      // channel 0 is always wanted by that claim's own head.
+      if (c == 0) begin : g_first
+        assign usable = (one_credit & ~same & ~claimed[1]) | (two_credits & ~(same & claimed[1]));
+      end else begin : g_second
+        assign usable = (two_credits & ~same & ~claimed[0])
+                      | (~wanted_by_first & (two_credits | (one_credit & ~same)));
+      end
 
       for (genvar r = 0; r < 8; r++) begin : g_row
-        assign row_fits[r] = &(~source_columns[8*s +: 8] | usable[c][8*r +: 8]);
+        assign row_fits[r] = &(~source_columns[8*s +: 8] | usable[8*r +: 8]);
       end
       assign ready = &(~source_rows[8*s +: 8] | row_fits);
 
       // A source with an unreported error waits before it sends another.
-      assign eligible[s] = CHANNEL_SOURCES[c][s] && source_valid[s] && ready && !(is_error[s] && error_pending[s]);
-    end
-
-    always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        eligible_held <= '0;
-      end else begin
-        eligible_held <= eligible;
-      end
+      // The picked source waits for its next head.
+      assign eligible[c][s] = CHANNEL_SOURCES[c][s] && source_valid[s] && !(is_error[s] && error_pending[s])
+                           && !source_pop[s] && ready;
     end
 
     stream_round_robin #(.WIDTH(SOURCES), .INDEX(3)) u_pick (
-      .request (eligible_held & {SOURCES{pick_phase}}),
+      .request (request & CHANNEL_SOURCES[c]),
       .last    (last_source[c]),
       .valid   (pick_valid[c]),
       .grant   (pick_grant[c]),
@@ -207,13 +263,13 @@ module stream_delivery
   assign source_pop = pick_grant[0] | pick_grant[1];
 
   // Credit update
-  for (genvar p = 0; p < CORES; p++) begin : g_credit
-    always_ff @(posedge clock) begin
-      if (!reset_n) begin
-        credit[p] <= 2'(STREAM_SLOT_DEPTH);
-      end else begin
-        credit[p] <= credit[p] - {1'b0, taken[0][p]} - {1'b0, taken[1][p]} + {1'b0, free_pulse[p]};
-      end
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      credit_one <= '1;
+      credit_two <= '1;
+    end else begin
+      credit_one <= (one_credit & ~taken[0] & ~taken[1]) | (two_credits & (taken[0] ^ taken[1]));
+      credit_two <= two_credits & ~taken[0] & ~taken[1];
     end
   end
 
