@@ -83,7 +83,10 @@
       "+test=stream",
       "+test=core_reset",
       "+test=mem_reset",
-      "+test=management"
+      "+test=management",
+      "+test=stream_reset_decode",
+      "+test=stream_stale_words",
+      "+test=stream_rate"
     ]
   },
   "spec": "doc/spec.rst",

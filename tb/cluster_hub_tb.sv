@@ -326,6 +326,12 @@ module cluster_hub_tb;
 
   bit trace_management;
 
+  // STREAM_DATA words at each port, while count_stream_words is set
+  bit       count_stream_words;
+  longint   stream_words [CORES];
+  longint   stream_first [CORES];
+  longint   stream_last [CORES];
+
   // Operand deliveries in pin order, kept while record_deliveries is set
   typedef struct {
     longint     cycle;
@@ -368,6 +374,12 @@ module cluster_hub_tb;
       source = int'(core_out_src[6*p +: 6]);
       cores[p].take(cycle, !core_model_rst_n, core_out_valid[p], kind, 6'(source),
                     core_out_data[64*p +: 64], core_in_credit[2*p +: 2]);
+      if (count_stream_words && core_out_valid[p] && kind == TYPE_STREAM_DATA) begin
+        if (stream_words[p] == 0)
+          stream_first[p] = cycle;
+        stream_last[p] = cycle;
+        stream_words[p]++;
+      end
       if (record_deliveries && core_out_valid[p] && kind[3:2] == 2'b00)
         delivery_log.push_back('{cycle: cycle, destination: p, source: source, kind: kind});
       if (measuring && core_out_valid[p] && kind[3:2] == 2'b00) begin
@@ -2379,6 +2391,462 @@ module cluster_hub_tb;
   endtask
 
   // ==========================================================================
+  // Stream helpers for the reset and rate tests
+  // ==========================================================================
+
+  // mem_rst_n low for the given number of mem_clk edges, falling the given
+  // fraction of a core_clk period after the current falling edge
+  task automatic memory_reset_pulse(real phase, int cycles);
+    #(core_period_ns * phase);
+    mem_rst_n = 0;
+    reference.memory_reset();
+    reference.memory_in_reset = 1;
+    repeat (cycles) @(posedge mem_clk);
+    #(mem_period_ns * 0.4);
+    mem_rst_n = 1;
+    reference.memory_in_reset = 0;
+  endtask
+
+  // first answer to a core from the given position of the log on
+  task automatic wait_answer(string label, int core, int from, int limit, output bit found,
+                             output accept_record_t answer);
+    int waited;
+    found = 0;
+    waited = 0;
+    while (!found && waited <= limit) begin
+      for (int i = from; i < reference.accept_log.size() && !found; i++)
+        if (reference.accept_log[i].core == core) begin
+          answer = reference.accept_log[i];
+          found = 1;
+        end
+      if (!found) begin
+        tick();
+        waited++;
+      end
+    end
+    if (!found)
+      report_error($sformatf("%s: no STREAM_ACCEPT at core %0d within %0d cycles", label, core, limit));
+  endtask
+
+  // end of an accepted transfer, and its status from STREAM_DONE
+  task automatic wait_done(string label, int tag, int limit, output int status);
+    int waited;
+    waited = 0;
+    status = -1;
+    while (reference.transfers.exists(tag) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (reference.transfers.exists(tag)) begin
+      report_error($sformatf("%s: no STREAM_DONE for tag %0h within %0d cycles", label, tag, limit));
+      return;
+    end
+    for (int i = reference.finished.size() - 1; i >= 0 && status < 0; i--)
+      if (reference.finished[i].tag == tag)
+        status = reference.finished[i].status;
+  endtask
+
+  function automatic stream_transfer finished_transfer(int tag);
+    for (int i = reference.finished.size() - 1; i >= 0; i--)
+      if (reference.finished[i].tag == tag)
+        return reference.finished[i];
+    return null;
+  endfunction
+
+  function automatic bit stream_event_seen(int first_event, int core);
+    for (int i = first_event; i < mgmt.events.size(); i++)
+      if (mgmt.events[i].header[7:0] == EVENT_STREAM_ERROR && int'(mgmt.events[i].header[21:16]) == core)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_pushes_done(int limit);
+    int waited;
+    bit pushing;
+    waited = 0;
+    pushing = 1;
+    while (pushing && waited < limit) begin
+      pushing = 0;
+      for (int p = 0; p < CORES; p++)
+        if (cores[p].service_queue.size() > 0)
+          pushing = 1;
+      tick();
+      waited++;
+    end
+  endtask
+
+  // RESET_STATUS and the answer to one more descriptor, once a transfer
+  // has not ended
+  task automatic hung_stream_state(string label, int core);
+    logic [31:0] value;
+    int from;
+    bit found;
+    accept_record_t answer;
+    string outcome;
+    register_read(REG_RESET_STATUS, value);
+    from = reference.accept_log.size();
+    send_descriptor(core, 64'h00FF_0000, PATTERN_SINGLE, 0, 1, 1, 64'h20, 16'h0000, core);
+    wait_answer(label, core, from, 400, found, answer);
+    if (!found)
+      outcome = "never";
+    else if (answer.accepted)
+      outcome = "accepted";
+    else if (answer.descriptor_error)
+      outcome = "with an error";
+    else
+      outcome = "busy";
+    $display("  RESET_STATUS %h, a later descriptor from core %0d answered %s", value, core, outcome);
+  endtask
+
+  // ==========================================================================
+  // Test: memory reset during a descriptor's decode
+  // ==========================================================================
+
+  // mem_rst_n falls a few cycles after a descriptor's second word, while the
+  // descriptor is decoded and its answer is on its way, at one offset after
+  // another, for reads and writes. Each descriptor is answered busy, or is
+  // accepted and ends with STREAM_DONE status 2. The handshake must then
+  // complete and the next descriptor start on engine 0. The sweep stops at
+  // the first trial that fails, because a lost transfer holds the stream unit.
+  task automatic test_stream_reset_decode();
+    int accepted_count;
+    int busy_count;
+    accepted_count = 0;
+    busy_count = 0;
+    for (int p = 0; p < CORES; p++)
+      cores[p].write_push_delay = 50;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      string label;
+      string direction;
+      bit write;
+      int offset;
+      int requester;
+      int target;
+      int pattern;
+      int from;
+      int first_event;
+      int errors_before;
+      int status;
+      longint unsigned address;
+      longint sent_at;
+      bit found;
+      accept_record_t answer;
+      stream_transfer transfer;
+
+      write = trial % 2;
+      offset = 4 + trial / 2;
+      requester = (5 + 9 * trial) % CORES;
+      target = (requester + 19) % CORES;
+      pattern = write || trial % 4 == 0 ? PATTERN_COLUMN : PATTERN_BROADCAST_ROW;
+      address = 64'h0100_0000 + 64'h1_0000 * trial;
+      direction = "read";
+      if (write)
+        direction = "write";
+      label = $sformatf("reset during decode, %s with pattern %0d, %0d cycles after the descriptor",
+                        direction, pattern, offset);
+      errors_before = error_count;
+      first_event = mgmt.events.size();
+
+      // descriptor, then the reset pulse of 2 to 4 mem_clk cycles
+      from = reference.accept_log.size();
+      send_descriptor(requester, address, pattern, write, 4, 8, 64'h100, 16'h0040, target);
+      while (cores[requester].service_queue.size() > 0)
+        tick();
+      sent_at = cores[requester].last_send_cycle;
+      while (cycle < sent_at + offset)
+        tick();
+      memory_reset_pulse(0.15 + 0.1 * (trial % 7), 2 + trial % 3);
+
+      // busy, or accepted and ended by the reset
+      wait_answer(label, requester, from, 400, found, answer);
+      if (!found)
+        return;
+      if (answer.accepted) begin
+        accepted_count++;
+        wait_done(label, answer.tag, 2000, status);
+        if (status < 0) begin
+          hung_stream_state(label, requester);
+          return;
+        end
+        if (status != DONE_RESET_ABORT)
+          report_error($sformatf("%s: STREAM_DONE of tag %0h with status %0d, not 2", label, answer.tag, status));
+        for (int waited = 0; waited < 100 && !stream_event_seen(first_event, requester); waited++)
+          tick();
+        if (!stream_event_seen(first_event, requester))
+          report_error($sformatf("%s: no stream error event for core %0d", label, requester));
+      end
+      else begin
+        busy_count++;
+      end
+      if (answer.accepted)
+        $display("stream reset during decode: %s, offset %0d, tag %0h ended with status %0d", direction,
+                 offset, answer.tag, status);
+      else
+        $display("stream reset during decode: %s, offset %0d, busy", direction, offset);
+
+      // handshake, and the pushes of an ended write are discarded
+      wait_reset_status(2'b10, 2000, label);
+      if (error_count != errors_before)
+        return;
+      reference.memory_side_down = 0;
+      wait_pushes_done(2000);
+      tick(30);
+      if (answer.accepted && write) begin
+        transfer = finished_transfer(answer.tag);
+        for (int p = 0; p < CORES; p++)
+          if (transfer != null && transfer.start_seen[p])
+            reference.stray_words_pushed(transfer.word_count[p]);
+      end
+      check_counters(label);
+
+      // the next descriptor runs on engine 0
+      from = reference.accept_log.size();
+      run_transfer({label, ", next read"}, requester, address + 64'h8000, PATTERN_SINGLE, 0, 1, 2, 64'h40,
+                   16'h0000, requester);
+      wait_answer(label, requester, from, 0, found, answer);
+      if (found && (!answer.accepted || answer.tag / 16 != 0))
+        report_error($sformatf("%s: the next descriptor was answered %0d with tag %0h, not accepted on engine 0",
+                               label, answer.accepted, answer.tag));
+      if (error_count != errors_before)
+        return;
+    end
+    $display("stream reset during decode: %0d descriptors accepted and ended by the reset, %0d busy",
+             accepted_count, busy_count);
+    if (accepted_count == 0)
+      report_error("reset during decode: no trial accepted its descriptor, so no abort met a decode");
+    end_run("stream reset during decode");
+  endtask
+
+  // ==========================================================================
+  // Test: words of an ended write and a later write with the same tag
+  // ==========================================================================
+
+  // A write from core 10 to core 27 is ended by mem_rst_n while core 27 is
+  // still pushing its 512 words at one word in 20 cycles. Fifteen reads then
+  // take engine 0's sequence number round, and a second write gets the tag of
+  // the first while core 27 still has its words queued. Memory must receive
+  // only the second write's own words, and every word left of the first
+  // must be discarded and counted.
+  task automatic test_stream_stale_words();
+    int requester;
+    int port;
+    int from;
+    int status;
+    int pushed_before;
+    int leftover;
+    int first_tag;
+    int first_serial;
+    bit found;
+    longint accepted_at;
+    longint beats_before;
+    accept_record_t answer;
+    requester = 10;
+    port = 27;
+
+    // first write, 32 blocks of 4 beats, 512 words from core 27
+    cores[port].write_push_interval = 20;
+    from = reference.accept_log.size();
+    send_descriptor(requester, 64'h0200_0000, PATTERN_SINGLE, 1, 32, 4, 64'h80, 16'h0000, port);
+    wait_answer("stale words, first write", requester, from, 400, found, answer);
+    if (!found)
+      return;
+    if (!answer.accepted || answer.tag != 0) begin
+      report_error($sformatf("stale words: the first write was answered %0d with tag %0h, not accepted with tag 0",
+                             answer.accepted, answer.tag));
+      return;
+    end
+    first_tag = answer.tag;
+    accepted_at = answer.cycle;
+    first_serial = reference.transfers[first_tag].serial;
+
+    // Reset 200 cycles after the answer, 10 cycles after a push, so that the
+    // gather has taken every word pushed before it.
+    while (cycle < accepted_at + 200 || cores[port].service_queue.size() == 0 ||
+           cores[port].service_queue[0].not_before != cycle + 10)
+      tick();
+    pushed_before = 512 - cores[port].service_queue.size();
+    $display("stale words: core %0d had pushed %0d of 512 words at the memory reset", port, pushed_before);
+    memory_reset_pulse(0.3, 3);
+    wait_done("stale words, first write", first_tag, 1000, status);
+    if (status != DONE_RESET_ABORT) begin
+      report_error($sformatf("stale words: the first write ended with status %0d, not 2", status));
+      return;
+    end
+    wait_reset_status(2'b10, 2000, "stale words");
+    reference.memory_side_down = 0;
+
+    // fifteen reads on engine 0, tags 1 to 15
+    for (int i = 1; i <= 15; i++) begin
+      int reader;
+      reader = (3 + 7 * i) % CORES;
+      from = reference.accept_log.size();
+      run_transfer($sformatf("stale words, read %0d", i), reader, 64'h0300_0000 + 64'h100 * i, PATTERN_SINGLE,
+                   0, 1, 1, 64'h20, 16'h0100, (reader + 8) % CORES);
+      wait_answer("stale words, reads", reader, from, 0, found, answer);
+      if (found && (!answer.accepted || answer.tag != i))
+        report_error($sformatf("stale words: read %0d was answered %0d with tag %0h, expected tag %0h",
+                               i, answer.accepted, answer.tag, i));
+    end
+
+    // second write, 2 blocks of 2 beats, with the first write's tag
+    leftover = cores[port].service_queue.size();
+    $display("stale words: %0d words of the first write still queued at core %0d", leftover, port);
+    if (leftover == 0)
+      report_error("stale words: core 27 pushed every word before the second write");
+    beats_before = u_memory.beats_written;
+    from = reference.accept_log.size();
+    send_descriptor(requester, 64'h0210_0000, PATTERN_SINGLE, 1, 2, 2, 64'h40, 16'h0000, port);
+    wait_answer("stale words, second write", requester, from, 400, found, answer);
+    if (!found)
+      return;
+    if (!answer.accepted || answer.tag != first_tag)
+      report_error($sformatf("stale words: the second write was answered %0d with tag %0h, not accepted with tag %0h",
+                             answer.accepted, answer.tag, first_tag));
+
+    // The rest of the first write's words then follow without a pause, so
+    // that the run stays short. They stay ahead of the second write's words.
+    cores[port].write_push_interval = 0;
+    foreach (cores[port].service_queue[i])
+      cores[port].service_queue[i].not_before = 0;
+    if (answer.accepted) begin
+      wait_done("stale words, second write", answer.tag, 4000, status);
+      if (status != DONE_OK)
+        report_error($sformatf("stale words: the second write ended with status %0d, not 0", status));
+    end
+    for (int word = 0; word < 16; word++) begin
+      logic [63:0] stored;
+      stored = memory_read_word(64'h0210_0000 + 64'(8 * word));
+      for (int old_word = 0; old_word < 512; old_word++)
+        if (stored === mix64({16'hC0DE, 16'(first_serial), 8'(port), 24'(old_word)}))
+          report_error($sformatf("stale words: word %0d of the second write holds word %0d of the ended write",
+                                 word, old_word));
+    end
+    if (u_memory.beats_written - beats_before != 4)
+      report_error($sformatf("stale words: memory took %0d write beats for the second write of 4",
+                             u_memory.beats_written - beats_before));
+
+    // every word of the first write that the gather did not take is discarded
+    wait_pushes_done(4000);
+    tick(400);
+    reference.stray_words_pushed(512 - pushed_before);
+    end_run("stream stale words");
+  endtask
+
+  // ==========================================================================
+  // Test: stream rate at one port and on one delivery channel
+  // ==========================================================================
+
+  // Words at a port from its first STREAM_DATA to its last. Two words of
+  // margin cover the phase of the credit loop at both ends of the window.
+  function automatic bit port_rate_met(string label, int port, int words, real rate, bit report);
+    longint span;
+    real measured;
+    span = stream_last[port] - stream_first[port] + 1;
+    measured = real'(stream_words[port]) / real'(span);
+    if (stream_words[port] != words) begin
+      report_error($sformatf("%s: port %0d took %0d STREAM_DATA words of %0d", label, port,
+                             stream_words[port], words));
+      return 0;
+    end
+    if (real'(stream_words[port]) < rate * real'(span) - 2.0) begin
+      if (report)
+        report_error($sformatf("%s: port %0d took %0d words in %0d cycles, %0.4f a cycle, below %0.2f",
+                               label, port, stream_words[port], span, measured, rate));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void clear_stream_words();
+    for (int p = 0; p < CORES; p++) begin
+      stream_words[p] = 0;
+      stream_first[p] = 0;
+      stream_last[p] = 0;
+    end
+  endfunction
+
+  task automatic start_read(string label, int core, longint unsigned address, int blocks, int beats,
+                            int engine);
+    int from;
+    bit found;
+    accept_record_t answer;
+    from = reference.accept_log.size();
+    send_descriptor(core, address, PATTERN_SINGLE, 0, blocks, beats, 64'h800, 16'h0000, core);
+    wait_answer(label, core, from, 400, found, answer);
+    if (found && (!answer.accepted || answer.tag / 16 != engine))
+      report_error($sformatf("%s: answered %0d with tag %0h, not accepted on engine %0d", label,
+                             answer.accepted, answer.tag, engine));
+  endtask
+
+  // The memory returns a beat in every mem_clk cycle and every core returns
+  // each service credit in the cycle after the message, so the stream slot's
+  // credit loop alone sets the rate: 2 words in 5 cycles at a port.
+  task automatic test_stream_rate();
+    longint window_start;
+    longint words_first [2];
+    longint words_last [2];
+    int ports [2];
+    real rate;
+    u_memory.read_latency = 1;
+    count_stream_words = 1;
+
+    // one port, 8 blocks of 64 beats
+    clear_stream_words();
+    run_transfer("stream rate, one port", 19, 64'h0400_0000, PATTERN_SINGLE, 0, 8, 64, 64'h800, 16'h0000, 19);
+    $display("stream rate: port 19 took %0d words in %0d cycles, %0.4f a cycle", stream_words[19],
+             stream_last[19] - stream_first[19] + 1,
+             real'(stream_words[19]) / real'(stream_last[19] - stream_first[19] + 1));
+    void'(port_rate_met("stream rate, one port", 19, 2048, 0.4, 1));
+
+    // Two ports on channel 0, from engines 0 and 2. A short read holds
+    // engine 1 while the second long read is accepted.
+    clear_stream_words();
+    ports = '{40, 42};
+    start_read("stream rate, engine 0", ports[0], 64'h0500_0000, 2, 64, 0);
+    start_read("stream rate, engine 1", 41, 64'h0510_0000, 1, 16, 1);
+    start_read("stream rate, engine 2", ports[1], 64'h0520_0000, 2, 64, 2);
+    while (stream_words[ports[1]] == 0 && cycle < 1000000)
+      tick();
+    tick(20);
+    window_start = cycle;
+    foreach (ports[i])
+      words_first[i] = stream_words[ports[i]];
+    tick(800);
+    foreach (ports[i])
+      words_last[i] = stream_words[ports[i]];
+    foreach (ports[i]) begin
+      rate = real'(words_last[i] - words_first[i]) / 800.0;
+      $display("stream rate: port %0d took %0.4f words a cycle beside another port of channel 0",
+               ports[i], rate);
+      if (real'(words_last[i] - words_first[i]) < 0.4 * 800.0 - 2.0)
+        report_error($sformatf("stream rate, channel 0: port %0d took %0d words in 800 cycles from cycle %0d, below 0.40 a cycle",
+                               ports[i], words_last[i] - words_first[i], window_start));
+    end
+    wait_transfers("stream rate, channel 0");
+
+    // a broadcast moves at the same rate at every port
+    clear_stream_words();
+    run_transfer("stream rate, broadcast", 5, 64'h0600_0000, PATTERN_BROADCAST, 0, 1, 64, 64'h800, 16'h0000, 0);
+    $display("stream rate: the broadcast took %0d cycles at port 0, %0.4f words a cycle",
+             stream_last[0] - stream_first[0] + 1,
+             real'(stream_words[0]) / real'(stream_last[0] - stream_first[0] + 1));
+    begin
+      int slow;
+      slow = 0;
+      for (int p = 0; p < CORES; p++)
+        if (!port_rate_met("stream rate, broadcast", p, 256, 0.4, slow == 0))
+          slow++;
+      if (slow > 1)
+        report_error($sformatf("stream rate, broadcast: %0d of 64 ports below 0.40 words a cycle", slow));
+    end
+
+    count_stream_words = 0;
+    u_memory.read_latency = 12;
+    end_run("stream rate");
+  endtask
+
+  // ==========================================================================
   // Test: management
   // ==========================================================================
 
@@ -2702,6 +3170,10 @@ module cluster_hub_tb;
     if (test_name == "sync")
       foreach (slow_service_cores[i])
         cores[slow_service_cores[i]].service_depth = 1;
+    // cores that can take 15 stream messages before they return a credit
+    if (test_name == "stream_rate")
+      for (int p = 0; p < CORES; p++)
+        cores[p].service_depth = 15;
     start_run();
     case (test_name)
       "workload":   test_workload();
@@ -2712,6 +3184,9 @@ module cluster_hub_tb;
       "core_reset": test_core_reset();
       "mem_reset":  test_mem_reset();
       "management": test_management();
+      "stream_reset_decode": test_stream_reset_decode();
+      "stream_stale_words":  test_stream_stale_words();
+      "stream_rate":         test_stream_rate();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run("");

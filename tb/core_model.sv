@@ -41,6 +41,7 @@ package core_model_pkg;
     bit                 stall_operands;
     bit                 hold_operands_while_waiting;
     int                 write_push_delay;
+    int                 write_push_interval;
     bit                 push_enable;
     int                 service_read_interval;
     longint             last_service_read;
@@ -89,6 +90,7 @@ package core_model_pkg;
       operand_depth = 4;
       service_depth = 4;
       write_push_delay = 0;
+      write_push_interval = 0;
       push_enable = 1;
       service_read_interval = 1;
       reset();
@@ -321,7 +323,7 @@ package core_model_pkg;
             for (int word = 0; word < int'(message.data[31:16]); word++)
               send(TYPE_WRITE_DATA, message.index,
                    reference.write_word(port, int'(message.index), word),
-                   message.cycle + write_push_delay);
+                   message.cycle + write_push_delay + longint'(word) * write_push_interval);
         end
         default:
           report_error($sformatf("core %0d: hub sent reserved type %0h", port, message.kind));

@@ -235,6 +235,7 @@ package hub_reference_model_pkg;
     int                 transfer_serial;
     bit                 memory_side_down;
     bit                 memory_in_reset;
+    longint             memory_reset_cycle;
     bit                 busy_allowed;
     longint             last_done_cycle;
     int                 done_count;
@@ -808,6 +809,7 @@ package hub_reference_model_pkg;
       foreach (transfers[tag])
         transfers[tag].abort_allowed = 1;
       memory_side_down = 1;
+      memory_reset_cycle = current_cycle;
     endfunction
 
     // data that a core pushes as word index of its share of a write
@@ -899,8 +901,12 @@ package hub_reference_model_pkg;
                                      core, transfers.num()));
             return;
           end
-          if (memory_in_reset)
-            report_error($sformatf("STREAM_ACCEPT at core %0d accepted while mem_rst_n is low", core));
+          // The core side learns of the fall through the memory side's ready
+          // bit and its synchronizer, up to 5 cycles late, and an answer
+          // popped before that needs 3 more cycles to reach the core.
+          if (memory_in_reset && cycle > memory_reset_cycle + 8)
+            report_error($sformatf("STREAM_ACCEPT at core %0d accepted %0d cycles after mem_rst_n fell",
+                                   core, cycle - memory_reset_cycle));
           if (transfers.exists(tag)) begin
             report_error($sformatf("STREAM_ACCEPT at core %0d reuses tag %0h of an active transfer", core, tag));
             return;
@@ -928,6 +934,8 @@ package hub_reference_model_pkg;
                                      core, engine, lower));
           end
           transfers[tag] = build_transfer(core, tag, descriptor.word0, descriptor.word1, cycle);
+          if (memory_side_down)
+            transfers[tag].abort_allowed = 1;
         end
 
         TYPE_STREAM_START: begin
