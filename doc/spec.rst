@@ -984,8 +984,10 @@ axi_bready and axi_rready fall at once. The AXI transactions in flight are
 abandoned, as AXI requires when the interface is reset. The core side sees the
 memory side's ready bit fall through its synchronizer, and every engine that
 has not yet sent its STREAM_DONE sends one with status 2 to its requester.
-The core side then clears its pointers and holds its ready bit low for at
-least 8 cycles and until its engines are idle. Words that cores still push
+A descriptor whose STREAM_ACCEPT has not yet left for a delivery channel by
+then is answered busy and loads no engine. The core side then clears its
+pointers and holds its ready bit low for at least 8 cycles and until its
+engines are idle. Words that cores still push
 for an ended transfer carry its tag and are discarded (case C4). Operands and
 sync traffic are not affected.
 

@@ -11,6 +11,7 @@ module stream_buffer
   input  logic                     core_reset_n,
   input  logic                     core_idle,
   output logic                     core_operational,
+  output logic                     core_staying,
   output logic                     core_abort,
   output logic                     core_clear,
 
@@ -132,6 +133,8 @@ module stream_buffer
   end
 
   assign core_operational = (core_state == CORE_RUN);
+  // RUN now and after the next edge
+  assign core_staying     = (core_state == CORE_RUN) && mem_ready_core;
   assign core_clear       = (core_state == CORE_WAIT);
 
   // --------------------------------------------------------------------------

@@ -86,6 +86,7 @@ module stream_unit
   // --------------------------------------------------------------------------
 
   logic                   operational;
+  logic                   staying;
   logic                   abort;
   logic                   core_clear;
   logic [ENGINES-1:0]     engine_idle;
@@ -396,13 +397,23 @@ module stream_unit
     end
   end
 
-  // Engines are counted busy when the memory side is not ready, so no
-  // transfer starts before the reset handshake has completed.
   always_ff @(posedge core_clk) begin
     if (decode_step == 3'd5) begin
-      answer_error    <= format_error || size_error;
-      answer_accepted <= !format_error && !size_error && free_found && operational;
-      answer_engine   <= free_engine;
+      answer_error  <= format_error || size_error;
+      answer_engine <= free_engine;
+    end
+  end
+
+  // Engines are counted busy when the memory side is not ready, so no
+  // transfer starts before the reset handshake has completed. The answer
+  // may wait many cycles for the delivery, and it turns busy when the core
+  // side leaves RUN meanwhile, because an engine loaded after the one-cycle
+  // abort would wait for the memory side for good.
+  always_ff @(posedge core_clk) begin
+    if (decode_step == 3'd5) begin
+      answer_accepted <= !format_error && !size_error && free_found && staying;
+    end else if (!staying) begin
+      answer_accepted <= 1'b0;
     end
   end
 
@@ -611,6 +622,7 @@ module stream_unit
     .core_reset_n         (reset_n),
     .core_idle            (&engine_idle),
     .core_operational     (operational),
+    .core_staying         (staying),
     .core_abort           (abort),
     .core_clear           (core_clear),
     .read_request         (read_request),
