@@ -168,6 +168,9 @@ of section 16.1 of the specification.
      - high
      - Each write transfer has a tag, sent in STREAM_START and carried by
        every write word. Words with another tag are discarded and counted.
+       A tag comes round after 16 transfers of an engine, so the tags of
+       ended writes are held until every word still owed to them has been
+       discarded.
      - ``test=stream`` (case 4), ``test=mem_reset``
    * - C5
      - A second barrier completes while the walker releases the first. Its

@@ -753,8 +753,14 @@ orders, and each would wait for the other for good.
 A write word whose tag names no running write transfer is discarded and
 counted in DISCARDED_WORDS. A word with the tag of a running write waits
 until that transfer takes words from its port, and is discarded once the
-transfer has ended. Words left over from an aborted transfer therefore never
-become data of the next one (case C4). The transfer ends with STREAM_DONE to
+transfer has ended. A tag comes round after 16 transfers of one engine, and
+the cores of a write ended by mem_rst_n go on pushing its words. Each engine
+therefore counts the words that its write STARTs ask for and the words that
+the gather has taken or, after the end, discarded. While the two counts
+differ, the tags of its ended writes are held, and a write accepted with a
+held tag sends its STREAM_STARTs and takes words only once they agree. Words
+left over from an aborted transfer therefore never become data of a later
+one (case C4). The transfer ends with STREAM_DONE to
 the requester, with status 0 (ok), 1 (an AXI error response) or 2 (ended by
 mem_rst_n). An engine is free again once its STREAM_DONE has gone to a
 delivery channel.
@@ -988,7 +994,9 @@ A descriptor whose STREAM_ACCEPT has not yet left for a delivery channel by
 then is answered busy and loads no engine. The core side then clears its
 pointers and holds its ready bit low for at least 8 cycles and until its
 engines are idle. Words that cores still push
-for an ended transfer carry its tag and are discarded (case C4). Operands and
+for an ended transfer carry its tag and are discarded (case C4), and so are
+the few words that the gather still takes for it before its copy of the
+engine state shows the end. All are counted in DISCARDED_WORDS. Operands and
 sync traffic are not affected.
 
 After the reset ends, the memory side keeps its ready bit low for 8 more

@@ -91,6 +91,8 @@ module stream_unit
   logic                   core_clear;
   logic [ENGINES-1:0]     engine_idle;
   logic [ENGINES-1:0]     gather_active;
+  logic [ENGINES-1:0]     engine_gather_active;
+  logic [ENGINES-1:0]     start_blocked;
   logic [6*ENGINES-1:0]   gather_tag;
   logic [ENGINES-1:0]     gather_enable;
   logic [6*ENGINES-1:0]   gather_core;
@@ -181,6 +183,7 @@ module stream_unit
   logic [63:0] second_word0;
   logic [63:0] second_word1;
   logic [1:0]  second_engine;
+  logic [3:0]  second_sequence;
 
   // A group register taken in the last cycle still shows its old entry.
   for (genvar column = 0; column < 8; column++) begin : g_group_eligible
@@ -211,7 +214,11 @@ module stream_unit
     end else begin
       entry_taken   <= '0;
       second_valid  <= group_pick_valid;
-      discard_pulse <= second_valid && second_is_data && !second_keep;
+
+      // A kept word that reaches here after the core side has left RUN is
+      // not written, and counts as discarded.
+      discard_pulse <= second_valid && second_is_data && (!second_keep || !operational);
+
       if (group_pick_valid) begin
         entry_taken[group_pick] <= 1'b1;
         last_group              <= group_pick;
@@ -229,6 +236,11 @@ module stream_unit
       second_engine  <= entry_tag[group_pick][5:4];
     end
   end
+
+  // The sequence number is read from the group register, which still holds
+  // the entry in the cycle after its pick, to keep it off the pick's path.
+  // The port's low bits name its column, and so the group.
+  assign second_sequence = entry_tag[second_port[2:0]][3:0];
 
   // Write words kept at the first stage always find their buffer space,
   // because the engine counted them against it when they were taken.
@@ -532,7 +544,7 @@ module stream_unit
       .load_words_high   (words_high[15:0]),
       .load_remainder    (remainder),
       .idle              (engine_idle[e]),
-      .start_allowed     (start_allowed[e]),
+      .start_allowed     (start_allowed[e] && !start_blocked[e]),
       .start_pending     (start_pending[e]),
       .message_valid     (message_valid[e]),
       .message_type      (message_type[4*e +: 4]),
@@ -547,7 +559,7 @@ module stream_unit
       .read_grant        (read_grant[e]),
       .read_data_valid   (read_data_valid && read_data_engine == e[1:0]),
       .read_data         (read_data),
-      .gather_active     (gather_active[e]),
+      .gather_active     (engine_gather_active[e]),
       .gather_tag        (gather_tag[6*e +: 6]),
       .gather_enable     (gather_enable[e]),
       .gather_core       (gather_core[6*e +: 6]),
@@ -565,6 +577,123 @@ module stream_unit
       .hold_write        (hold_write[e])
     );
   end
+
+  // --------------------------------------------------------------------------
+  // Write words owed to ended transfers
+  // --------------------------------------------------------------------------
+
+  // Cores go on pushing the words of a write that a memory reset has ended,
+  // and its tag comes round again after 16 transfers of the engine. Each
+  // engine counts the words that its write STARTs ask for, and the words
+  // that the gather has taken or, after the end, discarded. The tags of
+  // ended writes are held while words are still owed, and a transfer
+  // loaded with a held tag sends no write START and gathers nothing until
+  // the two counts are equal.
+  //
+  // The counts are 28 bits, enough for 16 transfers of 4,194,240 words.
+  // Each 7-bit part adds the carry of the part below one cycle later, to
+  // keep the carry chains short, so the counts are compared only when no
+  // carry is pending.
+  localparam int OWED_BITS = 28;
+
+  logic [ENGINES-1:0]   start_counted;
+  logic [15:0]          start_words_counted [ENGINES];
+  logic [ENGINES-1:0]   take_counted;
+  logic [ENGINES-1:0]   owed_discarded;
+  logic [OWED_BITS-1:0] words_started [ENGINES];
+  logic [OWED_BITS-1:0] words_settled [ENGINES];
+  logic [2:0]           started_carry [ENGINES];
+  logic [2:0]           settled_carry [ENGINES];
+  logic [15:0]          held_tags [ENGINES];
+  logic [ENGINES-1:0]   idle_seen;
+  logic [ENGINES-1:0]   load_blocked;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_owed
+    logic [OWED_BITS-1:0] started_step;
+    logic [OWED_BITS-1:0] settled_step;
+    logic [3:0]           started_carry_in;
+    logic [3:0]           settled_carry_in;
+    logic                 counts_equal;
+    logic                 write_ended;
+
+    // Counts
+    assign started_step     = start_counted[e] ? OWED_BITS'(start_words_counted[e]) : '0;
+    assign settled_step     = OWED_BITS'({1'b0, take_counted[e]} + {1'b0, owed_discarded[e]});
+    assign started_carry_in = {started_carry[e], 1'b0};
+    assign settled_carry_in = {settled_carry[e], 1'b0};
+    assign counts_equal     = started_carry[e] == '0 && settled_carry[e] == '0
+                           && words_started[e] == words_settled[e];
+
+    always_ff @(posedge core_clk) begin
+      start_words_counted[e] <= message_data[64*e + 16 +: 16];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        start_counted[e]  <= 1'b0;
+        take_counted[e]   <= 1'b0;
+        owed_discarded[e] <= 1'b0;
+        idle_seen[e]      <= 1'b1;
+        words_started[e]  <= '0;
+        words_settled[e]  <= '0;
+        started_carry[e]  <= '0;
+        settled_carry[e]  <= '0;
+      end else begin
+        start_counted[e]  <= message_pop[e] && message_type[4*e +: 4] == TYPE_STREAM_START
+                          && message_data[64*e + 32];
+        take_counted[e]   <= engine_take[e];
+        owed_discarded[e] <= second_valid && second_is_data && !second_keep && second_engine == e[1:0]
+                          && held_tags[e][second_sequence];
+        idle_seen[e]      <= engine_idle[e];
+        for (int part = 0; part < 4; part++) begin
+          logic [7:0] started_sum;
+          logic [7:0] settled_sum;
+          started_sum = {1'b0, words_started[e][7*part +: 7]} + {1'b0, started_step[7*part +: 7]}
+                      + 8'(started_carry_in[part]);
+          settled_sum = {1'b0, words_settled[e][7*part +: 7]} + {1'b0, settled_step[7*part +: 7]}
+                      + 8'(settled_carry_in[part]);
+          words_started[e][7*part +: 7] <= started_sum[6:0];
+          words_settled[e][7*part +: 7] <= settled_sum[6:0];
+          if (part < 3) begin
+            started_carry[e][part] <= started_sum[7];
+            settled_carry[e][part] <= settled_sum[7];
+          end
+        end
+      end
+    end
+
+    // Held tags. The abort may come before the last STARTs have left, so
+    // the tags are kept until the engine is idle, or its new transfer
+    // waits, with nothing owed.
+    assign write_ended = abort && hold_write[e] && !engine_idle[e];
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        held_tags[e] <= '0;
+      end else if (write_ended) begin
+        held_tags[e][sequence_number[e] - 4'd1] <= 1'b1;
+      end else if (counts_equal && (idle_seen[e] || start_blocked[e])) begin
+        held_tags[e] <= '0;
+      end
+    end
+
+    // Registered a cycle ahead of the load, which no abort can come near
+    always_ff @(posedge core_clk) begin
+      load_blocked[e] <= held_tags[e][sequence_number[e]];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!reset_n) begin
+        start_blocked[e] <= 1'b0;
+      end else if (engine_load[e]) begin
+        start_blocked[e] <= load_blocked[e];
+      end else if (held_tags[e] == '0) begin
+        start_blocked[e] <= 1'b0;
+      end
+    end
+  end
+
+  assign gather_active = engine_gather_active & ~start_blocked;
 
   // --------------------------------------------------------------------------
   // Delivery
