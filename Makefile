@@ -170,17 +170,25 @@ test-check-floorplan: $(PLACE_DB)
 	   { echo "check-floorplan failed without MISS macro_channels"; exit 1; }
 	@echo "check-floorplan fails the moved pin and the moved macro, as it must"
 
-# Clock, utilization and SLVT checks. CHECK_STAGE names the layout that
-# they read, and each check exits non-zero over its limit.
+# Utilization and SLVT checks. CHECK_STAGE names the layout that the SLVT
+# check reads, and each check exits non-zero over its limit.
 CHECK_STAGE   ?= 4_clock
 UTILIZATION_STAGE ?= 2_place
-CHECK_CORNERS ?= ss ff
 CHECK_TEST    := $(LAYOUT_DIR)/check_test
+CHECK_THREADS ?= 4
 
-check-clock: $(CLOCK_DB)
+# The clock check reads the final layout with each corner's extraction, %
+# standing for the corner. CLOCK_CHECK_SPEF=none prices the wires by
+# placement estimates, for a stage before extraction such as 4_clock.
+CLOCK_CHECK_STAGE ?= final
+CLOCK_CHECK_SPEF  ?= $(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)_%.spef
+CHECK_CORNERS     ?= ss ff tt
+
+check-clock: $(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE).odb
 	@status=0; for corner in $(CHECK_CORNERS); do \
 	  log=$(LAYOUT_DIR)/reports/clock_tree_$$corner.log; \
-	  $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def CHECK_CORNER=$$corner \
+	  $(LAYOUT_ENV) NUM_THREADS=$(CHECK_THREADS) CHECK_DEF=$(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE).def \
+	    CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_CORNER=$$corner \
 	    openroad -exit -no_init scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep -q "^Clock tree of" $$log && sed -n '/^Clock tree of/,$$p' $$log || tail -5 $$log; \
 	done; exit $$status
@@ -204,11 +212,20 @@ define expect_miss
 	@echo "$(1) fails $(4), as it must"
 endef
 
-test-check-clock: $(CLOCK_DB)
+# The clock check must report skew at SS on a register clocked late, and
+# slew at TT under a weak leaf buffer, both on the final layout and its
+# extraction
+CLOCK_CASE_ENV = NUM_THREADS=$(CHECK_THREADS) CHECK_SPEF=$(LAYOUT_DIR)/final_%.spef
+
+test-check-clock: $(FINAL_DB)
 	@mkdir -p $(CHECK_TEST)
-	$(LAYOUT_ENV) CASE_INPUT_DEF=$(CLOCK_DEF) CASE_DEF=$(CHECK_TEST)/late_register.def \
+	$(LAYOUT_ENV) NUM_THREADS=$(CHECK_THREADS) CASE_INPUT_DEF=$(FINAL_DEF) CASE_DEF=$(CHECK_TEST)/late_register.def \
 	  openroad -exit -no_init tests/cases/clock_tree_late_register.tcl > $(CHECK_TEST)/make_late_register.log 2>&1
-	$(call expect_miss,scripts/check_clock_tree.tcl,$(CHECK_TEST)/late_register.def,CHECK_CORNER=ss,late_register,skew)
+	$(call expect_miss,scripts/check_clock_tree.tcl,$(CHECK_TEST)/late_register.def,$(CLOCK_CASE_ENV) CHECK_CORNER=ss,late_register,midpoint_skew)
+	$(LAYOUT_ENV) NUM_THREADS=$(CHECK_THREADS) CASE_INPUT_DEF=$(FINAL_DEF) CASE_DEF=$(CHECK_TEST)/weak_buffer.def \
+	  openroad -exit -no_init tests/cases/clock_tree_weak_buffer.tcl > $(CHECK_TEST)/make_weak_buffer.log 2>&1
+	$(call expect_miss,scripts/check_clock_tree.tcl,$(CHECK_TEST)/weak_buffer.def,$(CLOCK_CASE_ENV) CHECK_CORNER=tt,weak_buffer,clock_slew)
+	@rm -f $(CHECK_TEST)/late_register.def $(CHECK_TEST)/weak_buffer.def
 
 test-check-utilization: $(PLACE_DB)
 	@mkdir -p $(CHECK_TEST)

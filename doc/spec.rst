@@ -1147,11 +1147,30 @@ macro tree and hung on the register tree, each through a buffer of its
 own, which also keeps the hold repair at the macro inputs small (finding
 R12). mem_clk gets its own tree at the east end.
 
-The measured figures miss the insertion delay target. In run flow-028b411
-the project's clock check, which prices every clock wire at M5's values,
-reads 483.0 ps at SS and 354.5 ps at FF to the latest sink, a skew of 41.3
-and 45.3 ps and a port register spread of 22.8 and 24.3 ps. The insertion
-delay at SS is an open item.
+The project's clock check reads the final layout with the extracted wires
+of each corner. It takes the skew of arrivals midway between the early and
+the late arrival against the tree and clock-gate shares (45 ps), and the
+skew with derates against the whole budget, as the late arrival of one sink
+less the early arrival of another, less the spread of early and late at
+the node where their paths part. Clock pin slew is held to 60 ps at TT.
+TT reads the SS extraction, since the kit has one set of extraction rules.
+In run flow-6692e35 the check gives the figures below.
+
+==========================================  ========  ========  ========  ==========
+Figure                                      SS        FF        TT        Limit
+==========================================  ========  ========  ========  ==========
+Insertion delay, latest sink                451.4 ps  319.4 ps  363.3 ps  380 ps
+Skew, midway arrivals                       46.0 ps   36.0 ps   38.0 ps   45 ps
+Skew with derates                           86.2 ps   64.7 ps   71.0 ps   60 ps
+Port registers from the mean                20.3 ps   13.3 ps   14.4 ps   30 ps
+Clock pin slew, registers and macros        65.6 ps   40.2 ps   42.7 ps   60 ps at TT
+Clock pin slew, clock gates                 75.6 ps   62.5 ps   65.4 ps   60 ps at TT
+==========================================  ========  ========  ========  ==========
+
+The insertion delay at SS, the skew with derates at every corner, the
+midway skew at SS and the slew at the clock gates at TT are open items.
+The worst pair with derates parts at a third-level buffer, so the derates
+on the rest of both paths take more than the 15 ps of on-chip variation.
 
 
 15 Power grid and IR drop

@@ -295,3 +295,4 @@ Records
 * 2026-12-21-scan-enable-tree.rst: the scan_en tree's slew and its repair on the global routes, the V0 markers, and the third whole sign-off.
 * 2026-12-21-whole-signoff.rst: the layout rebuilt, the whole sign-off at -j 8 and -j 4, the routing check's markers, the V0 markers' cause and two trials on the core port inputs.
 * 2026-12-21-signoff-verdict.rst: the whole sign-off of flow-b6ca859 to its end, routing above M1, and threshold swaps in the ECO stage.
+* 2026-12-22-clock-check.rst: the clock check on the final layout and its extraction, skew by the budget's split, and clock pin slew at TT.

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # clock_tree_late_register.tcl
-# Clocked layout with one register clocked 8 buffers late
+# Layout with one register clocked 8 buffers late
 # -----------------------------------------------------------------------------
 
 # The first register of the design gets a chain of eight buffers in front of
@@ -8,7 +8,7 @@
 
 source flow/settings.tcl
 source scripts/views.tcl
-set input_def  [env_or CASE_INPUT_DEF $results_dir/4_clock.def]
+set input_def  [env_or CASE_INPUT_DEF $results_dir/final.def]
 set output_def [env_or CASE_DEF $results_dir/check_test/late_register.def]
 file mkdir [file dirname $output_def]
 

@@ -44,8 +44,11 @@ each run and a record of each.
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
 | Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 957 after the repair on the global routes | open | flow-6692e35 |
 | Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +4.7 ps, TNS 0 after 129 threshold swaps in the ECO stage (-6.5 ps before them); hold +7.3 ps at FF, shift hold +8.2 ps; sign-off's timing: setup +6.8 ps, hold +6.9 ps over both modes and all corners | met | flow-6692e35, slack-6692e35 |
-| Clock insertion delay of core_clk | at most 380 ps | 539.0 ps at SS, 409.7 ps at FF | open | flow-6692e35 |
-| Clock skew of core_clk, port registers from the mean | at most 60 ps and 30 ps | 40.2 and 19.1 ps at SS, 47.2 and 23.0 ps at FF | met | flow-6692e35 |
+| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 451.4 ps at SS, 319.4 ps at FF, 363.3 ps at TT | open | flow-6692e35 |
+| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 46.0 ps at SS, 36.0 ps at FF, 38.0 ps at TT | open | flow-6692e35 |
+| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 86.2 ps at SS, 64.7 ps at FF, 71.0 ps at TT | open | flow-6692e35 |
+| Port registers of core_clk from the mean arrival | at most 30 ps | 20.3 ps at SS, 13.3 ps at FF, 14.4 ps at TT | met | flow-6692e35 |
+| Clock pin slew of core_clk at TT | at most 60 ps | 42.7 ps at registers and macros, 65.4 ps at clock gates (7 of 2,799 over) | open | flow-6692e35 |
 | Detailed routing | no violation | no violation, no router wire on M1, 51 s | met | flow-6692e35 |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, 53 s | met | equiv-routed-6692e35 |
@@ -66,9 +69,9 @@ shift through every chain of the placed netlist, the size decision
 placement within the placed timing goal, with the middle cut inside its
 budget (runs/2026-12-20-placement-timing.rst). The routed layout of
 `flow-6692e35` reaches a merged GDS with no violation left by detailed
-routing, setup and hold met on the extracted wires, clock skew within 60
-ps at both corners, the scan_en tree within the slew limit by the flow's
-timing, and its netlist proved equal to the RTL; sign-off's DRC and
+routing, setup and hold met on the extracted wires, port registers within
+30 ps of the mean clock arrival, the scan_en tree within the slew limit by
+the flow's timing, and its netlist proved equal to the RTL; sign-off's DRC and
 timing checks pass on it (runs/2026-12-21-signoff-verdict.rst). Detailed routing draws no wire
 on M1 and reaches the cells' pins through V1, and the ECO stage repairs
 the last setup misses by threshold swaps, which need no new wire.
@@ -97,9 +100,20 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   sign-off's early mode on the placed design (`make early`, in CI) passes
   sdc, constrained and exceptions, and the project's clock check
   (`make check-clock`) stands in for clocks.
-* The core_clk tree reaches its latest sink 539.0 ps after the pin at SS
-  and 409.7 ps at FF, against 380 ps. The trunk of the plan is not built,
-  since no trunk trial was shorter than the tree builder's own tree.
+* On the extracted wires of the final layout, the core_clk tree reaches
+  its latest sink 451.4 ps after the pin at SS, against 380 ps. The trunk
+  of the plan is not built, since no trunk trial was shorter than the tree
+  builder's own tree.
+* The core_clk skew misses at SS, 46.0 ps between arrivals midway between
+  early and late against the 45 ps of tree and clock-gate spread. With the
+  5% derates it misses at every corner (86.2 ps at SS against 60 ps),
+  because the worst pair parts at a third-level buffer, whose own spread
+  of early and late (20.9 ps at SS) is the only credit, so the derates on
+  the rest of both paths take more than the 15 ps that the specification
+  allows for on-chip variation.
+* At TT the clock pins of 7 of the 2,799 clock gates of core_clk see more
+  than 60 ps of slew, at most 65.4 ps (`g_port[46].u_core_port.u_sync_gate`).
+  Registers and macros see at most 42.7 ps.
 * The global route overflows by 957 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
   violation. The ECO stage changes no wire on the routed database, since
@@ -146,7 +160,7 @@ its inputs change.
 | `make check-utilization`, `make test-check-utilization` | utilization of the core by cell class, and its failing case |
 | `make scan-shift`, `make test-scan-shift` | a pattern shifted through every scan chain of a netlist, and its failing cases |
 | `make clock` | clock trees of both clocks, then setup and hold repair |
-| `make check-clock`, `make test-check-clock` | insertion delay, skew and port register spread of core_clk at SS and FF, and its failing case |
+| `make check-clock`, `make test-check-clock` | insertion delay, skew midway and with derates, port register spread and clock pin slew of core_clk, on the final DEF with the extracted SPEF of each corner at SS, FF and TT, and its failing cases |
 | `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
 | `make regroute` | the global route after the clock trees, with antenna repair, the last setup repair, an electrical repair with `scan_en` free, and the last hold repair |
 | `make route`, `make eco`, `make final` | detailed routing, extraction, threshold swaps for the last setup misses and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
