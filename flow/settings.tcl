@@ -59,6 +59,12 @@ set core_margin      1.080
 set width_step       0.432
 set short_height_cut 0.07
 
+# The core keeps the outline of the first full-size layout, so that the die,
+# its pins and the macros stay in place when the netlist changes. The
+# floorplan prints the utilization that the netlist gives in it.
+set core_width_fixed  537.408
+set full_height_fixed 179.280
+
 # The height cut is a multiple of 2.16 um (8 rows, 45 M4 tracks), so rows
 # keep their parity and macros their M4 pin tracks on both sides of it.
 set height_grid      2.160
