@@ -123,11 +123,11 @@ set tap_row_min      14.0
 set rail_width       0.018
 set strap_width      1.600
 set ladder_width     0.312
-set m9_pitch         21.600
+set m9_pitch         10.800
 set m9_offset        4.320
-set m8_pitch         10.800
+set m8_pitch         5.400
 set m8_frame_offset  2.700
-set macro_strap_width 0.120
+set macro_strap_width 0.312
 set macro_strap_pitch 1.536
 # Rows of cuts in each via of a stack from M5 to M8: six rows at the
 # 0.078 um cut pitch make pads 0.444 um tall, under M6's 0.64 um at most

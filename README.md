@@ -116,10 +116,13 @@ The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
 generator did not build the plan's direct via stacks. The stacks from M5 to
 M8 are held to six rows of cuts, so that their M6 pads stay within M6's
-width limit. Supply wiring therefore takes a small share of two signal
-layers (flow/pdn.tcl). Sign-off's IR check fails on it (VDD 7.91%, VSS
-4.40%, against 3%; listed in signoff/pending), so the grid is to be
-strengthened.
+width limit. Ladders and M9 straps stand 10.8 um apart for each net, M8
+straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl).
+Sign-off's IR check reads VDD 2.32% and VSS 1.93% on this grid, against 3%
+(run ir-vE; 8.70% and 4.63% on the former grid in run ir-base). The grid
+takes more of M4 and M6 from the router than the former one: the global
+route after the clock trees ends with 2,190 gcell edges of overflow against
+957, although detailed routing still leaves no violation.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
