@@ -1077,7 +1077,11 @@ estimate was a core of about 410 x 137 um at LANES = 1 and 450 x 150 um at
 LANES = 2. The floorplan script computes the core from the netlist's cell
 area, with scan flops, and the macro area, at 52% and about 3:1. For the
 netlist of place-release it gave a core of 524.4 x 175.0 um (section
-16.1).
+16.1). The core is now fixed at 537.408 x 179.280 um, the outline that the
+netlist of the first full-size layouts gave, so that the die, its pins and
+the macros stay in place when the netlist changes. The netlist with the
+stream unit's repairs fills it to 52.4% at the floorplan stage and 55.8%
+after placement (flow-e36d5a8).
 
 The block is read as eight column slices, each under its core column, west
 to east. The bands are listed from north to south.
@@ -1213,19 +1217,21 @@ repeats at the pitch given.
 Layer              Direction    Width      Pitch of one net  Role
 =================  ===========  =========  ================  ===========================
 M1, M2 rails       horizontal   0.018 um   0.54 um           cell rows
-M5 ladders         vertical     0.312 um   21.6 um           under each M9 strap
-M8 straps          horizontal   1.6 um     10.8 um           join ladders and macros
-M9 straps          vertical     1.6 um     21.6 um           supply pins
-M5 macro straps    vertical     0.12 um    1.536 um          across each macro
+M5 ladders         vertical     0.312 um   10.8 um           under each M9 strap
+M8 straps          horizontal   1.6 um     5.4 um            join ladders and macros
+M9 straps          vertical     1.6 um     10.8 um           supply pins
+M5 macro straps    vertical     0.312 um   1.536 um          across each macro
 =================  ===========  =========  ================  ===========================
 
 A stack of cuts from an 18 nm rail cannot reach M9 in one step, so the rails
 climb to M5 ladders under the M9 straps, and the ladders climb to the M8 and
-M9 straps where they cross. Each rail is therefore fed every 21.6 um. The
+M9 straps where they cross. Each rail is therefore fed every 10.8 um. The
 macros' supply pins are M4 stripes across their width, so M5 straps cross
-every stripe and climb to the M8 straps. The M8 pitch of 10.8 um is below the
-smallest macro height (16.8 um), so every macro lies under at least one M8
-strap of each net.
+every stripe and climb to the M8 straps. The M8 pitch of 5.4 um puts every
+macro under at least three M8 straps of each net, and the 0.312 um macro
+straps give each pin stripe 5 cuts and each stack 24 cuts a layer. The
+sign-off analysis feeds each macro's current into its supply stripes at the
+middle of the macro, so these cuts set a macro's drop.
 
 The budget is shared out as 12 mV along the rails, 4 mV in the stacks and
 ladders, and 5 mV in the M8 straps and the macro connections. A VDD rail of
@@ -1238,19 +1244,21 @@ largest drop is j x 28 ohm/um x P^2 / 8. The drops at a density of
 ====================================================  ==============
 Part of the path                                      Drop at 1 W/mm2
 ====================================================  ==============
-Rail, span of 21.6 um                                 1.3 mV
+Rail, span of 10.8 um                                 0.3 mV
 Stack from M2 to M5, single cut of 46 ohm, 17 uA      0.8 mV
-M5 ladder, 10.8 um between M8 straps                  0.7 mV
-Total                                                 2.7 mV
+M5 ladder, 5.4 um between M8 straps                   0.4 mV
+Total                                                 1.5 mV
 ====================================================  ==============
 
-The rails stay within their 12 mV share up to about 9 W/mm2, and the stacks
-and ladders within their 4 mV up to about 2.8 W/mm2. The 21.6 um pitch
-therefore holds the budget as long as the measured logic density stays below
-about 2.8 W/mm2, or more with wider cut arrays in the stacks. The density is
-to be measured at the first workload run and the drop at the first sign-off
-run, and the pitch is narrowed if the density exceeds that bound. The ladders
-take about 3% of the M5 tracks.
+The macros draw most of the current. Of the workload's 464 mW their timing
+views give 330 mW, and the analysis adds the macro powers above to that. With
+ladders and M9 straps every 21.6 um, M8 straps every 10.8 um and macro
+straps of 0.12 um, sign-off's analysis read 8.70% on VDD at a bus queue
+macro and 4.63% on VSS (ir-base), since a ladder that fell on a macro left
+the rows beside it fed from one end and an upper queue macro lay under a
+single M8 strap of each net. The grid above reads 2.32% on VDD and 1.93% on
+VSS on the earlier netlist (ir-vE). The ladders take about 6% of the M5
+tracks, and their stacks add to the overflow of M4 and M6.
 
 16 Budgets
 ==========
@@ -1343,9 +1351,10 @@ Core at about 3:1                     410 x 137   450 x 150   524.4 x 175.0
 Utilization after placement                                   55.6%
 ====================================  ==========  ==========  ================
 
-The core is sized from the netlist by the floorplan script, so it follows
-the measured area (finding R10). The placed utilization of 55.6% is within
-the floorplan check's window of 51% to 56%.
+The core was sized from the netlist by the floorplan script, so it
+followed the measured area (finding R10), and it has kept that outline
+since. The placed utilization of 55.8% in flow-e36d5a8 is within the
+floorplan check's window of 51% to 56%.
 
 16.2 Pins per edge
 ------------------

@@ -29,33 +29,33 @@ each run and a record of each.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Sustained operands per lane and cycle | at least 0.98 | 0.9914 (15.86 operands a cycle on 16 lanes) | met | ci-a4bec7d, `test=workload` |
-| Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | ci-a4bec7d, `test=latency` |
-| Bench runs, all together | at most 40 s | 29.9 s of simulation for all eight runs, on a machine shared with two layout runs | met | bench-37ca052 |
-| Line and branch coverage of the RTL | at least 90% | 99.4% of lines, 98.6% of branches | met | bench-37ca052 |
+| Sustained operands per lane and cycle | at least 0.98 | 0.9944 (15.91 operands a cycle on 16 lanes) | met | bench-42c1ebf, `test=workload` |
+| Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | bench-42c1ebf, `test=latency` |
+| Bench runs, all together | at most 40 s | 16.1 s of simulation for all eleven runs | met | tb-cf6cea2 |
+| Line and branch coverage of the RTL | at least 90% | 99.36% of lines, 98.22% of branches | met | bench-42c1ebf |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 96 argued harmless in runs/2026-12-20-mutants.rst | met | bench-37ca052 |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
-| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 227,735, with 73,894 flip-flops and 2,971 clock gates | missed | place-006385e |
-| Placed cells | about 88,000 | 257,928 cells and 11,194 taps after placement, 313,607 cells after routing | missed | place-006385e, flow-6692e35 |
-| Core, aspect, starting utilization | about 3:1, 52% | 537.8 x 179.3 um, 3.0:1, 55.5% after placement with the port buffers | met | flow-e3d1cd8 |
-| SLVT share of cells | at most 35% | 15.0% in the final layout, 12.5% after the clock stage | met | flow-6692e35 |
+| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 230,251 (229,750 by sign-off's count, buffers and ties aside), with 74,359 flip-flops and 2,971 clock gates | missed | flow-42c1ebf, rest-42c1ebf |
+| Placed cells | about 88,000 | 318,904 cells, 11,194 taps and 44 macros after routing | missed | flow-42c1ebf |
+| Core, aspect, starting utilization | about 3:1, 52% | 537.4 x 179.3 um (the outline kept since the first full-size layouts), 3.0:1, 52.4% at the floorplan, 55.9% after placement with the port buffers | met | flow-42c1ebf |
+| SLVT share of cells | at most 35% | 19.8% in the final layout | met | flow-42c1ebf |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
-| Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 45% | met | place-006385e |
-| Global route overflow | none before detailed routing | 1,088 gcell edges after the tree, 957 after the repair on the global routes | open | flow-6692e35 |
+| Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 48% | met | flow-42c1ebf |
+| Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes (957 with the former grid in flow-6692e35) | open | flow-42c1ebf |
 | Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +4.7 ps, TNS 0 after 129 threshold swaps in the ECO stage (-6.5 ps before them); hold +7.3 ps at FF, shift hold +8.2 ps; sign-off's timing: setup +6.8 ps, hold +6.9 ps over both modes and all corners | met | flow-6692e35, slack-6692e35 |
-| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 451.4 ps at SS, 319.4 ps at FF, 363.3 ps at TT | open | flow-6692e35 |
-| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 46.0 ps at SS, 36.0 ps at FF, 38.0 ps at TT | open | flow-6692e35 |
-| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 86.2 ps at SS, 64.7 ps at FF, 71.0 ps at TT | open | flow-6692e35 |
-| Port registers of core_clk from the mean arrival | at most 30 ps | 20.3 ps at SS, 13.3 ps at FF, 14.4 ps at TT | met | flow-6692e35 |
-| Clock pin slew of core_clk at TT | at most 60 ps | 42.7 ps at registers and macros, 65.4 ps at clock gates (7 of 2,799 over) | open | flow-6692e35 |
-| Detailed routing | no violation | no violation, no router wire on M1, 51 s | met | flow-6692e35 |
+| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 475.1 ps at SS, 340.4 ps at FF, 385.5 ps at TT | open | flow-42c1ebf |
+| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 42.4 ps at SS, 40.6 ps at FF, 38.6 ps at TT | met | flow-42c1ebf |
+| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 91.3 ps at SS, 68.7 ps at FF, 74.6 ps at TT | open | flow-42c1ebf |
+| Port registers of core_clk from the mean arrival | at most 30 ps | 19.1 ps at SS, 14.4 ps at FF, 14.3 ps at TT | met | flow-42c1ebf |
+| Clock pin slew of core_clk at TT | at most 60 ps | 44.3 ps at registers and macros, 92.4 ps at clock gates (16 of 2,799 over) | open | flow-42c1ebf |
+| Detailed routing | no violation | no violation, no router wire on M1 | met | flow-42c1ebf |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low: the final netlist in 63 s, the ECO stage's netlist, which CI proves, in 68 s | met | equiv-eco-6692e35 |
-| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, 77 on core_clk and 3 on mem_clk, at most 930 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | scan-6692e35 |
-| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-e3d1cd8 |
-| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x, 12.96 um north, on the floorplans of both revisions; fails on a moved west pin and a moved south pin as it must | met on the floorplans | pins-6692e35 |
-| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 60.6% of the core without fill (55.5% after placement) | open | util-final-6692e35 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist in 57 s; sign-off's equivalence check passes | met | flow-42c1ebf, rest-42c1ebf |
+| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, 77 on core_clk and 3 on mem_clk, at most 936 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | flow-42c1ebf |
+| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-42c1ebf |
+| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the floorplans of both revisions; fails on a moved west pin and a moved south pin as it must | met on the floorplans | flow-42c1ebf, short-42c1ebf |
+| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
 | Static IR drop per rail | at most 3% | VDD 7.91% (55.4 mV) at the bus queue macros, VSS 4.40% | open | whole-b36a6ea (flow-b6ca859's grid, which flow-6692e35 keeps) |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; whole sign-off on flow-b6ca859: SIGNOFF FAIL with 21 checks passed (lock, design, size, structure, bench, coverage, equivalence, placement, RTL, LVS, gate simulation, crossings, power, grid, mutants, electrical, parasitics, corners, macros, routing, goals), IR drop failed, SDC, constrained, exceptions and clocks stopped at sign-off's own time-out (listed as tool:), DRC and slack open; on flow-6692e35 sign-off's DRC and slack pass (only the pending rows to remove failed) | open | whole-b36a6ea, drc-6692e35, slack-6692e35 |
 
