@@ -132,3 +132,60 @@ the management unit only with its valid flag, table writes and the wait
 table follow the write-back stage's valid and set flags, and the bypasses
 take only from valid stages. The extra reads therefore reach no pin. This
 rests on reading the pipeline and the table, not on a proof.
+
+Third mutant run and its survivors
+==================================
+
+Sign-off's mutant check on commit 42c1ebf (bench-42c1ebf) passed its bars
+but left two new survivors in the stream unit, besides 23 and 96. Each got
+a better test, and the RTL was not changed. The last column is the verdict
+of the mutant check on the commit that adds the tests.
+
+========  ================================================  =================================================  ==========
+Survivor  Mutant                                            Test added                                         Now
+========  ================================================  =================================================  ==========
+4         clear of the answer's row and column registers    stream: a descriptor answered while the            caught
+          stuck on, so the answer has no target port        requester's stream slot is full
+99        engine 2 sends its write STARTs while its tag     stream_stale_words on all four engines at once,    caught
+          is held for an ended write                        with each second write's START checked
+========  ================================================  =================================================  ==========
+
+Survivor 4 forces the clear term ('!reset_n' stuck at 1), so answer_row and
+answer_column hold 0 at all times. The answer is still routed by its index,
+but the delivery sees no target port, so it neither waits for nor spends a
+credit of the requester's stream slot. No earlier run answered a
+descriptor while its requester's slot was full, because every core read
+its service messages at once. The new phase of the stream run has core 30
+read one service message in 25 cycles while its own 32-word read runs, and
+sends a second descriptor once its receive buffer is full. The answer then
+overwrites the oldest word in the slot, and two words of the read are lost.
+
+Survivor 99 lets engine 2 ignore a held tag. The stale words run used only
+engine 0. It now ends one 512-word write on each engine with mem_rst_n,
+takes every engine's sequence number round with fifteen rounds of four
+reads, and gives four second writes the first ones' tags. The ports then
+push their leftover words one port after another in engine order, and each
+second write's STREAM_START must reach its port only after that port has
+pushed every word of the ended write. Every earlier check of the run is kept
+for each engine.
+
+Each new check was seen to fail on its mutant, applied by hand to a scratch
+copy of the RTL outside the repository and selected by a plusarg.
+
+=======  ==================  ======================================================================
+Mutant   Run                 First error
+=======  ==================  ======================================================================
+4        stream              STREAM_DATA at core 30 tag 9 word 7 (memory 0000000000900038): got
+                             04c2558fb3a33a7a, expected 224813c123e671dc
+99       stream_stale_words  stale words: STREAM_START of tag 20 reached core 29 with 273 words of
+                             the ended write still to push
+=======  ==================  ======================================================================
+
+With mutant 99 the second write on engine 2 then never ends, because its
+gather stays off while its own words are discarded as owed.
+
+With the new tests the mutant check on the same draw (672 s)
+catches 4 in the stream run and 99 in stream_stale_words. It passes
+with 29 of 30 over all modules and 19 of 20 in control logic, and only the
+old survivors 23 and 96 remain, for the reasons given above. The bench's 11
+runs pass and take 15.9 s in all.

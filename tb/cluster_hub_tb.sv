@@ -2107,6 +2107,31 @@ module cluster_hub_tb;
     end
     u_memory.ready_mode = 0;
 
+    // An answer waits for a credit of its port's stream slot. Core 30 reads
+    // one service message in 25 cycles, so the words of its own read fill
+    // its receive buffer and then its stream slot, and its next descriptor
+    // is answered while the slot is full.
+    begin
+      int reader;
+      bit found;
+      accept_record_t answer;
+      reader = 30;
+      cores[reader].service_read_interval = 25;
+      from = reference.accept_log.size();
+      send_descriptor(reader, 64'h0090_0000, PATTERN_SINGLE, 0, 1, 8, 64'h100, 16'h0000, reader);
+      wait_answer("stream slot, first read", reader, from, 400, found, answer);
+      tick(100);
+      if (cores[reader].service_buffer.size() < cores[reader].service_depth - 1 ||
+          reference.active_transfers() == 0)
+        report_error($sformatf("stream slot: core %0d holds %0d unread messages and %0d transfers run, so its slot is not full",
+                               reader, cores[reader].service_buffer.size(), reference.active_transfers()));
+      from = reference.accept_log.size();
+      send_descriptor(reader, 64'h0091_0000, PATTERN_SINGLE, 0, 1, 2, 64'h40, 16'h0100, reader);
+      wait_answer("stream slot, answer into a full slot", reader, from, 400, found, answer);
+      cores[reader].service_read_interval = 1;
+      wait_transfers("stream slot, answer into a full slot");
+    end
+
     end_run("stream");
   endtask
 
@@ -2619,117 +2644,202 @@ module cluster_hub_tb;
   endtask
 
   // ==========================================================================
-  // Test: words of an ended write and a later write with the same tag
+  // Test: words of ended writes and later writes with the same tags
   // ==========================================================================
 
-  // A write from core 10 to core 27 is ended by mem_rst_n while core 27 is
-  // still pushing its 512 words at one word in 20 cycles. Fifteen reads then
-  // take engine 0's sequence number round, and a second write gets the tag of
-  // the first while core 27 still has its words queued. Memory must receive
-  // only the second write's own words, and every word left of the first
-  // must be discarded and counted.
+  // Four writes from cores 10 to 13 to cores 27 to 30, one on each engine,
+  // are ended by mem_rst_n while the four ports still push their 512 words
+  // at one word in 20 cycles. Fifteen rounds of four reads take every
+  // engine's sequence number round, and four more writes get the tags of the
+  // first ones while the ports still have words queued. The ports then push
+  // the rest at full pace, one port after another in engine order. No second
+  // write may send its STREAM_START before its port has pushed every word of
+  // the ended write, and the later writes' STARTs wait behind it. Memory must
+  // receive only the second writes' own words, and every word left of the
+  // first ones must be discarded and counted.
+  int stale_ports [ENGINES] = '{27, 28, 29, 30};
+  int stale_tags [ENGINES];
+  bit stale_start_seen [ENGINES];
+
+  // A START that reaches its port queues its words behind those still owed
+  function automatic void check_stale_starts(int second_words);
+    for (int e = 0; e < ENGINES; e++) begin
+      int port;
+      port = stale_ports[e];
+      if (stale_start_seen[e] || stale_tags[e] < 0 || !reference.transfers.exists(stale_tags[e]) ||
+          !reference.transfers[stale_tags[e]].start_seen[port])
+        continue;
+      stale_start_seen[e] = 1;
+      if (cores[port].service_queue.size() > second_words)
+        report_error($sformatf("stale words: STREAM_START of tag %0h reached core %0d with %0d words of the ended write still to push",
+                               stale_tags[e], port, cores[port].service_queue.size() - second_words));
+    end
+  endfunction
+
   task automatic test_stream_stale_words();
-    int requester;
-    int port;
+    int requesters [ENGINES];
+    int first_serial [ENGINES];
+    int pushed_before [ENGINES];
     int from;
     int status;
-    int pushed_before;
-    int leftover;
-    int first_tag;
-    int first_serial;
+    int stray;
+    int waited;
     bit found;
     longint accepted_at;
+    longint push_base;
     longint beats_before;
     accept_record_t answer;
-    requester = 10;
-    port = 27;
+    requesters = '{10, 11, 12, 13};
 
-    // first write, 32 blocks of 4 beats, 512 words from core 27
-    cores[port].write_push_interval = 20;
-    from = reference.accept_log.size();
-    send_descriptor(requester, 64'h0200_0000, PATTERN_SINGLE, 1, 32, 4, 64'h80, 16'h0000, port);
-    wait_answer("stale words, first write", requester, from, 400, found, answer);
-    if (!found)
-      return;
-    if (!answer.accepted || answer.tag != 0) begin
-      report_error($sformatf("stale words: the first write was answered %0d with tag %0h, not accepted with tag 0",
-                             answer.accepted, answer.tag));
-      return;
+    // first writes, 32 blocks of 4 beats, 512 words from each port, the
+    // e-th on engine e
+    for (int e = 0; e < ENGINES; e++) begin
+      cores[stale_ports[e]].write_push_interval = 20;
+      from = reference.accept_log.size();
+      send_descriptor(requesters[e], 64'h0200_0000 + 64'h1_0000 * e, PATTERN_SINGLE, 1, 32, 4, 64'h80,
+                      16'h0000, stale_ports[e]);
+      wait_answer("stale words, first write", requesters[e], from, 400, found, answer);
+      if (!found)
+        return;
+      if (!answer.accepted || answer.tag != 16 * e) begin
+        report_error($sformatf("stale words: first write %0d was answered %0d with tag %0h, not accepted with tag %0h",
+                               e, answer.accepted, answer.tag, 16 * e));
+        return;
+      end
+      first_serial[e] = reference.transfers[answer.tag].serial;
+      accepted_at = answer.cycle;
     end
-    first_tag = answer.tag;
-    accepted_at = answer.cycle;
-    first_serial = reference.transfers[first_tag].serial;
 
-    // Reset 200 cycles after the answer, 10 cycles after a push, so that the
-    // gather has taken every word pushed before it.
-    while (cycle < accepted_at + 200 || cores[port].service_queue.size() == 0 ||
-           cores[port].service_queue[0].not_before != cycle + 10)
+    // The ports push in the same cycles from here on
+    waited = 0;
+    foreach (stale_ports[e])
+      while (reference.transfers.exists(16 * e) && !reference.transfers[16 * e].start_seen[stale_ports[e]] &&
+             waited < 400) begin
+        tick();
+        waited++;
+      end
+    push_base = cycle + 20;
+    foreach (stale_ports[e])
+      foreach (cores[stale_ports[e]].service_queue[i])
+        cores[stale_ports[e]].service_queue[i].not_before = push_base + 20 * i;
+
+    // Reset 200 cycles after the last answer, 10 cycles after a push, so that
+    // the gather has taken every word pushed before it.
+    while (cycle < accepted_at + 200 || cores[stale_ports[0]].service_queue.size() == 0 ||
+           cores[stale_ports[0]].service_queue[0].not_before != cycle + 10)
       tick();
-    pushed_before = 512 - cores[port].service_queue.size();
-    $display("stale words: core %0d had pushed %0d of 512 words at the memory reset", port, pushed_before);
+    foreach (stale_ports[e]) begin
+      pushed_before[e] = 512 - cores[stale_ports[e]].service_queue.size();
+      $display("stale words: core %0d had pushed %0d of 512 words at the memory reset", stale_ports[e],
+               pushed_before[e]);
+    end
     memory_reset_pulse(0.3, 3);
-    wait_done("stale words, first write", first_tag, 1000, status);
-    if (status != DONE_RESET_ABORT) begin
-      report_error($sformatf("stale words: the first write ended with status %0d, not 2", status));
-      return;
+    for (int e = 0; e < ENGINES; e++) begin
+      wait_done("stale words, first write", 16 * e, 1000, status);
+      if (status != DONE_RESET_ABORT) begin
+        report_error($sformatf("stale words: first write %0d ended with status %0d, not 2", e, status));
+        return;
+      end
     end
     wait_reset_status(2'b10, 2000, "stale words");
     reference.memory_side_down = 0;
 
-    // fifteen reads on engine 0, tags 1 to 15
-    for (int i = 1; i <= 15; i++) begin
-      int reader;
-      reader = (3 + 7 * i) % CORES;
-      from = reference.accept_log.size();
-      run_transfer($sformatf("stale words, read %0d", i), reader, 64'h0300_0000 + 64'h100 * i, PATTERN_SINGLE,
-                   0, 1, 1, 64'h20, 16'h0100, (reader + 8) % CORES);
-      wait_answer("stale words, reads", reader, from, 0, found, answer);
-      if (found && (!answer.accepted || answer.tag != i))
-        report_error($sformatf("stale words: read %0d was answered %0d with tag %0h, expected tag %0h",
-                               i, answer.accepted, answer.tag, i));
+    // Fifteen rounds of four reads, the e-th of each on engine e, take the
+    // sequence numbers from 1 to 15. Each read outlasts the decode of the
+    // next ones.
+    for (int round = 1; round <= 15; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        int reader;
+        reader = 32 + 8 * e + round % 8;
+        from = reference.accept_log.size();
+        send_descriptor(reader, 64'h0300_0000 + 64'h1000 * (4 * round + e), PATTERN_SINGLE, 0, 1, 4, 64'h80,
+                        16'h0100, reader);
+        wait_answer("stale words, reads", reader, from, 400, found, answer);
+        if (found && (!answer.accepted || answer.tag != 16 * e + round))
+          report_error($sformatf("stale words: read %0d of round %0d was answered %0d with tag %0h, expected tag %0h",
+                                 e, round, answer.accepted, answer.tag, 16 * e + round));
+      end
+      waited = 0;
+      while (reference.active_transfers() > 0 && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (waited >= 2000)
+        report_error($sformatf("stale words: the reads of round %0d did not end within 2000 cycles", round));
+      reference.check_reads_delivered($sformatf("stale words, round %0d", round));
     end
 
-    // second write, 2 blocks of 2 beats, with the first write's tag
-    leftover = cores[port].service_queue.size();
-    $display("stale words: %0d words of the first write still queued at core %0d", leftover, port);
-    if (leftover == 0)
-      report_error("stale words: core 27 pushed every word before the second write");
+    // second writes, 2 blocks of 2 beats, with the first writes' tags
+    foreach (stale_ports[e]) begin
+      $display("stale words: %0d words of the first write still queued at core %0d",
+               cores[stale_ports[e]].service_queue.size(), stale_ports[e]);
+      if (cores[stale_ports[e]].service_queue.size() == 0)
+        report_error($sformatf("stale words: core %0d pushed every word before the second write", stale_ports[e]));
+    end
     beats_before = u_memory.beats_written;
-    from = reference.accept_log.size();
-    send_descriptor(requester, 64'h0210_0000, PATTERN_SINGLE, 1, 2, 2, 64'h40, 16'h0000, port);
-    wait_answer("stale words, second write", requester, from, 400, found, answer);
-    if (!found)
-      return;
-    if (!answer.accepted || answer.tag != first_tag)
-      report_error($sformatf("stale words: the second write was answered %0d with tag %0h, not accepted with tag %0h",
-                             answer.accepted, answer.tag, first_tag));
+    for (int e = 0; e < ENGINES; e++) begin
+      stale_tags[e] = -1;
+      stale_start_seen[e] = 0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      from = reference.accept_log.size();
+      send_descriptor(requesters[e], 64'h0210_0000 + 64'h1000 * e, PATTERN_SINGLE, 1, 2, 2, 64'h40, 16'h0000,
+                      stale_ports[e]);
+      wait_answer("stale words, second write", requesters[e], from, 400, found, answer);
+      if (!found)
+        return;
+      if (!answer.accepted || answer.tag != 16 * e)
+        report_error($sformatf("stale words: second write %0d was answered %0d with tag %0h, not accepted with tag %0h",
+                               e, answer.accepted, answer.tag, 16 * e));
+      if (answer.accepted)
+        stale_tags[e] = answer.tag;
+      check_stale_starts(16);
+    end
 
-    // The rest of the first write's words then follow without a pause, so
-    // that the run stays short. They stay ahead of the second write's words.
-    cores[port].write_push_interval = 0;
-    foreach (cores[port].service_queue[i])
-      cores[port].service_queue[i].not_before = 0;
-    if (answer.accepted) begin
-      wait_done("stale words, second write", answer.tag, 4000, status);
+    // The rest of each port's words follow without a pause, port after port
+    foreach (stale_ports[e]) begin
+      int port;
+      port = stale_ports[e];
+      cores[port].write_push_interval = 0;
+      foreach (cores[port].service_queue[i])
+        cores[port].service_queue[i].not_before = 0;
+      waited = 0;
+      while (stale_tags[e] >= 0 && !stale_start_seen[e] && reference.transfers.exists(stale_tags[e]) &&
+             waited < 4000) begin
+        tick();
+        waited++;
+        check_stale_starts(16);
+      end
+      if (stale_tags[e] >= 0 && !stale_start_seen[e])
+        report_error($sformatf("stale words: no STREAM_START of tag %0h at core %0d within 4000 cycles",
+                               stale_tags[e], port));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (stale_tags[e] < 0)
+        continue;
+      wait_done("stale words, second write", stale_tags[e], 4000, status);
       if (status != DONE_OK)
-        report_error($sformatf("stale words: the second write ended with status %0d, not 0", status));
+        report_error($sformatf("stale words: second write %0d ended with status %0d, not 0", e, status));
+      for (int word = 0; word < 16; word++) begin
+        logic [63:0] stored;
+        stored = memory_read_word(64'h0210_0000 + 64'h1000 * e + 64'(8 * word));
+        for (int old_word = 0; old_word < 512; old_word++)
+          if (stored === mix64({16'hC0DE, 16'(first_serial[e]), 8'(stale_ports[e]), 24'(old_word)}))
+            report_error($sformatf("stale words: word %0d of second write %0d holds word %0d of the ended write",
+                                   word, e, old_word));
+      end
     end
-    for (int word = 0; word < 16; word++) begin
-      logic [63:0] stored;
-      stored = memory_read_word(64'h0210_0000 + 64'(8 * word));
-      for (int old_word = 0; old_word < 512; old_word++)
-        if (stored === mix64({16'hC0DE, 16'(first_serial), 8'(port), 24'(old_word)}))
-          report_error($sformatf("stale words: word %0d of the second write holds word %0d of the ended write",
-                                 word, old_word));
-    end
-    if (u_memory.beats_written - beats_before != 4)
-      report_error($sformatf("stale words: memory took %0d write beats for the second write of 4",
-                             u_memory.beats_written - beats_before));
+    if (u_memory.beats_written - beats_before != 4 * ENGINES)
+      report_error($sformatf("stale words: memory took %0d write beats for the second writes of %0d",
+                             u_memory.beats_written - beats_before, 4 * ENGINES));
 
-    // every word of the first write that the gather did not take is discarded
+    // every word of the first writes that the gather did not take is discarded
     wait_pushes_done(4000);
     tick(400);
-    reference.stray_words_pushed(512 - pushed_before);
+    stray = 0;
+    foreach (pushed_before[e])
+      stray += 512 - pushed_before[e];
+    reference.stray_words_pushed(stray);
     end_run("stream stale words");
   endtask
 
