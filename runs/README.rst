@@ -87,6 +87,14 @@ m2-1               none      ECO stage        -6.5       -76.9         +7.3    9
 flow-6692e35       6692e35   GDS              +4.7       0.0           +7.3    957         0      58,425      313,607 with 11,194      signoff-verdict
                                                                                                               taps, 44 macros and
                                                                                                               1,277,067 fill cells
+flow-63c2be3       63c2be3   GDS              +5.0       0.0           +2.0    1,570       89     not read    not read                 stream-repairs
+flow-e36d5a8       e36d5a8   GDS              +5.0       0.0           +7.2    1,397       0      not read    not read                 stream-repairs
+layout-vE          737ae79   GDS              not read   not read      --      2,190       0      not read    not read                 stream-repairs
+flow-42c1ebf       42c1ebf   GDS              +0.7       0.0           +0.4    2,161       0      59,238      318,904 with 11,194      stream-repairs
+                                                                                                              taps, 44 macros and
+                                                                                                              1,248,052 fill cells
+short-42c1ebf      42c1ebf   global route     -- (route  --            --      5,465       --     not read    not read                 stream-repairs
+                             (route refused)  refused)
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -127,6 +135,13 @@ not committed) are trials of the scan_en repair; their overflow is after
 the repair on the global routes. short-e3d1cd8 is ``make final REVISION=short``
 on commit e3d1cd8 from the same netlist, the first run of the short
 revision at full size.
+flow-63c2be3, flow-e36d5a8 and flow-42c1ebf are ``make final`` from
+synthesis on their commits, with the stream unit's repairs; flow-63c2be3
+sized its outline from the netlist, and the other two keep the former
+outline. layout-vE is ``make final`` at 4 threads on the grid of commit
+737ae79 with the netlist before the repairs, made to judge the grid; its
+overflow is after the clock trees. short-42c1ebf is ``make final
+REVISION=short`` at 4 threads on commit 42c1ebf.
 
 Verification runs
 =================
@@ -288,6 +303,59 @@ util-final-6692e35     ad1b4f9   make check-utilization UTILIZATION_STAGE=final 
                                  layout 15.0%, check-clock on final.def as at the clock
                                  stage (insertion delay 539.0 and 409.7 ps, skew 40.2 and
                                  47.2 ps), check-floorplan and four-state pass
+bench-63c2be3          63c2be3   signoff run --only bench,coverage after the three stream
+                                 repairs and their bench runs: bench 15 of 15 items (163 s),
+                                 coverage 3 of 3
+ir-base                2e76a1f   signoff run --only ir (-j 4) on the layout of flow-6692e35
+                                 with the specification's macro powers, 57 min: VDD 8.70%
+                                 (60.9 mV) at g_bus[13]'s upper queue macro, VSS 4.63%
+ir-vE                  737ae79   signoff run --only ir (-j 4) on layout-vE, 52 min: VDD
+                                 2.32% (16.2 mV), VSS 1.93% (13.5 mV); the only failing
+                                 item asks that the pending row cluster_hub:ir be removed
+sdc-retry              2e76a1f   signoff run --only sdc (-j 2) on the layout of
+                                 flow-6692e35, from 16:11: six timing sessions, then the
+                                 func audit session from 17:28 to its 60-minute time-out
+                                 at 18:28; stopped in the shift audit session to free
+                                 memory, no verdict
+checks-42c1ebf         42c1ebf   the project's checks on the final layout of flow-42c1ebf:
+                                 check-route and check-slack pass, equivalence-routed
+                                 EQUIVALENT (57 s), scan-shift of final.v: 80 chains pass,
+                                 check-slvt 19.8%, check-utilization on the final layout
+                                 61.5% (MISS; 55.9% after placement, PASS), check-clock
+                                 (696 s) misses insertion delay, derated skew and
+                                 clock-gate slew, check-floorplan, four-state and
+                                 compare-pins of the two floorplans pass
+bench-42c1ebf          42c1ebf   signoff run --only lock,design,bench,coverage,mutants:
+                                 all pass; new mutant survivors 4 and 99 in the stream
+                                 unit, besides 23 and 96
+mutants-0ce385c        0ce385c   signoff run --only bench,coverage and --only mutants with
+                                 the tests for survivors 4 and 99: both pass, 29 of 30 and
+                                 19 of 20 caught (672 s), survivors 23 and 96 only; the
+                                 eleven runs take 15.9 s
+drc-42c1ebf            42c1ebf   signoff run --only drc (-j 3) on the layout of
+                                 flow-42c1ebf, 2,679 s: 3 of 3 items pass, no marker of a
+                                 judged rule on its 206 windows
+slackir-42c1ebf        42c1ebf   signoff run --only slack,ir (-j 3) on the layout of
+                                 flow-42c1ebf: slack 42 of 42 items pass (5,491 s), setup
+                                 +5.2 ps at func SS and hold +1.1 ps at FF at worst;
+                                 ir passes both rails, VDD 2.15% (15.1 mV at
+                                 macro_clock_buffer_62), VSS 2.12% (14.9 mV), 6,343 s;
+                                 its only failing item asks that the pending row
+                                 cluster_hub:ir be removed, which is done
+rest-42c1ebf           42c1ebf   signoff run --only gatesim,size,equiv,rtl,structure,
+                                 crossings,frozen,placement,macros,grid,antenna,power,lvs,
+                                 corners,parasitics,electrical,rebuilt,levels,goals,faults
+                                 (-j 2), from 19:22: size open on its listed row
+                                 (229,750 cells), structure, equiv, grid, rtl, placement,
+                                 crossings and gatesim pass, rebuilt, frozen and antenna
+                                 N/A; macros, power, lvs, corners, parasitics,
+                                 electrical, levels, goals and faults had not finished
+                                 at 21:15 and ended with the session, no verdict
+routing-42c1ebf        42c1ebf   signoff run --only routing (-j 2): stopped by the
+                                 out-of-memory killer beside the slack, ir and rest runs
+                                 (its main process at 13.6 GB), no result; run again as
+                                 routing2-42c1ebf from 20:37, not finished at 21:15, and
+                                 ended with the session
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
@@ -318,3 +386,4 @@ Records
 * 2026-12-21-whole-signoff.rst: the layout rebuilt, the whole sign-off at -j 8 and -j 4, the routing check's markers, the V0 markers' cause and two trials on the core port inputs.
 * 2026-12-21-signoff-verdict.rst: the whole sign-off of flow-b6ca859 to its end, routing above M1, and threshold swaps in the ECO stage.
 * 2026-12-22-clock-check.rst: the clock check on the final layout and its extraction, skew by the budget's split, and clock pin slew at TT.
+* 2026-12-22-stream-repairs.rst: the three stream unit faults, their bench runs and repairs, the fixed outline, the strengthened grid and the layout of flow-42c1ebf.

@@ -11,9 +11,8 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the routed and filled layout of run `flow-6692e35` (made
-by `make picture`). The
-placed design of run `flow-028b411` is
+The picture shows the routed and filled layout of run `flow-42c1ebf` (made
+by `make picture`). The placed design of run `flow-028b411` is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
 end, bus queue macros in the middle band, north and south pins in
@@ -31,9 +30,9 @@ each run and a record of each.
 |---|---|---|---|---|
 | Sustained operands per lane and cycle | at least 0.98 | 0.9944 (15.91 operands a cycle on 16 lanes) | met | bench-42c1ebf, `test=workload` |
 | Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | bench-42c1ebf, `test=latency` |
-| Bench runs, all together | at most 40 s | 16.1 s of simulation for all eleven runs | met | tb-cf6cea2 |
+| Bench runs, all together | at most 40 s | 15.9 s for all eleven runs | met | mutants-0ce385c |
 | Line and branch coverage of the RTL | at least 90% | 99.36% of lines, 98.22% of branches | met | bench-42c1ebf |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 96 argued harmless in runs/2026-12-20-mutants.rst | met | bench-37ca052 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 96 argued harmless in runs/2026-12-20-mutants.rst | met | mutants-0ce385c |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
 | Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 230,251 (229,750 by sign-off's count, buffers and ties aside), with 74,359 flip-flops and 2,971 clock gates | missed | flow-42c1ebf, rest-42c1ebf |
@@ -43,7 +42,7 @@ each run and a record of each.
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 48% | met | flow-42c1ebf |
 | Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes (957 with the former grid in flow-6692e35) | open | flow-42c1ebf |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +4.7 ps, TNS 0 after 129 threshold swaps in the ECO stage (-6.5 ps before them); hold +7.3 ps at FF, shift hold +8.2 ps; sign-off's timing: setup +6.8 ps, hold +6.9 ps over both modes and all corners | met | flow-6692e35, slack-6692e35 |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 439 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, slackir-42c1ebf |
 | Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 475.1 ps at SS, 340.4 ps at FF, 385.5 ps at TT | open | flow-42c1ebf |
 | Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 42.4 ps at SS, 40.6 ps at FF, 38.6 ps at TT | met | flow-42c1ebf |
 | Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 91.3 ps at SS, 68.7 ps at FF, 74.6 ps at TT | open | flow-42c1ebf |
@@ -56,27 +55,30 @@ each run and a record of each.
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-42c1ebf |
 | Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the floorplans of both revisions; fails on a moved west pin and a moved south pin as it must | met on the floorplans | flow-42c1ebf, short-42c1ebf |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
-| Static IR drop per rail | at most 3% | VDD 7.91% (55.4 mV) at the bus queue macros, VSS 4.40% | open | whole-b36a6ea (flow-b6ca859's grid, which flow-6692e35 keeps) |
-| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; whole sign-off on flow-b6ca859: SIGNOFF FAIL with 21 checks passed (lock, design, size, structure, bench, coverage, equivalence, placement, RTL, LVS, gate simulation, crossings, power, grid, mutants, electrical, parasitics, corners, macros, routing, goals), IR drop failed, SDC, constrained, exceptions and clocks stopped at sign-off's own time-out (listed as tool:), DRC and slack open; on flow-6692e35 sign-off's DRC and slack pass (only the pending rows to remove failed) | open | whole-b36a6ea, drc-6692e35, slack-6692e35 |
+| Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers (8.70% and 4.63% on the former grid, ir-base) | met | slackir-42c1ebf |
+| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no whole sign-off on flow-42c1ebf; in parts on it, DRC, slack, IR, lock, design, bench, coverage, mutants, structure, equivalence, grid, RTL, placement, crossings and gate simulation pass, size is open (listed); macros, power, LVS, corners, parasitics, electrical, levels, goals, faults and routing not finished when the session ended; SDC, constrained, exceptions and clocks not run (their audit session times out, listed as tool:); the last whole run, on flow-b6ca859, ended SIGNOFF FAIL with 21 checks passed | open | drc-42c1ebf, slackir-42c1ebf, bench-42c1ebf, rest-42c1ebf, whole-b36a6ea |
 
 ## What is closed and what is open
 
 Closed: the whole RTL at full size (64 core ports, 16 buses, 1,024 sync
 objects, 4 engines, 256-bit AXI, all 44 macros behind wrappers), the
 specification, interface and review table, the two Murphi models, the
-reference model and the self-checking bench with all eight runs passing,
-coverage, the four-state simulation from X through both resets, the scan
-shift through every chain of the final netlist, the size decision
-(LANES = 1), constraints for both modes, synthesis with equivalence, and
-placement within the placed timing goal, with the middle cut inside its
-budget (runs/2026-12-20-placement-timing.rst). The routed layout of
-`flow-6692e35` reaches a merged GDS with no violation left by detailed
-routing, setup and hold met on the extracted wires, port registers within
-30 ps of the mean clock arrival, the scan_en tree within the slew limit by
-the flow's timing, and its netlist proved equal to the RTL; sign-off's DRC and
-timing checks pass on it (runs/2026-12-21-signoff-verdict.rst). Detailed routing draws no wire
-on M1 and reaches the cells' pins through V1, and the ECO stage repairs
-the last setup misses by threshold swaps, which need no new wire.
+reference model and the self-checking bench with all eleven runs passing,
+coverage, the mutant check, the four-state simulation from X through both
+resets, the scan shift through every chain of the final netlist, constraints
+for both modes, synthesis with equivalence, and placement within the placed
+timing goal, with the middle cut inside its budget
+(runs/2026-12-20-placement-timing.rst). The routed layout of `flow-42c1ebf`
+reaches a merged GDS with no violation left by detailed routing, setup and
+hold met on the extracted wires, port registers within 30 ps of the mean
+clock arrival, and its netlist proved equal to the RTL. Sign-off's DRC,
+timing and IR checks pass on it, the IR drop with the specification's macro
+powers (runs/2026-12-22-stream-repairs.rst). Detailed routing draws no wire
+on M1 and reaches the cells' pins through V1, and the ECO stage repairs the
+last setup misses by threshold swaps, which need no new wire. The three
+stream unit faults of a memory reset during decode, stale write words with a
+reused tag and the delivery rate are repaired, each with a bench run that
+failed before its repair.
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -84,49 +86,54 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* The whole sign-off has reached its first verdict, SIGNOFF FAIL, on the
-  layout of `flow-b6ca859` (whole-b36a6ea, 4 hours 56 minutes at -j 4,
-  runs/signoff.csv written; runs/2026-12-21-signoff-verdict.rst). 21
-  checks pass. DRC (6 markers of V0.M1.AUX.3) and slack (func setup -1.8
-  ps at SS) were open on that layout; the layout that main now builds,
-  `flow-6692e35`, passes both checks in sign-off's own runs (drc-6692e35,
-  slack-6692e35) but has had no whole run yet.
-* Static IR drop fails: VDD drops 7.91% at the supply pins of the bus
-  queue macros in the middle band and up to 5.7% in the logic, VSS 4.40%
-  beside the same macros, against 3%. The grid is to be strengthened.
+* No whole sign-off has run on `flow-42c1ebf`; a whole run takes about 5
+  hours at -j 4. Sign-off ran on it in parts (runs drc-42c1ebf,
+  slackir-42c1ebf, bench-42c1ebf, rest-42c1ebf): every check that finished
+  passes except size, which is listed, and macros, power, LVS, corners,
+  parasitics, electrical, levels, goals, faults and routing had not
+  finished when the session ended. The last whole run, on
+  `flow-b6ca859` (whole-b36a6ea), ended SIGNOFF FAIL with 21 checks passed
+  (runs/2026-12-21-signoff-verdict.rst).
 * sdc, constrained, exceptions and clocks end in an error: their shared
-  audit session, one a mode, runs to sign-off's own time-out of 60
-  minutes, having done about 1,630 of the design's 10,853 ports, so it
-  would need about 6.7 hours a mode. They are listed as faults of the
-  sign-off command (pending rows whose reason starts with 'tool:');
-  sign-off's early mode on the placed design (`make early`, in CI) passes
-  sdc, constrained and exceptions, and the project's clock check
-  (`make check-clock`) stands in for clocks.
+  audit session, one a mode, runs to sign-off's time-out of 60 minutes at
+  the run's patience of 3, having done about 1,630 of the design's 10,853
+  ports, so it would need about 6.7 hours a mode, which no session holds.
+  They are listed with reasons that start with 'tool:'; sign-off's early
+  mode on the placed design (`make early`, in CI) passes sdc, constrained
+  and exceptions, and the project's clock check (`make check-clock`)
+  stands in for clocks.
 * On the extracted wires of the final layout, the core_clk tree reaches
-  its latest sink 451.4 ps after the pin at SS, against 380 ps. The trunk
-  of the plan is not built, since no trunk trial was shorter than the tree
-  builder's own tree.
-* The core_clk skew misses at SS, 46.0 ps between arrivals midway between
-  early and late against the 45 ps of tree and clock-gate spread. With the
-  5% derates it misses at every corner (86.2 ps at SS against 60 ps),
-  because the worst pair parts at a third-level buffer, whose own spread
-  of early and late (20.9 ps at SS) is the only credit, so the derates on
-  the rest of both paths take more than the 15 ps that the specification
-  allows for on-chip variation.
-* At TT the clock pins of 7 of the 2,799 clock gates of core_clk see more
-  than 60 ps of slew, at most 65.4 ps (`g_port[46].u_core_port.u_sync_gate`).
-  Registers and macros see at most 42.7 ps.
-* The global route overflows by 957 gcell edges when detailed routing
+  its latest sink 475.1 ps after the pin at SS and 385.5 ps at TT, against
+  380 ps. The trunk of the plan is not built, since no trunk trial was
+  shorter than the tree builder's own tree.
+* The core_clk skew with the 5% derates misses at every corner (91.3 ps at
+  SS against 60 ps), because the worst pair parts at a third-level buffer,
+  whose own spread of early and late (21.5 ps at SS) is the only credit, so
+  the derates on the rest of both paths take more than the 15 ps that the
+  specification allows for on-chip variation. Midway between early and
+  late the skew is within its 45 ps.
+* At TT the clock pins of 16 of the 2,799 clock gates of core_clk see more
+  than 60 ps of slew, at most 92.4 ps (`u_stream_unit.g_group[6]`).
+  Registers and macros see at most 44.3 ps.
+* The global route overflows by 2,161 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
-  violation. The ECO stage changes no wire on the routed database, since
-  every change of wires tried there made the route worse; the timing
-  repairs that change wires run on the global routes instead.
+  violation; the grid that holds the IR drop takes M4 and M6 tracks for
+  its stacks (957 edges with the former grid). The ECO stage changes no
+  wire on the routed database, since every change of wires tried there made
+  the route worse; the timing repairs that change wires run on the global
+  routes instead.
+* The final layout fills 61.5% of the core without fill cells, over the
+  utilization check's window of 56%, which is drawn around the starting
+  52% (55.9% after placement).
 * The size target is missed: the design is about 3.6 times the required
-  88,000 placed cells (313,607 cells after routing in `flow-6692e35`, 30,762
-  of them hold cells after the clock trees and 10,658 port buffers), and
-  sign-off's size check fails at 227,735 synthesized cells against its bar
-  of 132,000. The buffers that the specification requires at 64 ports hold
-  46,720 flip-flops in the ports alone (runs/2026-12-20-size-decision.rst).
+  88,000 placed cells (318,904 cells after routing in `flow-42c1ebf`,
+  41,460 of them hold cells), and sign-off's size check fails at 229,750
+  synthesized cells against its bar of 132,000. The buffers that the
+  specification requires at 64 ports hold 46,720 flip-flops in the ports
+  alone (runs/2026-12-20-size-decision.rst).
+* The short revision has no routed layout: with the stream unit's repairs
+  and the strengthened grid its global route overflows by 5,465 gcell
+  edges, over the route stage's limit of 3,000 (short-42c1ebf).
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
@@ -134,21 +141,21 @@ generator did not build the plan's direct via stacks. The stacks from M5 to
 M8 are held to six rows of cuts, so that their M6 pads stay within M6's
 width limit. Ladders and M9 straps stand 10.8 um apart for each net, M8
 straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl).
-Sign-off's IR check reads VDD 2.32% and VSS 1.93% on this grid, against 3%
-(run ir-vE; 8.70% and 4.63% on the former grid in run ir-base). The grid
-takes more of M4 and M6 from the router than the former one: the global
-route after the clock trees ends with 2,190 gcell edges of overflow against
-957, although detailed routing still leaves no violation.
+Sign-off's IR check reads VDD 2.15% and VSS 2.12% on the layout of
+flow-42c1ebf, against 3% (run slackir-42c1ebf; 8.70% and 4.63% on the former
+grid in run ir-base). The grid takes more of M4 and M6 from the router than
+the former one: the global route ends with 2,161 gcell edges of overflow
+against 957, although detailed routing still leaves no violation.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
 runs/2026-12-20-mutants.rst. The block is one flat level, so flat timing
 across levels is the level's own timing. Figures that rest on the macros'
-typical-only views are estimates. The `short` revision's first run at full
-size (`short-e3d1cd8`) left 14 violations after detailed routing, 10 of
-them shorts, on 2,198 gcell edges of overflow, so it has no routed layout
-yet. Its part of `make signoff` has therefore not run, and its pins have
-been compared with those of revision full on the floorplans only.
+typical-only views are estimates. The `short` revision has no routed
+layout (`short-42c1ebf` stopped before detailed routing on 5,465 gcell edges
+of overflow, and `short-e3d1cd8` on the former grid left 14 violations), so
+its part of `make signoff` has not run, and its pins have been compared with
+those of revision full on the floorplans only.
 
 ## Building
 
@@ -158,7 +165,7 @@ its inputs change.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator, Yosys and the synthesis tool's lint at LANES = 1 and 2 |
-| `make bench` | sign-off's lock, design, bench, coverage and mutant checks (the eight testbench runs) |
+| `make bench` | sign-off's lock, design, bench, coverage and mutant checks (the eleven testbench runs) |
 | `make four-state`, `make test-four-state` | a four-state simulation from X through both resets, and its failing cases |
 | `make synth` | synthesis to `build/synth/cluster_hub.v` |
 | `make placement` | floorplan, macros, pins, power grid, scan, placement, reset tree and setup repair |
