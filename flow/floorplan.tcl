@@ -28,16 +28,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set derived_width  [expr {round(sqrt($core_area * $aspect_ratio) / $width_step) * $width_step}]
-set row_pair       [expr {2 * $row_height}]
-set derived_height [expr {round($core_area / $derived_width / $row_pair) * $row_pair}]
-puts [format "Floorplan: %.0f%% utilization gives a core of %.3f x %.3f um, and the fixed outline %.3f x %.3f um gives %.1f%%" \
-  [expr {100.0 * $utilization}] $derived_width $derived_height $core_width_fixed $full_height_fixed \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width_fixed * $full_height_fixed)}]]
-
 set core_width  $core_width_fixed
 set full_height $full_height_fixed
+puts [format "Floorplan: the netlist fills %.1f%% of the fixed core, for %.0f%% planned" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $full_height)}] [expr {100.0 * $utilization}]]
 set height_cut  [expr {round($short_height_cut * $full_height / $height_grid) * $height_grid}]
 
 # Revision short gives up the south of the die and keeps the cluster frame,

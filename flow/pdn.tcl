@@ -24,11 +24,9 @@ set_voltage_domain -power VDD -ground VSS
 # The budget is 3% of 0.70 V, 21 mV. The macros draw most of the current:
 # of the workload's 464 mW, their timing views give 330 mW (8.0 mW for each
 # queue macro, from its two clocks), and the drop analysis adds the macro
-# powers of the specification on top. Ladders and M9 straps stand 10.8 um
-# apart for each net, and M8 straps 5.4 um. At 21.6 um a ladder that fell on
-# a macro left the rows beside it fed from one end, up to 21 um away, and
-# those rows dropped most in the logic. The M9 straps keep the M8 path from
-# a macro to a supply pin short.
+# powers of the specification on top. Ladders every 10.8 um for each net
+# keep the rows beside a macro fed from both sides, and the M9 straps above
+# them keep the M8 path from a macro to a supply pin short.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -59,8 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # at the middle of the macro, so the cuts next to that point set its drop.
 # Straps of 0.312 um give each stripe 5 cuts to a strap and each stack 24
 # cuts a layer, and the M8 straps cross every macro at least three times per
-# net. Straps of 0.12 um (2 and 6 cuts) under a single M8 strap of each net
-# left the upper queue macros 61 mV down.
+# net.
 define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -spacing [expr {$macro_strap_pitch / 2 - $macro_strap_width}] -offset 0.300

@@ -56,7 +56,6 @@ set site_width       0.054
 set utilization      0.52
 set aspect_ratio     3.0
 set core_margin      1.080
-set width_step       0.432
 set short_height_cut 0.07
 
 # The core keeps the outline of the first full-size layout, so that the die,
