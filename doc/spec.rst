@@ -1071,17 +1071,14 @@ builder still balances every branch.
 13.1 Revision full
 ------------------
 
-The core is a rectangle of about 3:1, sized so that cells and macros fill
-52% of it at the floorplan stage. Scan flops dominate the area. The first
-estimate was a core of about 410 x 137 um at LANES = 1 and 450 x 150 um at
-LANES = 2. The floorplan script computes the core from the netlist's cell
-area, with scan flops, and the macro area, at 52% and about 3:1. For the
-netlist of place-release it gave a core of 524.4 x 175.0 um (section
-16.1). The core is now fixed at 537.408 x 179.280 um, the outline that the
-netlist of the first full-size layouts gave, so that the die, its pins and
-the macros stay in place when the netlist changes. The netlist with the
-stream unit's repairs fills it to 52.4% at the floorplan stage and 55.8%
-after placement (flow-e36d5a8).
+The core is a rectangle of 537.408 x 179.280 um, about 3:1, in which cells
+and macros fill about 52% at the floorplan stage. Scan flops dominate the
+area. The first estimate was a core of about 410 x 137 um at LANES = 1 and
+450 x 150 um at LANES = 2. The outline is the one that the netlist of the
+first full-size layouts gave at 52%, and it is fixed, so that the die, its
+pins and the macros stay in place when the netlist changes. The floorplan
+script prints the utilization that the netlist gives in it, 52.4% in
+flow-42c1ebf (section 16.1).
 
 The block is read as eight column slices, each under its core column, west
 to east. The bands are listed from north to south.
@@ -1170,21 +1167,21 @@ skew with derates against the whole budget, as the late arrival of one sink
 less the early arrival of another, less the spread of early and late at
 the node where their paths part. Clock pin slew is held to 60 ps at TT.
 TT reads the SS extraction, since the kit has one set of extraction rules.
-In run flow-6692e35 the check gives the figures below.
+In run flow-42c1ebf the check gives the figures below.
 
 ==========================================  ========  ========  ========  ==========
 Figure                                      SS        FF        TT        Limit
 ==========================================  ========  ========  ========  ==========
-Insertion delay, latest sink                451.4 ps  319.4 ps  363.3 ps  380 ps
-Skew, midway arrivals                       46.0 ps   36.0 ps   38.0 ps   45 ps
-Skew with derates                           86.2 ps   64.7 ps   71.0 ps   60 ps
-Port registers from the mean                20.3 ps   13.3 ps   14.4 ps   30 ps
-Clock pin slew, registers and macros        65.6 ps   40.2 ps   42.7 ps   60 ps at TT
-Clock pin slew, clock gates                 75.6 ps   62.5 ps   65.4 ps   60 ps at TT
+Insertion delay, latest sink                475.1 ps  340.4 ps  385.5 ps  380 ps
+Skew, midway arrivals                       42.4 ps   40.6 ps   38.6 ps   45 ps
+Skew with derates                           91.3 ps   68.7 ps   74.6 ps   60 ps
+Port registers from the mean                19.1 ps   14.4 ps   14.3 ps   30 ps
+Clock pin slew, registers and macros        68.9 ps   40.4 ps   44.3 ps   60 ps at TT
+Clock pin slew, clock gates                 99.8 ps   91.2 ps   92.4 ps   60 ps at TT
 ==========================================  ========  ========  ========  ==========
 
-The insertion delay at SS, the skew with derates at every corner, the
-midway skew at SS and the slew at the clock gates at TT are open items.
+The insertion delay at SS and TT, the skew with derates at every corner and
+the slew at the clock gates at TT are open items.
 The worst pair with derates parts at a third-level buffer, so the derates
 on the rest of both paths take more than the 15 ps of on-chip variation.
 
@@ -1251,14 +1248,12 @@ Total                                                 1.5 mV
 ====================================================  ==============
 
 The macros draw most of the current. Of the workload's 464 mW their timing
-views give 330 mW, and the analysis adds the macro powers above to that. With
-ladders and M9 straps every 21.6 um, M8 straps every 10.8 um and macro
-straps of 0.12 um, sign-off's analysis read 8.70% on VDD at a bus queue
-macro and 4.63% on VSS (ir-base), since a ladder that fell on a macro left
-the rows beside it fed from one end and an upper queue macro lay under a
-single M8 strap of each net. The grid above reads 2.32% on VDD and 1.93% on
-VSS on the earlier netlist (ir-vE). The ladders take about 6% of the M5
-tracks, and their stacks add to the overflow of M4 and M6.
+views give 330 mW, and the analysis adds the macro powers above to that.
+Ladders every 10.8 um keep the rows beside a macro fed from both sides, and
+three M8 straps of each net over every macro share its current among their
+stacks. Sign-off's analysis reads 2.15% on VDD and 2.12% on VSS in
+flow-42c1ebf (slackir-42c1ebf). The ladders take about 6% of the M5 tracks,
+and their stacks add to the overflow of M4 and M6.
 
 16 Budgets
 ==========
@@ -1331,7 +1326,7 @@ against 289,578 to 294,571 synthesized cells at LANES = 2 in synth-complete-1
 and synth-complete-2. The placed count adds the cells of placement to the
 netlist, 24% in place-release: 10,828 tap cells, the scan muxes and the
 repair buffers. The clock trees and hold repair (finding R11) come on top,
-with 30,762 hold cells after the clock stage of flow-6692e35 and 313,607
+with 32,287 hold cells after the clock stage of flow-42c1ebf and 318,904
 cells in its routed netlist.
 
 The area is compared below. The first estimate counted about 52,000 flops at
@@ -1351,10 +1346,9 @@ Core at about 3:1                     410 x 137   450 x 150   524.4 x 175.0
 Utilization after placement                                   55.6%
 ====================================  ==========  ==========  ================
 
-The core was sized from the netlist by the floorplan script, so it
-followed the measured area (finding R10), and it has kept that outline
-since. The placed utilization of 55.8% in flow-e36d5a8 is within the
-floorplan check's window of 51% to 56%.
+The core follows the measured area (finding R10) at the outline of
+section 13.1. The placed utilization of 55.9% in flow-42c1ebf is within
+the floorplan check's window of 51% to 56%.
 
 16.2 Pins per edge
 ------------------

@@ -41,7 +41,7 @@ each run and a record of each.
 | SLVT share of cells | at most 35% | 19.8% in the final layout | met | flow-42c1ebf |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 48% | met | flow-42c1ebf |
-| Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes (957 with the former grid in flow-6692e35) | open | flow-42c1ebf |
+| Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes | open | flow-42c1ebf |
 | Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 439 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, slackir-42c1ebf |
 | Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 475.1 ps at SS, 340.4 ps at FF, 385.5 ps at TT | open | flow-42c1ebf |
 | Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 42.4 ps at SS, 40.6 ps at FF, 38.6 ps at TT | met | flow-42c1ebf |
@@ -55,7 +55,7 @@ each run and a record of each.
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-42c1ebf |
 | Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the floorplans of both revisions; fails on a moved west pin and a moved south pin as it must | met on the floorplans | flow-42c1ebf, short-42c1ebf |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
-| Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers (8.70% and 4.63% on the former grid, ir-base) | met | slackir-42c1ebf |
+| Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers | met | slackir-42c1ebf |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no whole sign-off on flow-42c1ebf; in parts on it, DRC, slack, IR, lock, design, bench, coverage, mutants, structure, equivalence, grid, RTL, placement, crossings and gate simulation pass, size is open (listed); macros, power, LVS, corners, parasitics, electrical, levels, goals, faults and routing not finished when the session ended; SDC, constrained, exceptions and clocks not run (their audit session times out, listed as tool:); the last whole run, on flow-b6ca859, ended SIGNOFF FAIL with 21 checks passed | open | drc-42c1ebf, slackir-42c1ebf, bench-42c1ebf, rest-42c1ebf, whole-b36a6ea |
 
 ## What is closed and what is open
@@ -118,7 +118,7 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
 * The global route overflows by 2,161 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
   violation; the grid that holds the IR drop takes M4 and M6 tracks for
-  its stacks (957 edges with the former grid). The ECO stage changes no
+  its stacks. The ECO stage changes no
   wire on the routed database, since every change of wires tried there made
   the route worse; the timing repairs that change wires run on the global
   routes instead.
@@ -142,10 +142,9 @@ M8 are held to six rows of cuts, so that their M6 pads stay within M6's
 width limit. Ladders and M9 straps stand 10.8 um apart for each net, M8
 straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl).
 Sign-off's IR check reads VDD 2.15% and VSS 2.12% on the layout of
-flow-42c1ebf, against 3% (run slackir-42c1ebf; 8.70% and 4.63% on the former
-grid in run ir-base). The grid takes more of M4 and M6 from the router than
-the former one: the global route ends with 2,161 gcell edges of overflow
-against 957, although detailed routing still leaves no violation.
+flow-42c1ebf, against 3% (run slackir-42c1ebf). Its stacks take M4 and M6
+tracks from the router, and the global route ends with 2,161 gcell edges of
+overflow, although detailed routing leaves no violation.
 
 Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
@@ -153,7 +152,7 @@ runs/2026-12-20-mutants.rst. The block is one flat level, so flat timing
 across levels is the level's own timing. Figures that rest on the macros'
 typical-only views are estimates. The `short` revision has no routed
 layout (`short-42c1ebf` stopped before detailed routing on 5,465 gcell edges
-of overflow, and `short-e3d1cd8` on the former grid left 14 violations), so
+of overflow), so
 its part of `make signoff` has not run, and its pins have been compared with
 those of revision full on the floorplans only.
 
