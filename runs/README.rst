@@ -141,7 +141,9 @@ sized its outline from the netlist, and the other two keep the former
 outline. layout-vE is ``make final`` at 4 threads on the grid of commit
 737ae79 with the netlist before the repairs, made to judge the grid; its
 overflow is after the clock trees. short-42c1ebf is ``make final
-REVISION=short`` at 4 threads on commit 42c1ebf.
+REVISION=short`` at 4 threads on commit 42c1ebf. Commit 20a468e, after it, changes
+only comments and a printed line of the layout scripts, and its ``make
+floorplan`` writes the same DEF, so flow-42c1ebf is the layout of main.
 
 Verification runs
 =================
