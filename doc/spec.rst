@@ -1113,7 +1113,10 @@ rounded to a multiple of 2.16 um (8 rows and 45 M4 tracks), so that rows keep
 their parity and macros their M4 pin tracks. For the core of place-release
 the cut is 12.96 um. The south edge moves north by the cut, and since bands
 and macros are placed from the north and south edges, the height is taken
-out of the middle band. The same cells then fill about 52 / 0.93 = 56% at the
+out of the middle band. The two macros of a stack keep their two halos
+(2.16 um) between them, since the router cannot reach the pins at the seam
+of two abutted macros, so the lower macros move 2.16 um closer to the south
+edge than in revision ``full``. The same cells then fill about 52 / 0.93 = 56% at the
 floorplan stage, within the revision's target of about 58%.
 
 So that both revisions share their pins, the east and west pins and core_clk

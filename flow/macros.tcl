@@ -6,7 +6,8 @@
 # Every macro has its pins on M4 along its west edge in R0 and faces east
 # in MY. Stacks hold two macros. The upper one keeps its distance from the
 # north edge and the lower one from the south edge, so revision full has the
-# height cut between them and revision short has them abut.
+# height cut between them. Revision short keeps two halos between them: where
+# the two abutted, the router could not reach the pins at their seam.
 
 set core     [$block getCoreArea]
 set core_lx  [expr {[$core xMin] / double($dbu)}]
@@ -19,7 +20,7 @@ set slice    [expr {($core_ux - $core_lx) / $column_slices}]
 set short_height [expr {$full_height - $height_cut}]
 set stack_split  [expr {floor(($core_uy - $short_height / 2.0) / $macro_y_grid) * $macro_y_grid}]
 if {$revision eq "short"} {
-  set stack_gap 0.0
+  set stack_gap [expr {2 * $macro_halo}]
 } else {
   set stack_gap $height_cut
 }

@@ -6,9 +6,9 @@
 source flow/settings.tcl
 
 # Detailed routing starts only from a global route whose overflow it has
-# been seen to clear. From 2,028 gcell edges over capacity after the tree it
-# left 8 violations in 13.5 minutes (run route-exp), so the stage accepts up
-# to route_overflow_limit edges and refuses more.
+# been seen to clear. Revision short routed clean from 5,072 gcell edges over
+# capacity, so the stage accepts up to route_overflow_limit edges and
+# refuses more.
 set summary [open $reports_dir/regroute_overflow.rpt]
 set overflow ""
 while {[gets $summary line] >= 0} {

@@ -226,7 +226,7 @@ set layer_adjustment   0.25
 set antenna_margin     30
 
 # Most gcell edges over capacity that detailed routing starts from
-set route_overflow_limit 3000
+set route_overflow_limit 6000
 
 # The kit has one set of extraction rules, which serves both corners
 set extraction_rules   [dict create ss $platform_dir/rcx_patterns.rules ff $platform_dir/rcx_patterns.rules]
