@@ -19,6 +19,13 @@ set core_width  [expr {([$core xMax] - [$core xMin]) / $dbu}]
 set core_height [expr {([$core yMax] - [$core yMin]) / $dbu}]
 set core_area   [expr {$core_width * $core_height}]
 
+# The same cells fill revision short's lower core more, so its limit keeps
+# the window above its own starting utilization, as the floorplan check does
+if {![info exists ::env(CHECK_LIMIT)] || $::env(CHECK_LIMIT) eq ""} {
+  set start_utilization [expr {$utilization * $full_height_fixed / $core_height}]
+  set limit [expr {$utilization_limit - $utilization + $start_utilization}]
+}
+
 # -----------------------------------------------------------------------------
 # Cells by class
 # -----------------------------------------------------------------------------
