@@ -304,10 +304,12 @@ pictures: $(GROUTE_DB)
 	cp $(LAYOUT_DIR)/reports/3_groute_overflow.png doc/images/$(TOP)_groute_overflow.png
 
 # Picture of the final layout, written here and committed
+PICTURE_FILE = doc/images/$(TOP)$(if $(filter short,$(REVISION)),_short)_final.png
+
 picture: $(FINAL_DB)
 	$(LAYOUT_ENV) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	@mkdir -p doc/images
-	convert $(LAYOUT_DIR)/reports/final.png -resize 1000x -colors 64 doc/images/$(TOP)_final.png
+	convert $(LAYOUT_DIR)/reports/final.png -resize 1000x -colors 64 $(PICTURE_FILE)
 
 # ----------------------------------------------------------------------------
 # Checks
