@@ -90,7 +90,7 @@ Utilization after placement      55.5%           not read        55.8%          
 Overflow before detailed route   957             1,570           1,397           2,161
 Setup at SS after regroute       -1.2 ps         -36.4 ps        -86.8 ps        -43.5 ps
 Detailed routing violations      0               89              0               0
-Threshold swaps in the ECO       129             293             130             439
+Threshold swaps in the ECO       129             293             130             454
 Setup at SS after the ECO        +4.7 ps         +5.0 ps         +5.0 ps         +0.7 ps
 Hold at FF after the ECO         +7.3 ps         +2.0 ps         +7.2 ps         +0.4 ps
 Cells after routing              313,607         not read        not read        318,904

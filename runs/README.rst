@@ -93,8 +93,12 @@ layout-vE          737ae79   GDS              not read   not read      --      2
 flow-42c1ebf       42c1ebf   GDS              +0.7       0.0           +0.4    2,161       0      59,238      318,904 with 11,194      stream-repairs
                                                                                                               taps, 44 macros and
                                                                                                               1,248,052 fill cells
-short-42c1ebf      42c1ebf   global route     -- (route  --            --      5,465       --     not read    not read                 stream-repairs
-                             (route refused)  refused)
+short-42c1ebf      42c1ebf   global route     -106.5     not read      -19.4   5,465       --     not read    not read                 stream-repairs
+                             (route refused)
+shortroute-exp     none      detailed route   not read   not read      --      5,465       4      not read    not read                 short-revision
+short-2f449ce      2f449ce   GDS              +4.8       0.0           +6.8    5,072       0      58,215      309,882 with 10,569      short-revision
+                                                                                                              taps, 44 macros and
+                                                                                                              1,047,215 fill cells
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -141,9 +145,18 @@ sized its outline from the netlist, and the other two keep the former
 outline. layout-vE is ``make final`` at 4 threads on the grid of commit
 737ae79 with the netlist before the repairs, made to judge the grid; its
 overflow is after the clock trees. short-42c1ebf is ``make final
-REVISION=short`` at 4 threads on commit 42c1ebf. Commit 20a468e, after it, changes
+REVISION=short`` at 4 threads on commit 42c1ebf; its slack is on the
+global routes after the clock trees, since the regroute stage leaves out
+its repair above the overflow limit. Commit 20a468e, after it, changes
 only comments and a printed line of the layout scripts, and its ``make
-floorplan`` writes the same DEF, so flow-42c1ebf is the layout of main.
+floorplan`` writes the same DEF. ``make final`` on commit bf8478b from
+synthesis (run flow-bf8478b, 8 threads) wrote the same netlist, final DEF
+and ECO netlist byte for byte, so flow-42c1ebf is the layout of main and
+whole-bf8478b judged it. shortroute-exp is the route stage on the
+regroute database of short-42c1ebf with the overflow limit raised in an
+uncommitted copy of the settings. short-2f449ce is ``make final
+REVISION=short`` at 4 threads with the layout scripts of commit 2f449ce;
+revision full's layout does not change with that commit.
 
 Verification runs
 =================
@@ -358,6 +371,16 @@ routing-42c1ebf        42c1ebf   signoff run --only routing (-j 2): stopped by t
                                  (its main process at 13.6 GB), no result; run again as
                                  routing2-42c1ebf from 20:37, not finished at 21:15, and
                                  ended with the session
+checks-short-2f449ce   b90525c   the project's checks of make signoff on short-2f449ce:
+                                 scan-shift of final.v 80 chains pass, equivalence-routed
+                                 EQUIVALENT, check-slvt 12.3%, compare-pins of the final
+                                 layouts of both revisions pass; check-floorplan misses
+                                 utilization (60.3% after placement, window to 60.1%),
+                                 check-utilization 65.1% of the final core (MISS, 60.1%),
+                                 check-clock misses insertion delay at SS (427.8 ps),
+                                 midpoint skew at SS (48.8 ps) and derated skew at every
+                                 corner (93.3, 71.7 and 78.2 ps); clock pin slew at TT
+                                 passes (58.4 ps at clock gates)
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
@@ -389,3 +412,4 @@ Records
 * 2026-12-21-signoff-verdict.rst: the whole sign-off of flow-b6ca859 to its end, routing above M1, and threshold swaps in the ECO stage.
 * 2026-12-22-clock-check.rst: the clock check on the final layout and its extraction, skew by the budget's split, and clock pin slew at TT.
 * 2026-12-22-stream-repairs.rst: the three stream unit faults, their bench runs and repairs, the fixed outline, the strengthened grid and the layout of flow-42c1ebf.
+* 2026-12-22-short-revision.rst: the short revision's macro seam, its first routed layout and the project's checks on it.

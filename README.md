@@ -18,6 +18,9 @@ by `make picture`). The placed design of run `flow-028b411` is
 end, bus queue macros in the middle band, north and south pins in
 core-column order. The router's overflow map of the same run is
 [doc/images/cluster_hub_groute_overflow.png](doc/images/cluster_hub_groute_overflow.png).
+The routed layout of revision short, run `short-2f449ce`, is
+[doc/images/cluster_hub_short_final.png](doc/images/cluster_hub_short_final.png)
+(made by `make picture REVISION=short`).
 
 ## Targets and results
 
@@ -42,7 +45,7 @@ each run and a record of each.
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 48% | met | flow-42c1ebf |
 | Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes | open | flow-42c1ebf |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 439 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, slackir-42c1ebf |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 454 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, slackir-42c1ebf |
 | Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 475.1 ps at SS, 340.4 ps at FF, 385.5 ps at TT | open | flow-42c1ebf |
 | Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 42.4 ps at SS, 40.6 ps at FF, 38.6 ps at TT | met | flow-42c1ebf |
 | Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 91.3 ps at SS, 68.7 ps at FF, 74.6 ps at TT | open | flow-42c1ebf |
@@ -53,7 +56,11 @@ each run and a record of each.
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist in 57 s; sign-off's equivalence check passes | met | flow-42c1ebf, rest-42c1ebf |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, 77 on core_clk and 3 on mem_clk, at most 936 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | flow-42c1ebf |
 | Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-42c1ebf |
-| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the floorplans of both revisions; fails on a moved west pin and a moved south pin as it must | met on the floorplans | flow-42c1ebf, short-42c1ebf |
+| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the final layouts of both revisions; fails on a moved west pin and a moved south pin as it must | met | flow-42c1ebf, checks-short-2f449ce |
+| Revision short: height, utilization | 93% of the height, utilization about 58% | 537.4 x 166.3 um, 56.4% at the floorplan, 60.3% after placement (the floorplan check's window ends at 60.1%), 65.1% in the final layout | open | short-2f449ce, checks-short-2f449ce |
+| Revision short: routing, setup and hold on the extracted wires | no violation, no miss | no violation from 5,072 gcell edges of overflow; setup +4.8 ps at SS after 80 threshold swaps, hold +6.8 ps at FF | met by the flow's timing; no sign-off run | short-2f449ce |
+| Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 12.3% | met | checks-short-2f449ce |
+| Revision short: clock of core_clk on the final layout | as for revision full | insertion 427.8 ps at SS; skew midway 48.8 ps at SS, with derates 93.3 ps at SS; clock pin slew at TT 58.4 ps at most; port registers 21.6 ps from the mean at most | open | checks-short-2f449ce |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
 | Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers | met | slackir-42c1ebf |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no whole sign-off on flow-42c1ebf; in parts on it, DRC, slack, IR, lock, design, bench, coverage, mutants, structure, equivalence, grid, RTL, placement, crossings and gate simulation pass, size is open (listed); macros, power, LVS, corners, parasitics, electrical, levels, goals, faults and routing not finished when the session ended; SDC, constrained, exceptions and clocks not run (their audit session times out, listed as tool:); the last whole run, on flow-b6ca859, ended SIGNOFF FAIL with 21 checks passed | open | drc-42c1ebf, slackir-42c1ebf, bench-42c1ebf, rest-42c1ebf, whole-b36a6ea |
@@ -131,9 +138,13 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   synthesized cells against its bar of 132,000. The buffers that the
   specification requires at 64 ports hold 46,720 flip-flops in the ports
   alone (runs/2026-12-20-size-decision.rst).
-* The short revision has no routed layout: with the stream unit's repairs
-  and the strengthened grid its global route overflows by 5,465 gcell
-  edges, over the route stage's limit of 3,000 (short-42c1ebf).
+* Revision short is routed with no violation and meets setup and hold on
+  its extracted wires (short-2f449ce), and the project's part of
+  `make signoff` ran on it (checks-short-2f449ce), but the sign-off
+  command has not: the machine holds one whole run at a time, and it
+  judged revision full. Its utilization (60.3% after placement, 0.2 points
+  over the floorplan check's window, and 65.1% at the end) and its clock
+  tree miss as revision full's do.
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
@@ -150,11 +161,10 @@ Known limitations of the design are listed in the specification's section
 on them. Two mutants survive the mutant check, with the reason in
 runs/2026-12-20-mutants.rst. The block is one flat level, so flat timing
 across levels is the level's own timing. Figures that rest on the macros'
-typical-only views are estimates. The `short` revision has no routed
-layout (`short-42c1ebf` stopped before detailed routing on 5,465 gcell edges
-of overflow), so
-its part of `make signoff` has not run, and its pins have been compared with
-those of revision full on the floorplans only.
+typical-only views are estimates. The stacked macros of the `short`
+revision keep two halos between them, since the router could not reach
+the pins at the seam of two abutted macros
+(runs/2026-12-22-short-revision.rst).
 
 ## Building
 
