@@ -126,9 +126,30 @@ TT, but both skews miss at SS: the worst pair parts again at the
 third-level buffer clkbuf_3_0_0_core_clk, with 17.5 ps of common path
 credit.
 
+Sign-off in parts
+=================
+
+Sign-off's DRC and LVS ran on short-2f449ce beside the whole run of
+revision full (run drclvs-short-2f449ce, ``signoff run
+signoff/cluster_hub.toml -D revision=short --only drc,lvs -j 2``), and
+then its timing (run slack-short-2f449ce, ``--only slack -j 1``):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 515 s
+   PASS  drc          3 of 3 items passed, 3517 s
+   PASS  slack        42 of 42 items passed, 4308 s
+   figures: period_ns=0.68 setup_slack_ns=0.00661 hold_slack_ns=0.005696
+
+The worst setup path is a core port input at func SS (core_out_credit[42]
+into port 21's credit count, +6.6 ps), and the worst hold path runs within
+row bus 0 at FF in both modes (lead_dest[23] to the scan input of
+reserve_mask[3], +5.7 ps).
+
 Not run
 =======
 
-The sign-off command on revision short, and with it sign-off's timing,
-DRC, LVS, IR drop and routing checks of that layout. The record check of
-that run holds its figures to revision full's in runs/signoff.csv.
+The whole sign-off of revision short, and with it sign-off's IR drop,
+routing, clocks and the other layout checks of that layout, besides those
+listed above. The record check of that run holds its figures to revision
+full's in runs/signoff.csv.

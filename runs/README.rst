@@ -381,6 +381,12 @@ checks-short-2f449ce   b90525c   the project's checks of make signoff on short-2
                                  midpoint skew at SS (48.8 ps) and derated skew at every
                                  corner (93.3, 71.7 and 78.2 ps); clock pin slew at TT
                                  passes (58.4 ps at clock gates)
+drclvs-short-2f449ce   2f449ce   signoff run -D revision=short --only drc,lvs (-j 2) on
+                                 short-2f449ce: lvs 7 of 7 items pass (515 s), drc 3 of 3
+                                 (3,517 s)
+slack-short-2f449ce    2f449ce   signoff run -D revision=short --only slack (-j 1) on
+                                 short-2f449ce, 4,308 s: 42 of 42 items pass, setup
+                                 +6.6 ps at func SS and hold +5.7 ps at FF at worst
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
