@@ -132,7 +132,8 @@ Sign-off in parts
 Sign-off's DRC and LVS ran on short-2f449ce beside the whole run of
 revision full (run drclvs-short-2f449ce, ``signoff run
 signoff/cluster_hub.toml -D revision=short --only drc,lvs -j 2``), and
-then its timing (run slack-short-2f449ce, ``--only slack -j 1``):
+then its timing (run slack-short-2f449ce, ``--only slack -j 1``) and IR
+drop (run ir-short-2f449ce, ``--only ir -j 1``):
 
 .. code-block:: text
 
@@ -140,6 +141,9 @@ then its timing (run slack-short-2f449ce, ``--only slack -j 1``):
    PASS  drc          3 of 3 items passed, 3517 s
    PASS  slack        42 of 42 items passed, 4308 s
    figures: period_ns=0.68 setup_slack_ns=0.00661 hold_slack_ns=0.005696
+   PASS  ir           2 of 2 items passed, 4465 s
+   drop/VDD 2.391 % (at most 3), 16.7 mV at clkbuf_5_1__f_mem_clk (527.58, 126.09)
+   drop/VSS 2.5263 % (at most 3), 17.7 mV at clkbuf_leaf_144_core_clk (486.432, 85.86)
 
 The worst setup path is a core port input at func SS (core_out_credit[42]
 into port 21's credit count, +6.6 ps), and the worst hold path runs within
@@ -149,7 +153,7 @@ reserve_mask[3], +5.7 ps).
 Not run
 =======
 
-The whole sign-off of revision short, and with it sign-off's IR drop,
-routing, clocks and the other layout checks of that layout, besides those
-listed above. The record check of that run holds its figures to revision
+The whole sign-off of revision short, and with it sign-off's routing,
+clocks, macros, grid, power, electrical and the other checks of that
+layout, besides those listed above. The record check of that run holds its figures to revision
 full's in runs/signoff.csv.

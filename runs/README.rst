@@ -387,6 +387,9 @@ drclvs-short-2f449ce   2f449ce   signoff run -D revision=short --only drc,lvs (-
 slack-short-2f449ce    2f449ce   signoff run -D revision=short --only slack (-j 1) on
                                  short-2f449ce, 4,308 s: 42 of 42 items pass, setup
                                  +6.6 ps at func SS and hold +5.7 ps at FF at worst
+ir-short-2f449ce       2f449ce   signoff run -D revision=short --only ir (-j 1) on
+                                 short-2f449ce, 4,465 s: VDD 2.39% (16.7 mV), VSS 2.53%
+                                 (17.7 mV), both within 3%
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
