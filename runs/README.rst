@@ -390,10 +390,16 @@ slack-short-2f449ce    2f449ce   signoff run -D revision=short --only slack (-j 
 ir-short-2f449ce       2f449ce   signoff run -D revision=short --only ir (-j 1) on
                                  short-2f449ce, 4,465 s: VDD 2.39% (16.7 mV), VSS 2.53%
                                  (17.7 mV), both within 3%
+whole-bf8478b          bf8478b   signoff run signoff/cluster_hub.toml -j 4 --record on the
+                                 layout of flow-42c1ebf (rebuilt as flow-bf8478b), 22:17 to
+                                 03:04: SIGNOFF OPEN, 23 checks pass; size (229,750 cells)
+                                 and sdc, constrained, exceptions and clocks (audit
+                                 time-out at patience 3) open on their rows
+                                 (excerpts/whole-bf8478b.txt)
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
---record`` wrote in run whole-b36a6ea; the command writes it, and it is
+--record`` wrote in run whole-bf8478b; the command writes it, and it is
 committed as written.
 
 RTL freeze
@@ -421,4 +427,5 @@ Records
 * 2026-12-21-signoff-verdict.rst: the whole sign-off of flow-b6ca859 to its end, routing above M1, and threshold swaps in the ECO stage.
 * 2026-12-22-clock-check.rst: the clock check on the final layout and its extraction, skew by the budget's split, and clock pin slew at TT.
 * 2026-12-22-stream-repairs.rst: the three stream unit faults, their bench runs and repairs, the fixed outline, the strengthened grid and the layout of flow-42c1ebf.
-* 2026-12-22-short-revision.rst: the short revision's macro seam, its first routed layout and the project's checks on it.
+* 2026-12-22-short-revision.rst: the short revision's macro seam, its first routed layout, the project's checks and sign-off's DRC, LVS, timing and IR drop on it.
+* 2026-12-23-whole-signoff.rst: the whole sign-off of revision full on the layout of flow-42c1ebf.

@@ -65,7 +65,7 @@ each run and a record of each.
 | Revision short: clock of core_clk on the final layout | as for revision full | insertion 427.8 ps at SS; skew midway 48.8 ps at SS, with derates 93.3 ps at SS; clock pin slew at TT 58.4 ps at most; port registers 21.6 ps from the mean at most | open | checks-short-2f449ce |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
 | Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers | met | slackir-42c1ebf |
-| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no whole sign-off on flow-42c1ebf; in parts on it, DRC, slack, IR, lock, design, bench, coverage, mutants, structure, equivalence, grid, RTL, placement, crossings and gate simulation pass, size is open (listed); macros, power, LVS, corners, parasitics, electrical, levels, goals, faults and routing not finished when the session ended; SDC, constrained, exceptions and clocks not run (their audit session times out, listed as tool:); the last whole run, on flow-b6ca859, ended SIGNOFF FAIL with 21 checks passed | open | drc-42c1ebf, slackir-42c1ebf, bench-42c1ebf, rest-42c1ebf, whole-b36a6ea |
+| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack, IR, routing, electrical, macros, power and the rest), and size, SDC, constrained, exceptions and clocks are open, all listed (the last four as tool:, their audit session times out) | open | whole-bf8478b |
 
 ## What is closed and what is open
 
@@ -82,7 +82,8 @@ reaches a merged GDS with no violation left by detailed routing, setup and
 hold met on the extracted wires, port registers within 30 ps of the mean
 clock arrival, and its netlist proved equal to the RTL. Sign-off's DRC,
 timing and IR checks pass on it, the IR drop with the specification's macro
-powers (runs/2026-12-22-stream-repairs.rst). Detailed routing draws no wire
+powers (runs/2026-12-22-stream-repairs.rst), and its whole sign-off ends
+SIGNOFF OPEN with only the listed items open (whole-bf8478b). Detailed routing draws no wire
 on M1 and reaches the cells' pins through V1, and the ECO stage repairs the
 last setup misses by threshold swaps, which need no new wire. The three
 stream unit faults of a memory reset during decode, stale write words with a
@@ -95,14 +96,10 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* No whole sign-off has run on `flow-42c1ebf`; a whole run takes about 5
-  hours at -j 4. Sign-off ran on it in parts (runs drc-42c1ebf,
-  slackir-42c1ebf, bench-42c1ebf, rest-42c1ebf): every check that finished
-  passes except size, which is listed, and macros, power, LVS, corners,
-  parasitics, electrical, levels, goals, faults and routing had not
-  finished when the session ended. The last whole run, on
-  `flow-b6ca859` (whole-b36a6ea), ended SIGNOFF FAIL with 21 checks passed
-  (runs/2026-12-21-signoff-verdict.rst).
+* The whole sign-off of revision full (whole-bf8478b, 4 hours 47 minutes
+  at -j 4, on the layout of `flow-42c1ebf`) ended SIGNOFF OPEN: 23 checks
+  pass, and only size, sdc, constrained, exceptions and clocks are open,
+  each listed (runs/2026-12-23-whole-signoff.rst).
 * sdc, constrained, exceptions and clocks end in an error: their shared
   audit session, one a mode, runs to sign-off's time-out of 60 minutes at
   the run's patience of 3, having done about 1,630 of the design's 10,853
@@ -217,8 +214,8 @@ The project needs:
   design within the command's own time-out (rows in signoff/pending whose
   reason starts with 'tool:'): sign-off's early mode on the placed design
   (`make early`) stands in for the first three, and the project's clock
-  check (`make check-clock`) for clocks. Its routing check, listed as
-  wrong in earlier runs, passes in version 1.6d.
+  check (`make check-clock`) for clocks. Its routing check passes on the
+  layout of `flow-42c1ebf` in version 1.6d (whole-bf8478b).
   A whole run of this design needs -j 4 (more runs out of memory) and
   about 5 hours. `make signoff` runs it once for each revision, as
   `signoff run signoff/cluster_hub.toml -D revision=short` for the short
