@@ -155,5 +155,5 @@ Not run
 
 The whole sign-off of revision short, and with it sign-off's routing,
 clocks, macros, grid, power, electrical and the other checks of that
-layout, besides those listed above. The record check of that run holds its figures to revision
-full's in runs/signoff.csv.
+layout, besides those listed above. The record check of that run holds
+its figures to revision full's in runs/signoff.csv.

@@ -19,7 +19,7 @@ Run whole-bf8478b is ``signoff run signoff/cluster_hub.toml -j 4
 it ran the short revision's layout and checks and its partial sign-off
 runs (runs/2026-12-22-short-revision.rst), all at the lowest priority for
 the out-of-memory killer; none was stopped. The main process of the run
-held 22.4 GB at most.
+held 22.4 GB at the largest of the readings taken.
 
 =============  =======  ============================================================
 Check          Result   Figures

@@ -45,7 +45,7 @@ each run and a record of each.
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 48% | met | flow-42c1ebf |
 | Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes | open | flow-42c1ebf |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 454 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, slackir-42c1ebf |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 454 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, whole-bf8478b |
 | Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 475.1 ps at SS, 340.4 ps at FF, 385.5 ps at TT | open | flow-42c1ebf |
 | Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 42.4 ps at SS, 40.6 ps at FF, 38.6 ps at TT | met | flow-42c1ebf |
 | Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 91.3 ps at SS, 68.7 ps at FF, 74.6 ps at TT | open | flow-42c1ebf |
@@ -64,7 +64,7 @@ each run and a record of each.
 | Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 12.3% | met | checks-short-2f449ce |
 | Revision short: clock of core_clk on the final layout | as for revision full | insertion 427.8 ps at SS; skew midway 48.8 ps at SS, with derates 93.3 ps at SS; clock pin slew at TT 58.4 ps at most; port registers 21.6 ps from the mean at most | open | checks-short-2f449ce |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
-| Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers | met | slackir-42c1ebf |
+| Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers | met | whole-bf8478b |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack, IR, routing, electrical, macros, power and the rest), and size, SDC, constrained, exceptions and clocks are open, all listed (the last four as tool:, their audit session times out) | open | whole-bf8478b |
 
 ## What is closed and what is open
@@ -80,11 +80,10 @@ timing goal, with the middle cut inside its budget
 (runs/2026-12-20-placement-timing.rst). The routed layout of `flow-42c1ebf`
 reaches a merged GDS with no violation left by detailed routing, setup and
 hold met on the extracted wires, port registers within 30 ps of the mean
-clock arrival, and its netlist proved equal to the RTL. Sign-off's DRC,
-timing and IR checks pass on it, the IR drop with the specification's macro
-powers (runs/2026-12-22-stream-repairs.rst), and its whole sign-off ends
-SIGNOFF OPEN with only the listed items open (whole-bf8478b). Detailed routing draws no wire
-on M1 and reaches the cells' pins through V1, and the ECO stage repairs the
+clock arrival, and its netlist proved equal to the RTL. Its whole
+sign-off passes DRC, LVS, timing, routing and the IR drop with the
+specification's macro powers, and ends SIGNOFF OPEN with only the listed
+items open (whole-bf8478b). Detailed routing draws no wire on M1 and reaches the cells' pins through V1, and the ECO stage repairs the
 last setup misses by threshold swaps, which need no new wire. The three
 stream unit faults of a memory reset during decode, stale write words with a
 reused tag and the delivery rate are repaired, each with a bench run that
@@ -102,8 +101,9 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   each listed (runs/2026-12-23-whole-signoff.rst).
 * sdc, constrained, exceptions and clocks end in an error: their shared
   audit session, one a mode, runs to sign-off's time-out of 60 minutes at
-  the run's patience of 3, having done about 1,630 of the design's 10,853
-  ports, so it would need about 6.7 hours a mode, which no session holds.
+  the run's patience of 3, having done about 1,450 (func) and 1,528 (shift)
+  of the design's 10,853 ports in whole-bf8478b, so it would need about 7
+  hours a mode.
   They are listed with reasons that start with 'tool:'; sign-off's early
   mode on the placed design (`make early`, in CI) passes sdc, constrained
   and exceptions, and the project's clock check (`make check-clock`)
@@ -154,7 +154,7 @@ M8 are held to six rows of cuts, so that their M6 pads stay within M6's
 width limit. Ladders and M9 straps stand 10.8 um apart for each net, M8
 straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl).
 Sign-off's IR check reads VDD 2.15% and VSS 2.12% on the layout of
-flow-42c1ebf, against 3% (run slackir-42c1ebf). Its stacks take M4 and M6
+flow-42c1ebf, against 3% (run whole-bf8478b). Its stacks take M4 and M6
 tracks from the router, and the global route ends with 2,161 gcell edges of
 overflow, although detailed routing leaves no violation.
 
