@@ -608,9 +608,11 @@ signoff:
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # The configuration takes the revision as a setting, and each revision's
-# reports go to a folder of its own. Both revisions run under the design's
-# one name, so the pending list covers both, and the short revision's record
-# check compares its figures with those that runs/signoff.csv holds for
-# revision full.
+# reports go to a folder of its own. Revision full runs under the name
+# cluster_hub and revision short under cluster_hub-short, so each has its own
+# rows in signoff/pending and its own figures in runs/signoff.csv.
+REVISION_SUFFIX = $(if $(filter full,$(REVISION)),,-$(REVISION))
+
 signoff-run:
-	signoff run $(CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)-$(REVISION)
+	signoff run $(CONFIG) -D revision=$(REVISION) -D revision_suffix=$(REVISION_SUFFIX) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(TOP)-$(REVISION)

@@ -4,11 +4,15 @@
 # ---------------------------------------------------------------------------
 
 include = "signoff/cluster_hub.limits.toml"
+name    = "cluster_hub$revision_suffix"
 design  = "design.json"
 
-# signoff run ... -D revision=short judges the short revision
+# signoff run ... -D revision=short -D revision_suffix=-short judges the
+# short revision under the name cluster_hub-short, so that each revision has
+# its own rows in signoff/pending and its own figures in runs/signoff.csv
 [vars]
-revision = "full"
+revision        = "full"
+revision_suffix = ""
 
 [files]
 synth = "build/synth/cluster_hub.v"

@@ -218,11 +218,10 @@ The project needs:
   layout of `flow-42c1ebf` in version 1.6d (whole-bf8478b).
   A whole run of this design needs -j 4 (more runs out of memory) and
   about 5 hours. `make signoff` runs it once for each revision, as
-  `signoff run signoff/cluster_hub.toml -D revision=short` for the short
-  one. Both revisions run under the design's one name, so signoff/pending
-  covers both, and the short revision's record check holds its figures
-  to within 2% of revision full's in runs/signoff.csv and will fail where
-  the revisions differ by more.
+  `signoff run signoff/cluster_hub.toml -D revision=short -D
+  revision_suffix=-short` for the short one, which runs under the name
+  `cluster_hub-short`, so each revision has its own rows in
+  signoff/pending and its own figures in runs/signoff.csv.
 * The synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step
   each one runs.
