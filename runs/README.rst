@@ -99,6 +99,16 @@ shortroute-exp     none      detailed route   not read   not read      --      5
 short-2f449ce      2f449ce   GDS              +4.8       0.0           +6.8    5,072       0      58,215      309,882 with 10,569      short-revision
                                                                                                               taps, 44 macros and
                                                                                                               1,047,215 fill cells
+flow-8da91ab       8da91ab   GDS              +0.7       0.0           +0.4    not read    0      not read    not read                 short-signoff
+short-8da91ab      8da91ab   GDS              +4.8       0.0           +6.8    not read    0      not read    not read                 short-signoff
+clktrial-b         none      global route     -27.8      not read      -1.2    2,161       --     not read    41,460 hold cells        clock-trials
+clktrial-t1        none      global route     -1.9       not read      +9.4    2,495       --     not read    34,715 hold cells        clock-trials
+clktrial-t2        none      global route     -0.2       not read      +2.6    2,544       --     not read    39,048 hold cells        clock-trials
+clktrial-t3        none      global route     -43.5      not read      -5.1    2,140       --     not read    36,532 hold cells        clock-trials
+clktrial-t2b       none      global route     -9.7       not read      +3.7    2,377       --     not read    35,970 hold cells        clock-trials
+clktrial-t2c       none      global route     -7.7       not read      +2.1    2,448       --     not read    24,674 hold cells        clock-trials
+clktrial-t1s       none      global route     -8.9       not read      +2.9    2,402       --     not read    34,116 hold cells        clock-trials
+clktrial-t1r       none      clock tree       +0.1       not read      +9.2    not read    --     not read    24,213 hold cells        clock-trials
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -157,6 +167,16 @@ regroute database of short-42c1ebf with the overflow limit raised in an
 uncommitted copy of the settings. short-2f449ce is ``make final
 REVISION=short`` at 4 threads with the layout scripts of commit 2f449ce;
 revision full's layout does not change with that commit.
+flow-8da91ab and short-8da91ab are ``make final`` and ``make final
+REVISION=short`` (8 and 4 threads) on commit 8da91ab from synthesis, in
+new builds after the machine had been restarted; their ECO stages made
+454 and 80 threshold swaps and read the same slack as flow-42c1ebf and
+short-2f449ce.
+The clktrial runs are the clock and regroute stages from the placed
+database of main with the changes listed in their record, on scripts on a
+side branch and not in main; their slack and overflow are on the global
+routes after the regroute stage's repairs (clktrial-t1r: the clock stage
+alone). clktrial-b is the clock and regroute stages of flow-8da91ab.
 
 Verification runs
 =================
