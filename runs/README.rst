@@ -101,6 +101,7 @@ short-2f449ce      2f449ce   GDS              +4.8       0.0           +6.8    5
                                                                                                               1,047,215 fill cells
 flow-8da91ab       8da91ab   GDS              +0.7       0.0           +0.4    not read    0      not read    not read                 short-signoff
 short-8da91ab      8da91ab   GDS              +4.8       0.0           +6.8    not read    0      not read    not read                 short-signoff
+reset-root-short   none      ECO stage        -2.5       -2.5          +7.2    not read    0      not read    not read                 short-signoff
 clktrial-b         none      global route     -27.8      not read      -1.2    2,161       --     not read    41,460 hold cells        clock-trials
 clktrial-t1        none      global route     -1.9       not read      +9.4    2,495       --     not read    34,715 hold cells        clock-trials
 clktrial-t2        none      global route     -0.2       not read      +2.6    2,544       --     not read    39,048 hold cells        clock-trials
@@ -172,6 +173,9 @@ REVISION=short`` (8 and 4 threads) on commit 8da91ab from synthesis, in
 new builds after the machine had been restarted; their ECO stages made
 454 and 80 threshold swaps and read the same slack as flow-42c1ebf and
 short-2f449ce.
+reset-root-short is ``make eco REVISION=short`` at 4 threads with a
+root buffer in the reset tree, on scripts on a side branch and not in
+main, from the synthesized netlist of short-8da91ab.
 The clktrial runs are the clock and regroute stages from the placed
 database of main with the changes listed in their record, on scripts on a
 side branch and not in main; their slack and overflow are on the global
@@ -416,6 +420,23 @@ whole-bf8478b          bf8478b   signoff run signoff/cluster_hub.toml -j 4 --rec
                                  and sdc, constrained, exceptions and clocks (audit
                                  time-out at patience 3) open on their rows
                                  (excerpts/whole-bf8478b.txt)
+whole-short-8da91ab    8da91ab   signoff run -D revision=short -j 4 on the layout of
+                                 short-2f449ce, from 03:57, cut off when the machine was
+                                 shut down at about 07:10, no verdict and no report; its
+                                 log showed 17 checks passing (drc on 184 of 918
+                                 windows, slack 42 of 42), size open and electrical
+                                 failing at two reset tree buffer inputs (0.3388 ns)
+rest-short-887103e     887103e   signoff run -D revision=short -D revision_suffix=-short
+                                 --only electrical,macros,routing,goals,record (-j 3) on
+                                 short-8da91ab: electrical open on its listed row
+                                 (8,433 s), macros 15 of 15, routing 5 of 5 (11,914 s);
+                                 goals and record end in an error, the first since the
+                                 bench was left out and the second for want of a record
+audit-short-887103e    887103e   signoff run -D revision=short -D revision_suffix=-short
+                                 --only sdc,constrained,exceptions,clocks (-j 2) on
+                                 short-8da91ab: the func audit session stopped at its
+                                 60-minute time-out with about 1,000 of 10,853 ports
+                                 reached, beside two other runs
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
@@ -449,3 +470,5 @@ Records
 * 2026-12-22-stream-repairs.rst: the three stream unit faults, their bench runs and repairs, the fixed outline, the strengthened grid and the layout of flow-42c1ebf.
 * 2026-12-22-short-revision.rst: the short revision's macro seam, its first routed layout, the project's checks and sign-off's DRC, LVS, timing and IR drop on it.
 * 2026-12-23-whole-signoff.rst: the whole sign-off of revision full on the layout of flow-42c1ebf.
+* 2026-12-23-clock-trials.rst: the clock tree of the final layout, and trials of tree clusters, long net splits and hold repair passes.
+* 2026-12-23-short-signoff.rst: sign-off of revision short in parts, its electrical miss at the reset tree's root, and the root buffer trial.

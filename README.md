@@ -61,6 +61,7 @@ each run and a record of each.
 | Revision short: routing, setup and hold on the extracted wires | no violation, no miss | no violation from 5,072 gcell edges of overflow; setup +4.8 ps at SS after 80 threshold swaps, hold +6.8 ps at FF; sign-off's timing: setup +6.6 ps (func, SS) and hold +5.7 ps (FF), 42 of 42 items | met | short-2f449ce, slack-short-2f449ce |
 | Revision short: sign-off's DRC and LVS | no marker, no mismatch | DRC 3 of 3 items, LVS 7 of 7 | met | drclvs-short-2f449ce |
 | Revision short: static IR drop per rail | at most 3% | VDD 2.39% (16.7 mV), VSS 2.53% (17.7 mV) | met | ir-short-2f449ce |
+| Revision short: sign-off's other checks | as for revision full | lock, design, bench, coverage, mutants, structure, equivalence, gate simulation, crossings, placement, power, grid, corners, macros and routing pass; electrical misses at the first two reset tree buffers, slew 0.3388 and 0.3275 ns against 0.32 ns at SS; size open as for revision full; the audit of sdc, constrained, exceptions and clocks times out; no whole run has given a verdict or written the record | open | whole-short-8da91ab, rest-short-887103e, audit-short-887103e |
 | Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 12.3% | met | checks-short-2f449ce |
 | Revision short: clock of core_clk on the final layout | as for revision full | insertion 427.8 ps at SS; skew midway 48.8 ps at SS, with derates 93.3 ps at SS; clock pin slew at TT 58.4 ps at most; port registers 21.6 ps from the mean at most | open | checks-short-2f449ce |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
@@ -139,13 +140,17 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   alone (runs/2026-12-20-size-decision.rst).
 * Revision short is routed with no violation and meets setup and hold on
   its extracted wires (short-2f449ce), and the project's part of
-  `make signoff` ran on it (checks-short-2f449ce). Sign-off's DRC, LVS,
-  timing and IR drop pass on it (drclvs-short-2f449ce, slack-short-2f449ce,
-  ir-short-2f449ce), but no
-  whole sign-off has run on it: the machine holds one whole run at a
-  time, and it judged revision full. Its utilization (60.3% after placement, 0.2 points
-  over the floorplan check's window, and 65.1% at the end) and its clock
-  tree miss as revision full's do.
+  `make signoff` ran on it (checks-short-2f449ce). Its utilization (60.3%
+  after placement, 0.2 points over the floorplan check's window, and 65.1%
+  at the end) and its clock tree miss as revision full's do. Sign-off ran
+  on it in parts, since its whole run (whole-short-8da91ab) was cut off
+  when the machine was shut down: every check passes except size and the
+  audit, as on revision full, and electrical, where the first two reset
+  tree buffers see 0.3388 and 0.3275 ns of slew at SS against 0.32 ns
+  (rest-short-887103e). Their net runs 302.6 um from the reset gate, 42 um
+  more than in revision full, and a buffer beside the gate is the repair
+  for the next layout (runs/2026-12-23-short-signoff.rst). No whole run of
+  revision short has written its record.
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
