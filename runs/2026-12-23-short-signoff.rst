@@ -94,6 +94,18 @@ and detailed routing leaves no violation. The ECO stage ends at setup
 at FF, against +4.8 ps after 80 swaps in short-8da91ab, so the placement
 that the new buffer shifts costs setup elsewhere, and the next layout
 needs that end mended too. Sign-off's electrical check has not run on it.
+An uncommitted timing script, which loads the design as the clock check
+does, with the func constraints and the SS extraction, reads the slew at
+the two pins as follows (about 10 ps above sign-off's figures on the same
+layout):
+
+======================  ==============  ================
+Pin                     short-8da91ab   reset-root-short
+======================  ==============  ================
+reset_tree209232/A      348.5 ps        105.8 ps
+reset_tree209217/A      337.2 ps        107.5 ps
+reset_root209247/A      --              50.9 ps
+======================  ==============  ================
 
 Not run
 =======
