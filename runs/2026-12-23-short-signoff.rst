@@ -52,10 +52,11 @@ routing        PASS     rest-short-887103e    5 of 5
 goals          ERROR    rest-short-887103e    the run measured no bench figure, since --only left
                                               the bench out
 record         ERROR    rest-short-887103e    runs/signoff.csv has no row for cluster_hub-short
-sdc,           see      audit-short-887103e   the func audit session, from 10:18, stopped at its
-constrained,   below                          60-minute time-out with about 1,000 of the 10,853
-exceptions,                                   ports reached
-clocks
+sdc,           OPEN     audit-short-887103e   the func audit session, from 10:18, stopped at its
+constrained,                                  60-minute time-out with about 1,000 of the 10,853
+exceptions,                                   ports reached; all four open on their rows that
+clocks                                        start with 'tool:'
+
 =============  =======  ====================  ======================================================
 
 whole-short-8da91ab failed electrical, since signoff/pending had no row
@@ -93,7 +94,11 @@ and detailed routing leaves no violation. The ECO stage ends at setup
 -2.5 ps at SS after 405 threshold swaps, one end short, and hold +7.2 ps
 at FF, against +4.8 ps after 80 swaps in short-8da91ab, so the placement
 that the new buffer shifts costs setup elsewhere, and the next layout
-needs that end mended too. Sign-off's electrical check has not run on it.
+needs that end mended too. Sign-off's electrical and slack checks on it
+(run reset-root-short-so, ``--only electrical,slack -j 2``) were stopped
+after func at SS, before a verdict: there the reset tree pins are not over
+the limit (worst slew 0.290 ns at a hold cell), setup is +1.4 ps and
+recovery +137.6 ps. The other corners and the shift mode were not reached.
 An uncommitted timing script, which loads the design as the clock check
 does, with the func constraints and the SS extraction, reads the slew at
 the two pins as follows (about 10 ps above sign-off's figures on the same
@@ -113,4 +118,4 @@ Not run
 A whole run of revision short with --record, which would give the verdict
 and write the figures that the record check compares. goals, which
 reads the bench's figures that only a run with the bench measures.
-Sign-off's electrical check on the layout with the root buffer.
+Sign-off's electrical check on the layout with the root buffer beyond func at SS.

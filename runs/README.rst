@@ -434,9 +434,10 @@ rest-short-887103e     887103e   signoff run -D revision=short -D revision_suffi
                                  bench was left out and the second for want of a record
 audit-short-887103e    887103e   signoff run -D revision=short -D revision_suffix=-short
                                  --only sdc,constrained,exceptions,clocks (-j 2) on
-                                 short-8da91ab: the func audit session stopped at its
-                                 60-minute time-out with about 1,000 of 10,853 ports
-                                 reached, beside two other runs
+                                 short-8da91ab, 15,178 s: SIGNOFF PARTIAL, all four open
+                                 on their 'tool:' rows; the func audit session stopped
+                                 at its 60-minute time-out with about 1,000 of 10,853
+                                 ports reached, beside two other runs
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
