@@ -438,6 +438,10 @@ audit-short-887103e    887103e   signoff run -D revision=short -D revision_suffi
                                  on their 'tool:' rows; the func audit session stopped
                                  at its 60-minute time-out with about 1,000 of 10,853
                                  ports reached, beside two other runs
+reset-root-short-so    none      signoff run -D revision=short -D revision_suffix=-short
+                                 --only electrical,slack (-j 2) on reset-root-short,
+                                 stopped after func at SS, no verdict: no reset tree pin
+                                 over the slew limit, setup +1.4 ps, recovery +137.6 ps
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
