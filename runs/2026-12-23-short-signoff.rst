@@ -1,6 +1,6 @@
-==================================
+==========================
 Sign-off of revision short
-==================================
+==========================
 
 Runs
 ====
@@ -56,23 +56,17 @@ sdc,           OPEN     audit-short-887103e   the func audit session, from 10:18
 constrained,                                  60-minute time-out with about 1,000 of the 10,853
 exceptions,                                   ports reached; all four open on their rows that
 clocks                                        start with 'tool:'
-
 =============  =======  ====================  ======================================================
 
 whole-short-8da91ab failed electrical, since signoff/pending had no row
-for it then. The lines of rest-short-887103e:
+for it then. The electrical lines of rest-short-887103e (the rest is in
+excerpts/rest-short-887103e.txt):
 
 .. code-block:: text
 
    OPEN  electrical   11 of 13 items passed, 8433 s
            fail slew/func/SS: 2 pins over; worst reset_tree209232/A 0.3388 ns (at most 0.32), reset_tree209217/A 0.3275 ns (at most 0.32)
            fail slew/shift/SS: 2 pins over; worst reset_tree209232/A 0.3388 ns (at most 0.32), reset_tree209217/A 0.3275 ns (at most 0.32)
-   PASS  macros       15 of 15 items passed, 8770 s
-   PASS  routing      5 of 5 items passed, 11914 s
-   ERROR goals        0 of 2 items passed, 0 s
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for cluster_hub-short: run once with --record, and commit it
-   SIGNOFF FAIL cluster_hub-short (not signed off): 2 passed; failed: goals, record; open: electrical
 
 The electrical miss
 ===================
@@ -88,8 +82,8 @@ check is 0.3008 ns elsewhere and the net passes. The repair is a strong
 buffer beside the gate, so that the gate drives only a short stub.
 
 Run reset-root-short is that repair, a BUFx16f beside the gate (scripts
-on a side branch, not in main), taken through ``make eco REVISION=short``
-at 4 threads. The place stage puts the root buffer on the two branches,
+on a side branch, not in main), taken through ``make final
+REVISION=short`` at 4 threads. The place stage puts the root buffer on the two branches,
 and detailed routing leaves no violation. The ECO stage ends at setup
 -2.5 ps at SS after 405 threshold swaps, one end short, and hold +7.2 ps
 at FF, against +4.8 ps after 80 swaps in short-8da91ab, so the placement

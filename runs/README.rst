@@ -101,7 +101,7 @@ short-2f449ce      2f449ce   GDS              +4.8       0.0           +6.8    5
                                                                                                               1,047,215 fill cells
 flow-8da91ab       8da91ab   GDS              +0.7       0.0           +0.4    not read    0      not read    not read                 short-signoff
 short-8da91ab      8da91ab   GDS              +4.8       0.0           +6.8    not read    0      not read    not read                 short-signoff
-reset-root-short   none      ECO stage        -2.5       -2.5          +7.2    not read    0      not read    not read                 short-signoff
+reset-root-short   none      GDS              -2.5       -2.5          +7.2    not read    0      not read    not read                 short-signoff
 clktrial-b         none      global route     -27.8      not read      -1.2    2,161       --     not read    41,460 hold cells        clock-trials
 clktrial-t1        none      global route     -1.9       not read      +9.4    2,495       --     not read    34,715 hold cells        clock-trials
 clktrial-t2        none      global route     -0.2       not read      +2.6    2,544       --     not read    39,048 hold cells        clock-trials
@@ -173,7 +173,7 @@ REVISION=short`` (8 and 4 threads) on commit 8da91ab from synthesis, in
 new builds after the machine had been restarted; their ECO stages made
 454 and 80 threshold swaps and read the same slack as flow-42c1ebf and
 short-2f449ce.
-reset-root-short is ``make eco REVISION=short`` at 4 threads with a
+reset-root-short is ``make final REVISION=short`` at 4 threads with a
 root buffer in the reset tree, on scripts on a side branch and not in
 main, from the synthesized netlist of short-8da91ab.
 The clktrial runs are the clock and regroute stages from the placed

@@ -142,15 +142,13 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   its extracted wires (short-2f449ce), and the project's part of
   `make signoff` ran on it (checks-short-2f449ce). Its utilization (60.3%
   after placement, 0.2 points over the floorplan check's window, and 65.1%
-  at the end) and its clock tree miss as revision full's do. Sign-off ran
-  on it in parts, since its whole run (whole-short-8da91ab) was cut off
-  when the machine was shut down: every check passes except size and the
-  audit, as on revision full, and electrical, where the first two reset
-  tree buffers see 0.3388 and 0.3275 ns of slew at SS against 0.32 ns
-  (rest-short-887103e). Their net runs 302.6 um from the reset gate, 42 um
-  more than in revision full, and a buffer beside the gate is the repair
-  for the next layout (runs/2026-12-23-short-signoff.rst). No whole run of
-  revision short has written its record.
+  at the end) and its clock tree miss as revision full's do. No whole
+  sign-off of it has given a verdict. Run in parts, every check passes
+  except size and the audit, as on revision full, and electrical, where
+  the first two reset tree buffers see 0.3388 and 0.3275 ns of slew at SS
+  against 0.32 ns (rest-short-887103e); a buffer beside the reset gate is
+  the repair for the next layout (runs/2026-12-23-short-signoff.rst). No
+  run has yet written revision short's record.
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
