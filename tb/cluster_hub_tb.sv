@@ -2574,6 +2574,8 @@ module cluster_hub_tb;
       first_event = mgmt.events.size();
 
       // descriptor, then the reset pulse of 2 to 4 mem_clk cycles
+      for (int p = 0; p < CORES; p++)
+        cores[p].clear_word_counts();
       from = reference.accept_log.size();
       send_descriptor(requester, address, pattern, write, 4, 8, 64'h100, 16'h0040, target);
       while (cores[requester].service_queue.size() > 0)
@@ -2610,7 +2612,8 @@ module cluster_hub_tb;
       else
         $display("stream reset during decode: %s, offset %0d, busy", direction, offset);
 
-      // handshake, and the pushes of an ended write are discarded
+      // handshake, and what the cores pushed of an ended write before
+      // their STREAM_DONE is discarded
       wait_reset_status(2'b10, 2000, label);
       if (error_count != errors_before)
         return;
@@ -2621,7 +2624,7 @@ module cluster_hub_tb;
         transfer = finished_transfer(answer.tag);
         for (int p = 0; p < CORES; p++)
           if (transfer != null && transfer.start_seen[p])
-            reference.stray_words_pushed(transfer.word_count[p]);
+            reference.stray_words_pushed(cores[p].words_pushed[answer.tag]);
       end
       check_counters(label);
 
@@ -2648,15 +2651,15 @@ module cluster_hub_tb;
   // ==========================================================================
 
   // Four writes from cores 10 to 13 to cores 27 to 30, one on each engine,
-  // are ended by mem_rst_n while the four ports still push their 512 words
-  // at one word in 20 cycles. Fifteen rounds of four reads take every
-  // engine's sequence number round, and four more writes get the tags of the
-  // first ones while the ports still have words queued. The ports then push
-  // the rest at full pace, one port after another in engine order. No second
-  // write may send its STREAM_START before its port has pushed every word of
-  // the ended write, and the later writes' STARTs wait behind it. Memory must
-  // receive only the second writes' own words, and every word left of the
-  // first ones must be discarded and counted.
+  // are ended by mem_rst_n while the four ports push their 512 words at one
+  // word in 20 cycles. Each port gets its own STREAM_DONE with status 2 and
+  // then pushes at full pace for the seven cycles that the interface allows
+  // before it stops. Fifteen rounds of four reads take every engine's
+  // sequence number round, and four more writes get the tags of the first
+  // ones. No second write may send its STREAM_START while its port still
+  // has words of the ended write queued. Memory must receive only the second
+  // writes' own words, and every word of the first ones pushed after the
+  // reset must be discarded and counted.
   int stale_ports [ENGINES] = '{27, 28, 29, 30};
   int stale_tags [ENGINES];
   bit stale_start_seen [ENGINES];
@@ -2695,6 +2698,8 @@ module cluster_hub_tb;
     // e-th on engine e
     for (int e = 0; e < ENGINES; e++) begin
       cores[stale_ports[e]].write_push_interval = 20;
+      cores[stale_ports[e]].abort_push_cycles = 7;
+      cores[stale_ports[e]].clear_word_counts();
       from = reference.accept_log.size();
       send_descriptor(requesters[e], 64'h0200_0000 + 64'h1_0000 * e, PATTERN_SINGLE, 1, 32, 4, 64'h80,
                       16'h0000, stale_ports[e]);
@@ -2729,7 +2734,7 @@ module cluster_hub_tb;
            cores[stale_ports[0]].service_queue[0].not_before != cycle + 10)
       tick();
     foreach (stale_ports[e]) begin
-      pushed_before[e] = 512 - cores[stale_ports[e]].service_queue.size();
+      pushed_before[e] = cores[stale_ports[e]].words_pushed[16 * e];
       $display("stale words: core %0d had pushed %0d of 512 words at the memory reset", stale_ports[e],
                pushed_before[e]);
     end
@@ -2769,13 +2774,22 @@ module cluster_hub_tb;
       reference.check_reads_delivered($sformatf("stale words, round %0d", round));
     end
 
-    // second writes, 2 blocks of 2 beats, with the first writes' tags
+    // Each port stopped at its STREAM_DONE
+    if (reference.source_dones_owed() > 0)
+      report_error($sformatf("stale words: %0d source cores of the ended writes have no STREAM_DONE after the reads",
+                             reference.source_dones_owed()));
     foreach (stale_ports[e]) begin
-      $display("stale words: %0d words of the first write still queued at core %0d",
-               cores[stale_ports[e]].service_queue.size(), stale_ports[e]);
-      if (cores[stale_ports[e]].service_queue.size() == 0)
-        report_error($sformatf("stale words: core %0d pushed every word before the second write", stale_ports[e]));
+      int port;
+      port = stale_ports[e];
+      $display("stale words: core %0d pushed %0d words after the memory reset and dropped %0d", port,
+               cores[port].words_pushed[16 * e] - pushed_before[e], cores[port].words_dropped[16 * e]);
+      if (cores[port].words_queued(16 * e) > 0)
+        report_error($sformatf("stale words: core %0d still queues %0d words of the ended write", port,
+                               cores[port].words_queued(16 * e)));
+      cores[port].abort_push_cycles = 0;
     end
+
+    // second writes, 2 blocks of 2 beats, with the first writes' tags
     beats_before = u_memory.beats_written;
     for (int e = 0; e < ENGINES; e++) begin
       stale_tags[e] = -1;
@@ -2796,7 +2810,7 @@ module cluster_hub_tb;
       check_stale_starts(16);
     end
 
-    // The rest of each port's words follow without a pause, port after port
+    // The second writes' words follow without a pause, port after port
     foreach (stale_ports[e]) begin
       int port;
       port = stale_ports[e];
@@ -2833,14 +2847,318 @@ module cluster_hub_tb;
       report_error($sformatf("stale words: memory took %0d write beats for the second writes of %0d",
                              u_memory.beats_written - beats_before, 4 * ENGINES));
 
-    // every word of the first writes that the gather did not take is discarded
+    // every word pushed with a first write's tag after the reset, but the
+    // second write's 16, is discarded
     wait_pushes_done(4000);
     tick(400);
     stray = 0;
     foreach (pushed_before[e])
-      stray += 512 - pushed_before[e];
+      stray += cores[stale_ports[e]].words_pushed[16 * e] - pushed_before[e] - (stale_tags[e] >= 0 ? 16 : 0);
     reference.stray_words_pushed(stray);
     end_run("stream stale words");
+  endtask
+
+  // ==========================================================================
+  // Tests: a write ended by mem_rst_n, then its tag again
+  // ==========================================================================
+
+  // A write of 32 blocks of 4 beats from requester to source, 512 words
+  // pushed at one in 20 cycles, ended by mem_rst_n 200 cycles after its
+  // answer and 10 cycles after a push, so that the gather has taken every
+  // word pushed before the reset. The write must end with status 2.
+  task automatic stale_first_write(string label, int requester, int source, longint unsigned address,
+                                   output bit ok, output int serial, output int pushed_before);
+    int from;
+    int status;
+    int waited;
+    bit found;
+    accept_record_t answer;
+    ok = 0;
+    serial = -1;
+    pushed_before = 0;
+    cores[source].write_push_interval = 20;
+    cores[source].clear_word_counts();
+    from = reference.accept_log.size();
+    send_descriptor(requester, address, PATTERN_SINGLE, 1, 32, 4, 64'h80, 16'h0000, source);
+    wait_answer(label, requester, from, 400, found, answer);
+    if (!found)
+      return;
+    if (!answer.accepted || answer.tag != 0) begin
+      report_error($sformatf("%s: first write answered %0d with tag %0h, not accepted with tag 00", label,
+                             answer.accepted, answer.tag));
+      return;
+    end
+    serial = reference.transfers[0].serial;
+
+    waited = 0;
+    while (cycle < answer.cycle + 200 || cores[source].service_queue.size() == 0 ||
+           cores[source].service_queue[0].not_before != cycle + 10) begin
+      tick();
+      if (++waited > 1000) begin
+        report_error($sformatf("%s: core %0d pushes no words of tag 00", label, source));
+        return;
+      end
+    end
+    pushed_before = cores[source].words_pushed[0];
+    memory_reset_pulse(0.3, 3);
+    wait_done(label, 0, 1000, status);
+    if (status != DONE_RESET_ABORT) begin
+      report_error($sformatf("%s: first write ended with status %0d, not 2", label, status));
+      return;
+    end
+    $display("%s: core %0d had pushed %0d of 512 words at the memory reset", label, source, pushed_before);
+    ok = 1;
+  endtask
+
+  // Fifteen single-block reads, one after another, each on engine 0
+  task automatic stale_reads(string label);
+    for (int step = 1; step < 16; step++) begin
+      int reader;
+      int from;
+      int status;
+      bit found;
+      accept_record_t answer;
+      reader = 48 + step;
+      from = reference.accept_log.size();
+      send_descriptor(reader, 64'h0330_0000 + 64'h1000 * step, PATTERN_SINGLE, 0, 1, 4, 64'h80, 16'h0100,
+                      reader);
+      wait_answer(label, reader, from, 400, found, answer);
+      if (!found)
+        return;
+      if (!answer.accepted || answer.tag != step) begin
+        report_error($sformatf("%s: read %0d answered %0d with tag %0h, not accepted with tag %0h", label,
+                               step, answer.accepted, answer.tag, step));
+        return;
+      end
+      wait_done(label, answer.tag, 2000, status);
+      if (status != DONE_OK)
+        report_error($sformatf("%s: read %0d ended with status %0d, not 0", label, step, status));
+    end
+    tick(30);
+    reference.check_reads_delivered(label);
+  endtask
+
+  // A write of 2 blocks of 2 beats, 16 words, accepted with the given tag
+  task automatic stale_second_write(string label, int requester, int source, longint unsigned address,
+                                    int tag, output bit ok);
+    int from;
+    bit found;
+    accept_record_t answer;
+    ok = 0;
+    from = reference.accept_log.size();
+    send_descriptor(requester, address, PATTERN_SINGLE, 1, 2, 2, 64'h100, 16'h0000, source);
+    wait_answer(label, requester, from, 400, found, answer);
+    if (!found)
+      return;
+    if (!answer.accepted || answer.tag != tag) begin
+      report_error($sformatf("%s: write of core %0d answered %0d with tag %0h, not accepted with tag %0h", label,
+                             requester, answer.accepted, answer.tag, tag));
+      return;
+    end
+    ok = 1;
+  endtask
+
+  function automatic longint accept_cycle(int tag);
+    return reference.transfers.exists(tag) ? reference.transfers[tag].accept_cycle : cycle;
+  endfunction
+
+  function automatic bit start_reached(int tag, int core);
+    return !reference.transfers.exists(tag) || reference.transfers[tag].start_seen[core];
+  endfunction
+
+  task automatic wait_start(string label, int tag, int core, int limit, output bit seen);
+    int waited;
+    waited = 0;
+    while (!start_reached(tag, core) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    seen = start_reached(tag, core);
+    if (!seen)
+      report_error($sformatf("%s: no STREAM_START of tag %0h at core %0d by cycle %0d, %0d cycles after its STREAM_ACCEPT",
+                             label, tag, core, cycle, cycle - accept_cycle(tag)));
+  endtask
+
+  // The 16 words of a finished write at its addresses, pushed by its source
+  // for it and for no earlier write of the tag
+  function automatic void check_second_write(string label, int tag, int source, int old_serial);
+    stream_transfer transfer;
+    transfer = finished_transfer(tag);
+    if (transfer == null || transfer.word_count[source] != 16) begin
+      report_error($sformatf("%s: no finished write of tag %0h with 16 words at core %0d", label, tag, source));
+      return;
+    end
+    for (int word = 0; word < 16; word++) begin
+      logic [63:0] stored;
+      longint unsigned address;
+      address = transfer.base + longint'(word / 8) * transfer.stride + longint'(8 * (word % 8));
+      if (address != transfer.word_address[source][word])
+        report_error($sformatf("%s: word %0d of tag %0h is placed at %h, expected %h", label, word, tag,
+                               transfer.word_address[source][word], address));
+      stored = memory_read_word(address);
+      if (stored !== mix64({16'hC0DE, 16'(transfer.serial), 8'(source), 24'(word)})) begin
+        int old_word;
+        old_word = -1;
+        for (int k = 0; k < 512 && old_word < 0; k++)
+          if (old_serial >= 0 && stored === mix64({16'hC0DE, 16'(old_serial), 8'(source), 24'(k)}))
+            old_word = k;
+        if (old_word >= 0)
+          report_error($sformatf("%s: memory %h, word %0d of tag %0h, holds word %0d of the ended write",
+                                 label, address, word, tag, old_word));
+        else
+          report_error($sformatf("%s: memory %h, word %0d of tag %0h, holds %h, not the word that core %0d pushed",
+                                 label, address, word, tag, stored, source));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Test: a source that stops pushing for its ended write
+  // --------------------------------------------------------------------------
+
+  // Core 38 writes its own scratchpad and is the write's only source, so
+  // its STREAM_DONE with status 2 stops it with most of its 512 words never
+  // pushed. After fifteen reads on engine 0, core 38 writes again with tag
+  // 00 and core 28 writes on engine 1. Both writes must send their
+  // STREAM_START, take their 16 words and end with status 0, although no
+  // word of the ended write will come.
+  task automatic test_stream_stale_silent();
+    string label;
+    bit ok;
+    bit seen;
+    bit seen_other;
+    int waited;
+    int serial;
+    int pushed_before;
+    int status;
+    longint beats_before;
+    label = "stale silent";
+
+    stale_first_write(label, 38, 38, 64'h0400_0000, ok, serial, pushed_before);
+    if (!ok)
+      return;
+    wait_reset_status(2'b10, 2000, label);
+    reference.memory_side_down = 0;
+    $display("%s: core 38 pushed %0d words after the memory reset and dropped %0d", label,
+             cores[38].words_pushed[0] - pushed_before, cores[38].words_dropped[0]);
+    if (cores[38].words_queued(0) > 0)
+      report_error($sformatf("%s: core 38 still queues %0d words of the ended write", label,
+                             cores[38].words_queued(0)));
+
+    stale_reads(label);
+
+    // two writes at full pace, tags 00 and 10
+    cores[38].write_push_interval = 0;
+    cores[28].write_push_interval = 0;
+    beats_before = u_memory.beats_written;
+    stale_second_write(label, 38, 38, 64'h0410_0000, 'h00, ok);
+    if (!ok)
+      return;
+    stale_second_write(label, 28, 28, 64'h0420_0000, 'h10, ok);
+    if (!ok)
+      return;
+    waited = 0;
+    while (!(start_reached('h00, 38) && start_reached('h10, 28)) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    wait_start(label, 'h00, 38, 0, seen);
+    wait_start(label, 'h10, 28, 0, seen_other);
+    if (!seen || !seen_other)
+      return;
+    wait_done(label, 'h00, 2000, status);
+    if (status != DONE_OK)
+      report_error($sformatf("%s: write of tag 00 ended with status %0d, not 0", label, status));
+    wait_done(label, 'h10, 2000, status);
+    if (status != DONE_OK)
+      report_error($sformatf("%s: write of tag 10 ended with status %0d, not 0", label, status));
+    check_second_write(label, 'h00, 38, serial);
+    check_second_write(label, 'h10, 28, -1);
+    if (u_memory.beats_written - beats_before != 8)
+      report_error($sformatf("%s: memory took %0d write beats for the two writes of 4", label,
+                             u_memory.beats_written - beats_before));
+
+    wait_pushes_done(2000);
+    tick(100);
+    reference.stray_words_pushed(cores[38].words_pushed[0] - pushed_before - 16);
+    end_run("stream stale silent");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: words of an ended write's tag from another port
+  // --------------------------------------------------------------------------
+
+  // Core 3 writes to core 17, which pushes at one word in 20 cycles. After
+  // the reset core 9, which has no STREAM_START of the tag, pushes 200
+  // words with tag 00. Core 17 must get its STREAM_DONE with status 2 and
+  // [2] = 1 and stop. After fifteen reads on engine 0, core 3 writes to
+  // core 17 again with tag 00, and core 17 pushes at full pace from then
+  // on. Memory must receive exactly the 16 words that core 17 pushed for
+  // that write, and every word pushed with tag 00 after the reset must be
+  // discarded and counted.
+  localparam int FOREIGN_CORE = 9;
+
+  task automatic test_stream_stale_foreign();
+    string label;
+    bit ok;
+    bit seen;
+    int serial;
+    int pushed_before;
+    int status;
+    int waited;
+    longint beats_before;
+    stream_transfer ended;
+    label = "stale foreign";
+
+    stale_first_write(label, 3, 17, 64'h0500_0000, ok, serial, pushed_before);
+    if (!ok)
+      return;
+
+    // foreign words of the tag, then the source's own STREAM_DONE
+    for (int word = 0; word < 200; word++)
+      cores[FOREIGN_CORE].send(TYPE_WRITE_DATA, 6'h00, mix64({32'hF0E1_0000, 32'(word)}));
+    reference.stray_words_pushed(200);
+    ended = finished_transfer(0);
+    waited = 0;
+    while (ended != null && !ended.source_done[17] && waited < 400) begin
+      tick();
+      waited++;
+    end
+    if (ended == null || !ended.source_done[17])
+      report_error($sformatf("%s: core 17 got no STREAM_DONE of tag 00 with [2] = 1 within 400 cycles of the requester's",
+                             label));
+    wait_reset_status(2'b10, 2000, label);
+    reference.memory_side_down = 0;
+
+    stale_reads(label);
+
+    // the second write, then core 17 at full pace
+    $display("%s: core 17 pushed %0d words after the memory reset, dropped %0d and still queues %0d", label,
+             cores[17].words_pushed[0] - pushed_before, cores[17].words_dropped[0], cores[17].words_queued(0));
+    beats_before = u_memory.beats_written;
+    stale_second_write(label, 3, 17, 64'h0510_0000, 'h00, ok);
+    if (!ok)
+      return;
+    cores[17].write_push_interval = 0;
+    foreach (cores[17].service_queue[i])
+      cores[17].service_queue[i].not_before = 0;
+    wait_start(label, 'h00, 17, 4000, seen);
+    if (!seen)
+      return;
+    wait_done(label, 'h00, 4000, status);
+    if (status != DONE_OK)
+      report_error($sformatf("%s: write of tag 00 ended with status %0d, not 0", label, status));
+    check_second_write(label, 'h00, 17, serial);
+    if (u_memory.beats_written - beats_before != 4)
+      report_error($sformatf("%s: memory took %0d write beats for the write of 4", label,
+                             u_memory.beats_written - beats_before));
+
+    // all that core 17 pushed with tag 00 after the reset, but the second
+    // write's 16 words, is discarded
+    wait_pushes_done(4000);
+    tick(400);
+    reference.stray_words_pushed(cores[17].words_pushed[0] - pushed_before - 16);
+    end_run("stream stale foreign");
   endtask
 
   // ==========================================================================
@@ -3286,18 +3604,20 @@ module cluster_hub_tb;
         cores[p].service_depth = 15;
     start_run();
     case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "bus_rules":  test_bus_rules();
-      "sync":       test_sync();
-      "stream":     test_stream();
-      "core_reset": test_core_reset();
-      "mem_reset":  test_mem_reset();
-      "management": test_management();
-      "stream_reset_decode": test_stream_reset_decode();
-      "stream_stale_words":  test_stream_stale_words();
-      "stream_rate":         test_stream_rate();
-      default:      report_error($sformatf("unknown test %s", test_name));
+      "workload":             test_workload();
+      "latency":              test_latency();
+      "bus_rules":            test_bus_rules();
+      "sync":                 test_sync();
+      "stream":               test_stream();
+      "core_reset":           test_core_reset();
+      "mem_reset":            test_mem_reset();
+      "management":           test_management();
+      "stream_reset_decode":  test_stream_reset_decode();
+      "stream_stale_words":   test_stream_stale_words();
+      "stream_stale_silent":  test_stream_stale_silent();
+      "stream_stale_foreign": test_stream_stale_foreign();
+      "stream_rate":          test_stream_rate();
+      default:                report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run("");
   end

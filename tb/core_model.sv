@@ -13,7 +13,17 @@ package core_model_pkg;
     logic [5:0]  index;
     logic [63:0] data;
     longint      not_before;
+    longint      serial;
   } link_message_t;
+
+  // A STREAM_DONE with status 2 for a write whose words the core pushes
+  typedef struct {
+    int     tag;
+    longint done_cycle;
+    longint last_cycle;
+    longint last_serial;
+    bit     applied;
+  } push_stop_t;
 
   typedef struct {
     logic [3:0]  kind;
@@ -47,6 +57,11 @@ package core_model_pkg;
     longint             last_service_read;
     bit                 trace;
 
+    // Cycles after a STREAM_DONE with status 2 in which words of its tag
+    // still go out, at full pace. The interface allows up to 7. A negative
+    // value gives a core that never stops.
+    int                 abort_push_cycles;
+
     // Send side; the hub's buffer depths are learned from its first credits
     int                 hub_operand_depth;
     int                 hub_service_depth;
@@ -55,6 +70,8 @@ package core_model_pkg;
     int                 credit_pulses [2];
     link_message_t      operand_queue [$];
     link_message_t      service_queue [$];
+    longint             queued_serial;
+    push_stop_t         push_stops [$];
     bit                 last_was_service;
     int                 waiting_sync;
 
@@ -72,7 +89,10 @@ package core_model_pkg;
     longint             multicasts_received;
     longint             service_received;
     longint             operands_sent;
+    int                 words_pushed [64];
+    int                 words_dropped [64];
     longint             last_receive_cycle;
+    longint             receive_cycle;
     longint             last_send_cycle;
     received_message_t  service_log [$];
 
@@ -93,6 +113,7 @@ package core_model_pkg;
       write_push_interval = 0;
       push_enable = 1;
       service_read_interval = 1;
+      abort_push_cycles = 0;
       reset();
     endfunction
 
@@ -105,6 +126,7 @@ package core_model_pkg;
       credit_pulses[1] = 0;
       operand_queue.delete();
       service_queue.delete();
+      push_stops.delete();
       last_was_service = 0;
       waiting_sync = 0;
       operand_buffer.delete();
@@ -138,6 +160,7 @@ package core_model_pkg;
       message.index = index;
       message.data = data;
       message.not_before = not_before;
+      message.serial = queued_serial++;
       if (service_class(kind))
         service_queue.push_back(message);
       else
@@ -151,6 +174,71 @@ package core_model_pkg;
 
     function bit credits_full();
       return operand_credit == hub_operand_depth && service_credit == hub_service_depth;
+    endfunction
+
+    function void clear_word_counts();
+      foreach (words_pushed[tag]) begin
+        words_pushed[tag] = 0;
+        words_dropped[tag] = 0;
+      end
+    endfunction
+
+    function int words_queued(int tag);
+      int count;
+      count = 0;
+      foreach (service_queue[i])
+        if (service_queue[i].kind == TYPE_WRITE_DATA && int'(service_queue[i].index) == tag)
+          count++;
+      return count;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // End of pushing after a STREAM_DONE with status 2
+    // ------------------------------------------------------------------------
+
+    // The stop covers the words queued before the STREAM_DONE came, and those
+    // of a STREAM_START that came before it but is read only later.
+    function void stop_pushing(int tag, longint cycle);
+      push_stop_t stop;
+      if (abort_push_cycles < 0)
+        return;
+      stop.tag = tag;
+      stop.done_cycle = cycle;
+      stop.last_cycle = cycle + abort_push_cycles;
+      stop.last_serial = queued_serial - 1;
+      stop.applied = 0;
+      push_stops.push_back(stop);
+      if (abort_push_cycles > 0)
+        foreach (service_queue[i])
+          if (service_queue[i].kind == TYPE_WRITE_DATA && int'(service_queue[i].index) == tag)
+            service_queue[i].not_before = 0;
+      apply_stops(cycle);
+    endfunction
+
+    // drop the words of each stop whose last cycle is 'cycle' or earlier
+    function void apply_stops(longint cycle);
+      foreach (push_stops[s]) begin
+        if (push_stops[s].applied || push_stops[s].last_cycle > cycle)
+          continue;
+        push_stops[s].applied = 1;
+        for (int i = 0; i < service_queue.size(); i++)
+          if (service_queue[i].kind == TYPE_WRITE_DATA && int'(service_queue[i].index) == push_stops[s].tag &&
+              service_queue[i].serial <= push_stops[s].last_serial) begin
+            words_dropped[push_stops[s].tag]++;
+            service_queue.delete(i);
+            i--;
+          end
+        if (trace)
+          $display("[cycle %0d] core %0d stops pushing tag %0h", cycle, port, push_stops[s].tag);
+      end
+    endfunction
+
+    // a stop that a STREAM_START read now falls under, or -1
+    function int stop_of_start(int tag, longint start_cycle);
+      foreach (push_stops[s])
+        if (push_stops[s].tag == tag && push_stops[s].done_cycle >= start_cycle)
+          return s;
+      return -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -195,6 +283,8 @@ package core_model_pkg;
       end
 
       // One transfer toward the hub
+      if (push_stops.size() > 0)
+        apply_stops(cycle - 1);
       operand_ready = operand_queue.size() > 0 && operand_credit > 0 &&
                       operand_queue[0].not_before <= cycle;
       service_ready = service_queue.size() > 0 && service_credit > 0 &&
@@ -218,6 +308,8 @@ package core_model_pkg;
       last_send_cycle = cycle;
       if (!take_service)
         operands_sent++;
+      if (message.kind == TYPE_WRITE_DATA)
+        words_pushed[message.index]++;
       if (message.kind == TYPE_LOCK_ACQUIRE || message.kind == TYPE_BARRIER_ARRIVE)
         waiting_sync++;
       if (trace && take_service)
@@ -238,6 +330,7 @@ package core_model_pkg;
         reset();
         return;
       end
+      receive_cycle = cycle;
 
       // Own reset release and the first credits
       if (cycles_out_of_reset < 1000)
@@ -273,6 +366,8 @@ package core_model_pkg;
         if (cycles_out_of_reset < CREDIT_START_DELAY)
           report_error($sformatf("core %0d: hub sent type %0h before the core returned any credit",
                                  port, kind));
+        if (kind == TYPE_STREAM_DONE && data[1:0] == DONE_RESET_ABORT)
+          stop_pushing(int'(source), cycle);
         if (service_class(kind)) begin
           service_buffer.push_back(message);
           if (service_buffer.size() > service_depth)
@@ -319,11 +414,19 @@ package core_model_pkg;
         TYPE_STREAM_ACCEPT, TYPE_STREAM_START, TYPE_STREAM_DATA, TYPE_STREAM_DONE: begin
           reference.stream_received(port, message.kind, int'(message.index), message.data,
                                     message.cycle);
-          if (message.kind == TYPE_STREAM_START && message.data[32] && push_enable)
+          if (message.kind == TYPE_STREAM_START && message.data[32] && push_enable) begin
+            int stop;
+            stop = stop_of_start(int'(message.index), message.cycle);
             for (int word = 0; word < int'(message.data[31:16]); word++)
               send(TYPE_WRITE_DATA, message.index,
                    reference.write_word(port, int'(message.index), word),
                    message.cycle + write_push_delay + longint'(word) * write_push_interval);
+            if (stop >= 0) begin
+              push_stops[stop].last_serial = queued_serial - 1;
+              push_stops[stop].applied = 0;
+              apply_stops(receive_cycle);
+            end
+          end
         end
         default:
           report_error($sformatf("core %0d: hub sent reserved type %0h", port, message.kind));

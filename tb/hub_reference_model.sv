@@ -121,6 +121,8 @@ package hub_reference_model_pkg;
     int              delivered [64];
     int              pushed [64];
     bit              start_seen [64];
+    bit              source_done [64];
+    longint          last_done_cycle;
     bit              axi_error;
     bit              abort_allowed;
     bit              done;
@@ -232,6 +234,7 @@ package hub_reference_model_pkg;
     accept_record_t     accept_log [$];
     stream_message_t    early_messages [$];
     stream_transfer     finished [$];
+    stream_transfer     ended_writes [$];
     int                 transfer_serial;
     bit                 memory_side_down;
     bit                 memory_in_reset;
@@ -281,6 +284,7 @@ package hub_reference_model_pkg;
         engine_sequence[i] = -1;
       transfers.delete();
       early_messages.delete();
+      ended_writes.delete();
       memory_side_down = 0;
       memory_in_reset = 0;
       busy_allowed = 0;
@@ -833,6 +837,12 @@ package hub_reference_model_pkg;
     // requester's port, so words of a tag not yet known wait for it.
     function void stream_received(int core, logic [3:0] kind, int tag, logic [63:0] data,
                                   longint cycle);
+      if (kind == TYPE_STREAM_DONE && data[2]) begin
+        source_done_received(core, tag, data, cycle);
+        return;
+      end
+      if (kind == TYPE_STREAM_START && !transfers.exists(tag) && late_start_received(core, tag, data, cycle))
+        return;
       if ((kind == TYPE_STREAM_START || kind == TYPE_STREAM_DATA) && !transfers.exists(tag)) begin
         stream_message_t early;
         early.core = core;
@@ -956,6 +966,7 @@ package hub_reference_model_pkg;
                                    core, tag, data, transfer.scratch_address,
                                    transfer.word_count[core], transfer.write));
           transfer.start_seen[core] = 1;
+          check_start_after_ended(core, tag, cycle);
         end
 
         TYPE_STREAM_DATA: begin
@@ -1016,7 +1027,16 @@ package hub_reference_model_pkg;
           status_count[status]++;
           transfer.done = 1;
           transfer.status = status;
+          if (cycle > transfer.last_done_cycle)
+            transfer.last_done_cycle = cycle;
           finished.push_back(transfer);
+          if (transfer.write && status == DONE_RESET_ABORT)
+            ended_writes.push_back(transfer);
+          else
+            foreach (transfer.source_done[source])
+              if (transfer.source_done[source])
+                report_error($sformatf("STREAM_DONE of tag %0h with status %0d, after a STREAM_DONE with [2] = 1 at core %0d",
+                                       tag, status, source));
           transfers.delete(tag);
           last_done_cycle = cycle;
           done_count++;
@@ -1025,6 +1045,124 @@ package hub_reference_model_pkg;
         default:
           report_error($sformatf("core %0d got service type %0h on the stream path", core, kind));
       endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Writes ended by mem_rst_n: STREAM_DONE at their source cores
+    // ------------------------------------------------------------------------
+
+    static function bit owes_source_done(stream_transfer transfer, int core);
+      return transfer.write && transfer.touched[core] && transfer.start_seen[core] &&
+             core != transfer.requester;
+    endfunction
+
+    // The write that a STREAM_DONE with [2] = 1 belongs to: an ended one
+    // that still owes it, else the running write of the tag
+    function stream_transfer source_done_owner(int core, int tag);
+      for (int i = ended_writes.size() - 1; i >= 0; i--)
+        if (ended_writes[i].tag == tag && owes_source_done(ended_writes[i], core) &&
+            !ended_writes[i].source_done[core])
+          return ended_writes[i];
+      if (transfers.exists(tag))
+        return transfers[tag];
+      for (int i = ended_writes.size() - 1; i >= 0; i--)
+        if (ended_writes[i].tag == tag)
+          return ended_writes[i];
+      return null;
+    endfunction
+
+    function void source_done_received(int core, int tag, logic [63:0] data, longint cycle);
+      stream_transfer transfer;
+      if (data[63:3] != 0 || data[1:0] != DONE_RESET_ABORT)
+        report_error($sformatf("STREAM_DONE of tag %0h at core %0d with [2] = 1: data %h, status is not 2",
+                               tag, core, data));
+      transfer = source_done_owner(core, tag);
+      if (transfer == null) begin
+        report_error($sformatf("STREAM_DONE of tag %0h with [2] = 1 at core %0d, and no write has the tag",
+                               tag, core));
+        return;
+      end
+      if (!transfer.write || !transfer.touched[core] || core == transfer.requester) begin
+        report_error($sformatf("STREAM_DONE of tag %0h with [2] = 1 at core %0d, which is no source core other than the requester %0d (write %0d)",
+                               tag, core, transfer.requester, transfer.write));
+        return;
+      end
+      if (!transfer.abort_allowed || (transfer.done && transfer.status != DONE_RESET_ABORT)) begin
+        report_error($sformatf("STREAM_DONE of tag %0h with [2] = 1 at core %0d, but the write was not ended by mem_rst_n",
+                               tag, core));
+        return;
+      end
+      if (!transfer.start_seen[core]) begin
+        report_error($sformatf("STREAM_DONE of tag %0h with [2] = 1 at core %0d before its STREAM_START", tag, core));
+        return;
+      end
+      if (transfer.source_done[core]) begin
+        report_error($sformatf("second STREAM_DONE of tag %0h with [2] = 1 at core %0d", tag, core));
+        return;
+      end
+      transfer.source_done[core] = 1;
+      if (cycle > transfer.last_done_cycle)
+        transfer.last_done_cycle = cycle;
+    endfunction
+
+    // A START of an ended write can still reach its core after the
+    // requester's STREAM_DONE. It is told apart from a START of a later
+    // write with the tag by the engine's sequence number, which has not
+    // moved on since.
+    function bit late_start_received(int core, int tag, logic [63:0] data, longint cycle);
+      stream_transfer transfer;
+      transfer = null;
+      if (engine_sequence[tag / 16] != tag % 16)
+        return 0;
+      for (int i = ended_writes.size() - 1; i >= 0 && transfer == null; i--)
+        if (ended_writes[i].tag == tag)
+          transfer = ended_writes[i];
+      if (transfer == null || !transfer.touched[core] || transfer.start_seen[core])
+        return 0;
+      if (int'(data[15:0]) != transfer.scratch_address || int'(data[31:16]) != transfer.word_count[core] ||
+          data[32] != 1'b1 || data[63:33] != 0)
+        report_error($sformatf("STREAM_START at core %0d tag %0h: data %h, expected address %0h count %0d write 1",
+                               core, tag, data, transfer.scratch_address, transfer.word_count[core]));
+      transfer.start_seen[core] = 1;
+      return 1;
+    endfunction
+
+    // STARTs of a later transfer with the tag of an ended write come once
+    // each STREAM_DONE of that write has reached its core, 8 cycles on
+    function void check_start_after_ended(int core, int tag, longint cycle);
+      foreach (ended_writes[i]) begin
+        stream_transfer ended;
+        ended = ended_writes[i];
+        if (ended.tag != tag)
+          continue;
+        for (int source = 0; source < 64; source++)
+          if (owes_source_done(ended, source) && !ended.source_done[source])
+            report_error($sformatf("STREAM_START of tag %0h at core %0d while core %0d still waits for its STREAM_DONE of the ended write (serial %0d)",
+                                   tag, core, source, ended.serial));
+        if (cycle < ended.last_done_cycle + 8)
+          report_error($sformatf("STREAM_START of tag %0h at core %0d %0d cycles after the last STREAM_DONE of the ended write, less than 8",
+                                 tag, core, cycle - ended.last_done_cycle));
+      end
+    endfunction
+
+    // every source core of each ended write got its STREAM_DONE
+    function void check_source_dones(string label);
+      foreach (ended_writes[i])
+        for (int core = 0; core < 64; core++)
+          if (owes_source_done(ended_writes[i], core) && !ended_writes[i].source_done[core])
+            report_error($sformatf("%s: write tag %0h (serial %0d) of core %0d, ended by mem_rst_n, sent no STREAM_DONE with [2] = 1 to core %0d",
+                                   label, ended_writes[i].tag, ended_writes[i].serial,
+                                   ended_writes[i].requester, core));
+    endfunction
+
+    function int source_dones_owed();
+      int owed;
+      owed = 0;
+      foreach (ended_writes[i])
+        for (int core = 0; core < 64; core++)
+          if (owes_source_done(ended_writes[i], core) && !ended_writes[i].source_done[core])
+            owed++;
+      return owed;
     endfunction
 
     function void check_transfer_complete(stream_transfer transfer);
@@ -1079,6 +1217,7 @@ package hub_reference_model_pkg;
         if (pending_descriptors[core].size() > 0)
           report_error($sformatf("%s: %0d descriptors of core %0d never answered", label,
                                  pending_descriptors[core].size(), core));
+      check_source_dones(label);
     endfunction
 
     // ------------------------------------------------------------------------
