@@ -168,9 +168,11 @@ of section 16.1 of the specification.
      - high
      - Each write transfer has a tag, sent in STREAM_START and carried by
        every write word. Words with another tag are discarded and counted.
-       A tag comes round after 16 transfers of an engine, so the tags of
-       ended writes are held until every word still owed to them has been
-       discarded.
+       A tag comes round after 16 transfers of an engine. Every core of a
+       write ended by mem_rst_n gets STREAM_DONE with status 2 and stops
+       pushing its words; each port marks the words of that tag still in
+       its buffer for discard, and the tags of ended writes are held until
+       every such STREAM_DONE has reached its core and the marks are made.
      - ``test=stream`` (case 4), ``test=mem_reset``
    * - C5
      - A second barrier completes while the walker releases the first. Its

@@ -187,7 +187,8 @@ Code   Name                  Class    Index (core_out_src)    Data
 0xA    STREAM_START          service  tag                     [15:0] first scratchpad word address,
                                                               [31:16] word count, [32] push write data
 0xB    STREAM_DATA           service  tag                     one 64-bit word of a stream read
-0xD    STREAM_DONE           service  tag                     [1:0] status
+0xD    STREAM_DONE           service  tag                     [1:0] status, [2] 1 at a source core
+                                                              that is not the requester (section 5.4)
 =====  ====================  =======  ======================  =============================================
 
 Other data bits are 0. The hub sends no other code.
@@ -432,8 +433,23 @@ word, including those of the failed beats. A transfer ended by mem_rst_n
 sends no word to any core after its STREAM_DONE. Words already in a core's
 stream slot still reach it.
 
-A status of 1 or 2 is counted in STREAM_ERRORS and reported by an event
-packet with code 0x03 that names the requester.
+A write ended by mem_rst_n also sends one STREAM_DONE with status 2 and
+[2] = 1 to each source core that has been sent its STREAM_START, other than
+the requester, after that STREAM_START. Every core of the write thus gets
+one STREAM_DONE with status 2. A core that gets it for a write whose words
+it pushes stops pushing them: it may still send words of the tag in the
+cycle in which the STREAM_DONE is on core_out and in the seven cycles after
+it, and sends none later. The hub discards every word of the tag that the
+core has sent by then, wherever it waits in the port's service buffer, and
+counts it in DISCARDED_WORDS. A later transfer with the same tag sends its
+STREAM_STARTs only once every such STREAM_DONE has reached its core and
+those eight cycles have passed, so no word of an ended write becomes data
+of a later transfer, and no later transfer waits for words that an ended
+write's cores do not push.
+
+A status of 1 or 2 at the requester is counted in STREAM_ERRORS and reported
+by an event packet with code 0x03 that names the requester. A STREAM_DONE
+with [2] = 1 is neither counted nor reported.
 
 5.5 AXI transfers
 -----------------
@@ -686,7 +702,7 @@ after it, are listed below.
    * - First cycle after core_rst_n
      - A core has no credit, so it sends nothing until the hub's credit pulses start in the 8th cycle after the synchronized release. Sync requests then wait in the service buffers until the 256-cycle sweep ends (RESET_STATUS [0] low). Operands and descriptors move as usual, and descriptors are answered busy until RESET_STATUS [1] is high. Object packets wait for the end of the sweep. mgmt_in_ready rises at the first rising edge after the synchronized release (the fourth after core_rst_n rises), and register packets are taken from then on. A packet behind a waiting object packet waits with it (section 6.2).
    * - mem_rst_n alone
-     - AXI transactions in flight are abandoned. Each active transfer ends with STREAM_DONE status 2 to its requester. Operands and sync traffic are not affected.
+     - AXI transactions in flight are abandoned. Each active transfer ends with STREAM_DONE status 2 to its requester, and each active write also sends STREAM_DONE status 2 to its source cores (section 5.4), which stop pushing its words. Operands and sync traffic are not affected.
    * - First cycle after mem_rst_n
      - The AXI valid outputs stay low until the memory side has cleared, and axi_bready and axi_rready are high from the third rising edge of mem_clk after mem_rst_n rises. Descriptors are answered busy until RESET_STATUS [1] is high, two core_clk cycles after the memory side reports ready.
    * - Both resets

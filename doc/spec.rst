@@ -754,16 +754,24 @@ orders, and each would wait for the other for good.
 A write word whose tag names no running write transfer is discarded and
 counted in DISCARDED_WORDS. A word with the tag of a running write waits
 until that transfer takes words from its port, and is discarded once the
-transfer has ended. A tag comes round after 16 transfers of one engine, and
-the cores of a write ended by mem_rst_n go on pushing its words. Each engine
-therefore counts the words that its write STARTs ask for and the words that
-the gather has taken or, after the end, discarded. While the two counts
-differ, the tags of its ended writes are held, and a write accepted with a
-held tag sends its STREAM_STARTs and takes words only once they agree. Words
-left over from an aborted transfer therefore never become data of a later
-one (case C4). The transfer ends with STREAM_DONE to
+transfer has ended. A tag comes round after 16 transfers of one engine, so
+the words of a write ended by mem_rst_n must be gone before its tag is
+used again. The engine of such a write sends STREAM_DONE with status 2 to
+the requester and then, with data bit 2 set, to each other source core that
+has been sent its STREAM_START, and a source core stops pushing the write's
+words within eight cycles of receiving it. Each core port that sends a
+STREAM_DONE with status 2 waits those eight cycles and then marks every
+write word of that tag in its service buffer, and a marked word is
+discarded when it reaches the head, whatever transfer runs then. The tags
+of ended writes are held until no engine has a STREAM_DONE left to send, no
+port has one left to send on or a mark left to make, and eight more cycles
+have passed; a write accepted with a held tag sends its STREAM_STARTs and
+takes words only after that. The hold does not depend on what the cores
+push, so it always ends, within the time that the STREAM_DONEs take to
+reach their cores. Words left over from an aborted transfer therefore never
+become data of a later one (case C4). The transfer ends with STREAM_DONE to
 the requester, with status 0 (ok), 1 (an AXI error response) or 2 (ended by
-mem_rst_n). An engine is free again once its STREAM_DONE has gone to a
+mem_rst_n). An engine is free again once its last STREAM_DONE has gone to a
 delivery channel.
 
 7.4 AXI
@@ -995,7 +1003,9 @@ has not yet sent its STREAM_DONE sends one with status 2 to its requester.
 A descriptor whose STREAM_ACCEPT has not yet left for a delivery channel by
 then is answered busy and loads no engine. The core side then clears its
 pointers and holds its ready bit low for at least 8 cycles and until its
-engines are idle. Words that cores still push
+engines are idle. Every source core of
+an ended write is told by its STREAM_DONE to stop pushing (section 7.3).
+Words that cores still push
 for an ended transfer carry its tag and are discarded (case C4), and so are
 the few words that the gather still takes for it before its copy of the
 engine state shows the end. All are counted in DISCARDED_WORDS. Operands and

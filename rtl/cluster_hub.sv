@@ -127,6 +127,7 @@ module cluster_hub
   logic [CORES*DATA_BITS-1:0]              stream_request_word0;
   logic [CORES*DATA_BITS-1:0]              stream_request_word1;
   logic [CORES*TAG_BITS-1:0]               stream_request_tag;
+  logic [CORES-1:0]                        stream_request_stale;
   logic [CORES-1:0]                        stream_request_take;
   logic [1:0]                              delivery_valid;
   logic [7:0]                              delivery_type;
@@ -135,6 +136,7 @@ module cluster_hub
   logic [3:0]                              delivery_target_kind;
   logic [11:0]                             delivery_target_index;
   logic [CORES-1:0]                        stream_slot_free;
+  logic [CORES-1:0]                        stream_fence_busy;
 
   // Reports and object access
   logic [CORES-1:0]                        drop_pulse;
@@ -255,6 +257,7 @@ module cluster_hub
       .stream_request_word0   (stream_request_word0[DATA_BITS*p +: DATA_BITS]),
       .stream_request_word1   (stream_request_word1[DATA_BITS*p +: DATA_BITS]),
       .stream_request_tag     (stream_request_tag[TAG_BITS*p +: TAG_BITS]),
+      .stream_request_stale   (stream_request_stale[p]),
       .stream_request_take    (stream_request_take[p]),
       .delivery_valid         (delivery_valid),
       .delivery_type          (delivery_type),
@@ -263,6 +266,7 @@ module cluster_hub
       .delivery_target_kind   (delivery_target_kind),
       .delivery_target_index  (delivery_target_index),
       .stream_slot_free       (stream_slot_free[p]),
+      .stream_fence_busy      (stream_fence_busy[p]),
       .drop_pulse             (drop_pulse[p])
     );
   end
@@ -311,6 +315,7 @@ module cluster_hub
     .stream_request_word0   (stream_request_word0),
     .stream_request_word1   (stream_request_word1),
     .stream_request_tag     (stream_request_tag),
+    .stream_request_stale   (stream_request_stale),
     .stream_request_take    (stream_request_take),
     .delivery_valid         (delivery_valid),
     .delivery_type          (delivery_type),
@@ -319,6 +324,7 @@ module cluster_hub
     .delivery_target_kind   (delivery_target_kind),
     .delivery_target_index  (delivery_target_index),
     .stream_slot_free       (stream_slot_free),
+    .stream_fence_busy      (stream_fence_busy),
     .stream_error_pulse     (stream_error_pulse),
     .stream_error_core      (stream_error_core),
     .discard_pulse          (discard_pulse),

@@ -69,6 +69,7 @@ module core_port
   output logic [DATA_BITS-1:0]       stream_request_word0,
   output logic [DATA_BITS-1:0]       stream_request_word1,
   output logic [TAG_BITS-1:0]        stream_request_tag,
+  output logic                       stream_request_stale,
   input  logic                       stream_request_take,
   input  logic [1:0]                 delivery_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -79,6 +80,7 @@ module core_port
   input  logic [3:0]                 delivery_target_kind,
   input  logic [11:0]                delivery_target_index,
   output logic                       stream_slot_free,
+  output logic                       stream_fence_busy,
 
   // Status
   output logic                       drop_pulse
@@ -427,6 +429,46 @@ module core_port
     end
   end
 
+  // Stale write words
+  //
+  // Once a STREAM_DONE with status 2 has been on core_out for STOP_CYCLES
+  // cycles, the core pushes no more words of its tag, so every write word of
+  // that tag still in the buffer is marked, and the stream unit discards it
+  // when it reaches the head, whatever transfer has the tag by then.
+  logic                      fence_mark;
+  logic [TAG_BITS-1:0]       fence_tag;
+  logic [SERVICES-1:0]       service_mark;
+  logic [SERVICES-1:0]       mark_kept;
+  logic [SERVICES-1:0][TYPE_BITS-1:0] mark_type;
+  logic [SERVICES-1:0][TAG_BITS-1:0]  mark_tag;
+
+  always_comb begin
+    for (int i = 0; i < SERVICES; i++) begin
+      mark_kept[i] = 1'b0;
+      mark_type[i] = core_in_type;
+      mark_tag[i]  = core_in_dest;
+      for (int s = 0; s <= 2; s++) begin
+        if (service_pops == 2'(s) && i + s < SERVICES && service_valid[i + s]) begin
+          mark_kept[i] = service_mark[i + s];
+          mark_type[i] = service_type_stored[i + s];
+          mark_tag[i]  = service_tag[i + s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      service_mark <= '0;
+    end else begin
+      for (int i = 0; i < SERVICES; i++) begin
+        service_mark[i] <= (service_shifted_valid[i] || service_place[i])
+                        && (mark_kept[i]
+                            || (fence_mark && mark_type[i] == TYPE_WRITE_DATA && mark_tag[i] == fence_tag));
+      end
+    end
+  end
+
   // Head and the entry behind it
   logic                 head_present;
   logic                 second_present;
@@ -482,6 +524,7 @@ module core_port
   assign stream_request_word0   = service_data[0];
   assign stream_request_word1   = service_data[1];
   assign stream_request_tag     = service_tag[0];
+  assign stream_request_stale   = service_mark[0];
 
   always_comb begin
     service_pops = 2'd0;
@@ -729,6 +772,56 @@ module core_port
   end
 
   // --------------------------------------------------------------------------
+  // Fence after a STREAM_DONE with status 2
+  // --------------------------------------------------------------------------
+
+  // One fence at a time, so a second such STREAM_DONE waits in the slot
+  // until the first has marked its words.
+  logic [1:0] stream_abort_done;
+  logic       head_abort_done;
+  logic       stream_hold;
+  logic       fence_active;
+  logic [2:0] fence_cycles;
+
+  for (genvar e = 0; e < 2; e++) begin : g_abort_done
+    assign stream_abort_done[e] = stream_code[e] == TYPE_STREAM_DONE[1:0]
+                               && stream_data[e][1:0] == DONE_RESET_ABORT;
+  end
+
+  assign head_abort_done = stream_abort_done[stream_read_pointer];
+  assign stream_hold     = fence_active && head_abort_done;
+  assign fence_mark      = fence_active && fence_cycles == 3'(STOP_CYCLES - 1);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      fence_active <= 1'b0;
+      fence_cycles <= '0;
+    end else if (stream_leave && head_abort_done) begin
+      fence_active <= 1'b1;
+      fence_cycles <= '0;
+    end else if (fence_active) begin
+      fence_active <= !fence_mark;
+      fence_cycles <= fence_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (stream_leave && head_abort_done) begin
+      fence_tag <= stream_tag[stream_read_pointer];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      stream_fence_busy <= 1'b0;
+    end else begin
+      stream_fence_busy <= fence_active
+                        || (stream_count != 2'd0 && head_abort_done)
+                        || (stream_count == 2'd2 && stream_abort_done[!stream_read_pointer]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Merge onto core_out
   // --------------------------------------------------------------------------
 
@@ -763,7 +856,7 @@ module core_port
   assign pick_column   = bus_ready[1] && (!bus_ready[0] || bus_turn);
   assign pick_lane     = bus_lane[pick_column];
   assign operand_ready = |bus_ready && out_credit[0] != '0;
-  assign service_ready = (sync_full || stream_count != 2'd0) && out_credit[1] != '0;
+  assign service_ready = (sync_full || (stream_count != 2'd0 && !stream_hold)) && out_credit[1] != '0;
   assign send_service  = service_ready && (!operand_ready || class_turn);
   assign send_operand  = operand_ready && !send_service;
   assign send_any      = send_operand || send_service;

@@ -27,6 +27,9 @@ package hub_pkg;
   localparam int STREAM_SLOT_DEPTH     = 2;
   localparam int CREDIT_START_DELAY    = 8;
 
+  // Cycles a core may still push an ended write's words after its STREAM_DONE
+  localparam int STOP_CYCLES           = 8;
+
   // Scan
   localparam int SCAN_CHAINS           = 80;
 

@@ -161,7 +161,8 @@ module stream_delivery
   logic [CORES-1:0]   taken [2];
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_error_kind
-    assign is_error[s] = (source_type[4*s +: 4] == TYPE_STREAM_DONE && source_data[64*s +: 2] != DONE_OK)
+    assign is_error[s] = (source_type[4*s +: 4] == TYPE_STREAM_DONE && source_data[64*s +: 2] != DONE_OK
+                          && !source_data[64*s + 2])
                       || (source_type[4*s +: 4] == TYPE_STREAM_ACCEPT && source_data[64*s + 1]);
   end
 

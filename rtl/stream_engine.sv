@@ -76,6 +76,7 @@ module stream_engine
     START   = 3'd1,
     RUN     = 3'd2,
     FINISH  = 3'd3,
+    NOTIFY  = 3'd4,
     ABORT   = 3'd5
   } state_t;
 
@@ -93,6 +94,11 @@ module stream_engine
 
   // Progress
   logic [5:0]  start_index;
+  logic [6:0]  starts_sent;
+  logic [5:0]  notify_index;
+  logic [5:0]  notify_core;
+  logic        notify_skip;
+  logic        notify_last;
   logic [5:0]  block_index;
   logic [10:0] words_left;
   logic [12:0] blocks_left;
@@ -251,6 +257,12 @@ module stream_engine
   assign finish_ready  = (state == FINISH) && transfer_request && transfer_done && queue_room;
   assign finish_status = transfer_error ? DONE_AXI_ERROR : DONE_OK;
 
+  // Source cores of an ended write, in the order of their STARTs. The
+  // requester already has its own STREAM_DONE.
+  assign notify_core = core_of(pattern, target, notify_index);
+  assign notify_skip = (notify_core == requester);
+  assign notify_last = ({1'b0, notify_index} + 7'd1 == starts_sent);
+
   always_comb begin
     push       = 1'b0;
     push_type  = TYPE_STREAM_DATA;
@@ -263,6 +275,12 @@ module stream_engine
       push_data  = {62'd0, DONE_RESET_ABORT};
       push_kind  = 2'd0;
       push_index = requester;
+    end else if (state == NOTIFY) begin
+      push       = queue_room && !notify_skip;
+      push_type  = TYPE_STREAM_DONE;
+      push_data  = {61'd0, 1'b1, DONE_RESET_ABORT};
+      push_kind  = 2'd0;
+      push_index = notify_core;
     end else if (state == START) begin
       push       = queue_room && (start_allowed || !hold_write);
       push_type  = TYPE_STREAM_START;
@@ -330,16 +348,21 @@ module stream_engine
             transfer_request <= 1'b0;
           end
         end
+        NOTIFY: begin
+          if ((push || notify_skip) && notify_last) begin
+            state <= IDLE;
+          end
+        end
         default: begin
           if (push) begin
-            state <= IDLE;
+            state <= (hold_write && starts_sent != 7'd0) ? NOTIFY : IDLE;
           end
         end
       endcase
 
       // A reset of the memory side ends every transfer that has not yet
       // sent its completion.
-      if (abort_request && state != IDLE && state != ABORT) begin
+      if (abort_request && state != IDLE && state != ABORT && state != NOTIFY) begin
         state            <= ABORT;
         transfer_request <= 1'b0;
       end
@@ -428,8 +451,15 @@ module stream_engine
     blocks_left <= blocks_left_next;
     if (load && state == IDLE) begin
       start_index <= '0;
+      starts_sent <= '0;
     end else if (state == START && push) begin
       start_index <= start_index + 6'd1;
+      starts_sent <= starts_sent + 7'd1;
+    end
+    if (state == ABORT) begin
+      notify_index <= '0;
+    end else if (state == NOTIFY && (push || notify_skip)) begin
+      notify_index <= notify_index + 6'd1;
     end
   end
 

@@ -18,7 +18,10 @@ module stream_gather_group
   input  logic [511:0]         request_word0,
   input  logic [511:0]         request_word1,
   input  logic [47:0]          request_tag,
+  input  logic [7:0]           request_stale,
   output logic [7:0]           request_take,
+  input  logic [7:0]           port_fence_busy,
+  output logic                 fence_busy,
 
   // Engine state
   input  logic [ENGINES-1:0]   gather_active,
@@ -71,16 +74,18 @@ module stream_gather_group
     .local_reset_n (reset_n)
   );
 
-  // Engine state copy
+  // Engine state copy, and the column's fences toward the stream unit
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       active_held <= '0;
       enable_held <= '0;
       engine_took <= '0;
+      fence_busy  <= 1'b0;
     end else begin
       active_held <= gather_active;
       enable_held <= gather_enable;
       engine_took <= engine_take;
+      fence_busy  <= |port_fence_busy;
     end
   end
 
@@ -107,8 +112,9 @@ module stream_gather_group
     assign match  = active_held[engine] && tag_held[6*engine +: 6] == tag;
     assign turn   = turn_open[engine] && core_held[6*engine +: 6] == {row[2:0], COLUMN[2:0]};
 
-    assign keep[row]     = request_is_data[row] && match;
-    assign eligible[row] = request_valid[row] && (!request_is_data[row] || !match || turn);
+    assign keep[row]     = request_is_data[row] && match && !request_stale[row];
+    assign eligible[row] = request_valid[row]
+                        && (!request_is_data[row] || !match || request_stale[row] || turn);
   end
 
   // Eligibility is registered, so it is one cycle old at the pick. A port

@@ -18,6 +18,7 @@ module stream_unit
   input  logic [64*CORES-1:0]    stream_request_word0,
   input  logic [64*CORES-1:0]    stream_request_word1,
   input  logic [6*CORES-1:0]     stream_request_tag,
+  input  logic [CORES-1:0]       stream_request_stale,
   output logic [CORES-1:0]       stream_request_take,
 
   // Delivery channels
@@ -28,6 +29,7 @@ module stream_unit
   output logic [3:0]             delivery_target_kind,
   output logic [11:0]            delivery_target_index,
   input  logic [CORES-1:0]       stream_slot_free,
+  input  logic [CORES-1:0]       stream_fence_busy,
 
   // Management
   output logic                   stream_error_pulse,
@@ -111,6 +113,7 @@ module stream_unit
   logic [5:0]             entry_tag     [8];
   logic [7:0]             entry_taken;
   logic [ENGINES-1:0]     group_engine_take [8];
+  logic [7:0]             group_fence_busy;
 
   for (genvar column = 0; column < 8; column++) begin : g_group
     logic [7:0]   valid;
@@ -118,7 +121,9 @@ module stream_unit
     logic [511:0] word0;
     logic [511:0] word1;
     logic [47:0]  tag;
+    logic [7:0]   stale;
     logic [7:0]   take;
+    logic [7:0]   fence;
 
     for (genvar row = 0; row < 8; row++) begin : g_row
       localparam int PORT = 8 * row + column;
@@ -128,6 +133,8 @@ module stream_unit
       assign word0[64*row +: 64]   = stream_request_word0[64*PORT +: 64];
       assign word1[64*row +: 64]   = stream_request_word1[64*PORT +: 64];
       assign tag[6*row +: 6]       = stream_request_tag[6*PORT +: 6];
+      assign stale[row]            = stream_request_stale[PORT];
+      assign fence[row]            = stream_fence_busy[PORT];
       assign stream_request_take[PORT] = take[row];
     end
 
@@ -140,7 +147,10 @@ module stream_unit
       .request_word0   (word0),
       .request_word1   (word1),
       .request_tag     (tag),
+      .request_stale   (stale),
       .request_take    (take),
+      .port_fence_busy (fence),
+      .fence_busy      (group_fence_busy[column]),
       .gather_active   (gather_active),
       .gather_tag      (gather_tag),
       .gather_enable   (gather_enable),
@@ -183,7 +193,6 @@ module stream_unit
   logic [63:0] second_word0;
   logic [63:0] second_word1;
   logic [1:0]  second_engine;
-  logic [3:0]  second_sequence;
 
   // A group register taken in the last cycle still shows its old entry.
   for (genvar column = 0; column < 8; column++) begin : g_group_eligible
@@ -236,11 +245,6 @@ module stream_unit
       second_engine  <= entry_tag[group_pick][5:4];
     end
   end
-
-  // The sequence number is read from the group register, which still holds
-  // the entry in the cycle after its pick, to keep it off the pick's path.
-  // The port's low bits name its column, and so the group.
-  assign second_sequence = entry_tag[second_port[2:0]][3:0];
 
   // Write words kept at the first stage always find their buffer space,
   // because the engine counted them against it when they were taken.
@@ -579,100 +583,64 @@ module stream_unit
   end
 
   // --------------------------------------------------------------------------
-  // Write words owed to ended transfers
+  // Tags of ended writes
   // --------------------------------------------------------------------------
 
-  // Cores go on pushing the words of a write that a memory reset has ended,
-  // and its tag comes round again after 16 transfers of the engine. Each
-  // engine counts the words that its write STARTs ask for, and the words
-  // that the gather has taken or, after the end, discarded. The tags of
-  // ended writes are held while words are still owed, and a transfer
-  // loaded with a held tag sends no write START and gathers nothing until
-  // the two counts are equal.
-  //
-  // The counts are 28 bits, enough for 16 transfers of 4,194,240 words.
-  // Each 7-bit part adds the carry of the part below one cycle later, to
-  // keep the carry chains short, so the counts are compared only when no
-  // carry is pending.
-  localparam int OWED_BITS = 28;
+  // A tag comes round after 16 transfers of an engine. The tags of writes
+  // ended by a memory reset are held until every engine has sent its
+  // STREAM_DONEs, every port has sent them on and marked the stale words
+  // behind them, and the port flags have been quiet for QUIET_CYCLES. The
+  // flags reach here up to four cycles after a STREAM_DONE leaves its
+  // engine, which the quiet count covers. A transfer loaded with a held tag
+  // sends no write START and gathers nothing until then.
+  localparam int QUIET_CYCLES = 8;
 
-  logic [ENGINES-1:0]   start_counted;
-  logic [15:0]          start_words_counted [ENGINES];
-  logic [ENGINES-1:0]   take_counted;
-  logic [ENGINES-1:0]   owed_discarded;
-  logic [OWED_BITS-1:0] words_started [ENGINES];
-  logic [OWED_BITS-1:0] words_settled [ENGINES];
-  logic [2:0]           started_carry [ENGINES];
-  logic [2:0]           settled_carry [ENGINES];
-  logic [15:0]          held_tags [ENGINES];
-  logic [ENGINES-1:0]   idle_seen;
-  logic [ENGINES-1:0]   load_blocked;
+  logic [15:0]        held_tags [ENGINES];
+  logic [ENGINES-1:0] notifying;
+  logic [ENGINES-1:0] load_blocked;
+  logic               fence_busy;
+  logic [3:0]         quiet_cycles;
+  logic               release_tags;
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_owed
-    logic [OWED_BITS-1:0] started_step;
-    logic [OWED_BITS-1:0] settled_step;
-    logic [3:0]           started_carry_in;
-    logic [3:0]           settled_carry_in;
-    logic                 counts_equal;
-    logic                 write_ended;
-
-    // Counts
-    assign started_step     = start_counted[e] ? OWED_BITS'(start_words_counted[e]) : '0;
-    assign settled_step     = OWED_BITS'({1'b0, take_counted[e]} + {1'b0, owed_discarded[e]});
-    assign started_carry_in = {started_carry[e], 1'b0};
-    assign settled_carry_in = {settled_carry[e], 1'b0};
-    assign counts_equal     = started_carry[e] == '0 && settled_carry[e] == '0
-                           && words_started[e] == words_settled[e];
-
-    always_ff @(posedge core_clk) begin
-      start_words_counted[e] <= message_data[64*e + 16 +: 16];
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      fence_busy   <= 1'b0;
+      quiet_cycles <= '0;
+    end else begin
+      fence_busy <= |group_fence_busy;
+      if (fence_busy || notifying != '0) begin
+        quiet_cycles <= '0;
+      end else if (!release_tags) begin
+        quiet_cycles <= quiet_cycles + 4'd1;
+      end
     end
+  end
+
+  assign release_tags = (quiet_cycles == 4'(QUIET_CYCLES));
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_held
+    logic write_ended;
+
+    // The abort may come before the last STARTs have left, and the engine
+    // sends its STREAM_DONEs after them.
+    assign write_ended = abort && hold_write[e] && !engine_idle[e];
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
-        start_counted[e]  <= 1'b0;
-        take_counted[e]   <= 1'b0;
-        owed_discarded[e] <= 1'b0;
-        idle_seen[e]      <= 1'b1;
-        words_started[e]  <= '0;
-        words_settled[e]  <= '0;
-        started_carry[e]  <= '0;
-        settled_carry[e]  <= '0;
-      end else begin
-        start_counted[e]  <= message_pop[e] && message_type[4*e +: 4] == TYPE_STREAM_START
-                          && message_data[64*e + 32];
-        take_counted[e]   <= engine_take[e];
-        owed_discarded[e] <= second_valid && second_is_data && !second_keep && second_engine == e[1:0]
-                          && held_tags[e][second_sequence];
-        idle_seen[e]      <= engine_idle[e];
-        for (int part = 0; part < 4; part++) begin
-          logic [7:0] started_sum;
-          logic [7:0] settled_sum;
-          started_sum = {1'b0, words_started[e][7*part +: 7]} + {1'b0, started_step[7*part +: 7]}
-                      + 8'(started_carry_in[part]);
-          settled_sum = {1'b0, words_settled[e][7*part +: 7]} + {1'b0, settled_step[7*part +: 7]}
-                      + 8'(settled_carry_in[part]);
-          words_started[e][7*part +: 7] <= started_sum[6:0];
-          words_settled[e][7*part +: 7] <= settled_sum[6:0];
-          if (part < 3) begin
-            started_carry[e][part] <= started_sum[7];
-            settled_carry[e][part] <= settled_sum[7];
-          end
-        end
+        notifying[e] <= 1'b0;
+      end else if (write_ended) begin
+        notifying[e] <= 1'b1;
+      end else if (engine_idle[e]) begin
+        notifying[e] <= 1'b0;
       end
     end
-
-    // Held tags. The abort may come before the last STARTs have left, so
-    // the tags are kept until the engine is idle, or its new transfer
-    // waits, with nothing owed.
-    assign write_ended = abort && hold_write[e] && !engine_idle[e];
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         held_tags[e] <= '0;
       end else if (write_ended) begin
         held_tags[e][sequence_number[e] - 4'd1] <= 1'b1;
-      end else if (counts_equal && (idle_seen[e] || start_blocked[e])) begin
+      end else if (release_tags) begin
         held_tags[e] <= '0;
       end
     end
