@@ -170,8 +170,20 @@ proc build_reset_tree {} {
   }
 
   set buffers [split_reset_loads $loads]
-  puts [format "Reset tree: %d loads of %s, %d chain buffers taken out, %d tree buffers, root at (%.1f, %.1f)" \
-    [llength $loads] [$root_gate getName] [llength $chain] [llength $buffers] $x $y]
+
+  # Root buffer beside the gate
+  global reset_root_buffer
+  set pins {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  set root_buffer [insert_buffer -buffer_cell $reset_root_buffer -load_pins [get_pins $pins] \
+                     -location [list $x $y] -buffer_name reset_root -net_name reset_root]
+  lappend buffers [get_name $root_buffer]
+  puts [format "Reset tree: %d loads of %s, %d chain buffers taken out, %d tree buffers and a root buffer, root at (%.1f, %.1f)" \
+    [llength $loads] [$root_gate getName] [llength $chain] [expr {[llength $buffers] - 1}] $x $y]
 
   # Kept as built by later repairs
   foreach name $buffers {

@@ -163,6 +163,10 @@ set place_density    0.62
 set reset_tree_buffer BUFx12f_ASAP7_75t_L
 set reset_tree_group  8
 set reset_tree_span   40.0
+
+# The reset gate is a NAND2x2, too weak for the two long wires to the
+# first tree buffers, so a strong buffer beside it drives them
+set reset_root_buffer BUFx16f_ASAP7_75t_SL
 # Cells kept out of repairs, as in synthesis
 # AOI221x1 is barred as in synthesis: 4 of its 34 cells carried M1 corner
 # spacing violations that the router could not clear
@@ -183,7 +187,7 @@ set port_band_density 0.70
 # trials on the place-release placement.
 set tree_root_buffer      BUFx24_ASAP7_75t_SL
 set tree_buffers          {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set tree_cluster_size     32
+set tree_cluster_size     24
 set tree_cluster_span     50
 set tree_buffer_span      250
 set tree_ndr              half
