@@ -432,26 +432,26 @@ module core_port
   // Stale write words
   //
   // Once a STREAM_DONE with status 2 has been on core_out for STOP_CYCLES
-  // cycles, the core pushes no more words of its tag, so every write word of
-  // that tag still in the buffer is marked, and the stream unit discards it
-  // when it reaches the head, whatever transfer has the tag by then.
+  // cycles, the core pushes no more words of its tag, so in the next cycle
+  // every write word of that tag in the buffer is marked, and the stream
+  // unit discards it when it reaches the head, whatever transfer has the tag
+  // by then. Only stored entries are compared, which keeps the input pins
+  // off the compare.
   logic                      fence_mark;
   logic [TAG_BITS-1:0]       fence_tag;
   logic [SERVICES-1:0]       service_mark;
+  logic [SERVICES-1:0]       mark_match;
   logic [SERVICES-1:0]       mark_kept;
-  logic [SERVICES-1:0][TYPE_BITS-1:0] mark_type;
-  logic [SERVICES-1:0][TAG_BITS-1:0]  mark_tag;
 
   always_comb begin
     for (int i = 0; i < SERVICES; i++) begin
+      mark_match[i] = service_type_stored[i] == TYPE_WRITE_DATA && service_tag[i] == fence_tag;
+    end
+    for (int i = 0; i < SERVICES; i++) begin
       mark_kept[i] = 1'b0;
-      mark_type[i] = core_in_type;
-      mark_tag[i]  = core_in_dest;
       for (int s = 0; s <= 2; s++) begin
-        if (service_pops == 2'(s) && i + s < SERVICES && service_valid[i + s]) begin
-          mark_kept[i] = service_mark[i + s];
-          mark_type[i] = service_type_stored[i + s];
-          mark_tag[i]  = service_tag[i + s];
+        if (service_pops == 2'(s) && i + s < SERVICES) begin
+          mark_kept[i] = service_mark[i + s] || (fence_mark && mark_match[i + s]);
         end
       end
     end
@@ -461,11 +461,7 @@ module core_port
     if (!reset_n) begin
       service_mark <= '0;
     end else begin
-      for (int i = 0; i < SERVICES; i++) begin
-        service_mark[i] <= (service_shifted_valid[i] || service_place[i])
-                        && (mark_kept[i]
-                            || (fence_mark && mark_type[i] == TYPE_WRITE_DATA && mark_tag[i] == fence_tag));
-      end
+      service_mark <= service_shifted_valid & mark_kept;
     end
   end
 
@@ -781,6 +777,7 @@ module core_port
   logic       head_abort_done;
   logic       stream_hold;
   logic       fence_active;
+  logic       fence_last;
   logic [2:0] fence_cycles;
 
   for (genvar e = 0; e < 2; e++) begin : g_abort_done
@@ -790,18 +787,22 @@ module core_port
 
   assign head_abort_done = stream_abort_done[stream_read_pointer];
   assign stream_hold     = fence_active && head_abort_done;
-  assign fence_mark      = fence_active && fence_cycles == 3'(STOP_CYCLES - 1);
+  assign fence_last      = fence_active && fence_cycles == 3'(STOP_CYCLES - 1);
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       fence_active <= 1'b0;
       fence_cycles <= '0;
-    end else if (stream_leave && head_abort_done) begin
-      fence_active <= 1'b1;
-      fence_cycles <= '0;
-    end else if (fence_active) begin
-      fence_active <= !fence_mark;
-      fence_cycles <= fence_cycles + 3'd1;
+      fence_mark   <= 1'b0;
+    end else begin
+      fence_mark <= fence_last;
+      if (stream_leave && head_abort_done) begin
+        fence_active <= 1'b1;
+        fence_cycles <= '0;
+      end else if (fence_active) begin
+        fence_active <= !fence_last;
+        fence_cycles <= fence_cycles + 3'd1;
+      end
     end
   end
 
@@ -815,7 +816,7 @@ module core_port
     if (!reset_n) begin
       stream_fence_busy <= 1'b0;
     end else begin
-      stream_fence_busy <= fence_active
+      stream_fence_busy <= fence_active || fence_mark
                         || (stream_count != 2'd0 && head_abort_done)
                         || (stream_count == 2'd2 && stream_abort_done[!stream_read_pointer]);
     end
