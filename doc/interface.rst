@@ -435,8 +435,9 @@ stream slot still reach it.
 
 A write ended by mem_rst_n also sends one STREAM_DONE with status 2 and
 [2] = 1 to each source core that has been sent its STREAM_START, other than
-the requester, after that STREAM_START. Every core of the write thus gets
-one STREAM_DONE with status 2. A core that gets it for a write whose words
+the requester, after that STREAM_START. The requester and every source
+core that has been sent its STREAM_START thus get one STREAM_DONE with
+status 2 each. A core that gets it for a write whose words
 it pushes stops pushing them: it may still send words of the tag in the
 cycle in which the STREAM_DONE is on core_out and in the seven cycles after
 it, and sends none later. The hub discards every word of the tag that the

@@ -591,8 +591,10 @@ module stream_unit
   // STREAM_DONEs, every port has sent them on and marked the stale words
   // behind them, and the port flags have been quiet for QUIET_CYCLES. The
   // flags reach here up to four cycles after a STREAM_DONE leaves its
-  // engine, which the quiet count covers. A transfer loaded with a held tag
-  // sends no write START and gathers nothing until then.
+  // engine, which the quiet count covers. The abort itself restarts the
+  // count, since the tags it holds would otherwise be released by a count
+  // that ended before it. A transfer loaded with a held tag sends no write
+  // START and gathers nothing until then.
   localparam int QUIET_CYCLES = 8;
 
   logic [15:0]        held_tags [ENGINES];
@@ -608,7 +610,7 @@ module stream_unit
       quiet_cycles <= '0;
     end else begin
       fence_busy <= |group_fence_busy;
-      if (fence_busy || notifying != '0) begin
+      if (fence_busy || notifying != '0 || abort) begin
         quiet_cycles <= '0;
       end else if (!release_tags) begin
         quiet_cycles <= quiet_cycles + 4'd1;
