@@ -87,10 +87,11 @@ proc faster_twin {master} {
   return $twin
 }
 
-# Cells of a setup path that a swap may change: the combinational cells
+# Cells of a setup path that the rounds may change: the combinational cells
 # between the launching register or port and the capturing register. The
-# registers themselves, clock gates and macros stay, so that no clock
-# arrival or scan shift path changes through them.
+# registers, clock gates and macros stay, so that no clock arrival or scan
+# shift path changes through them; registers are tried last, on their own
+# (register_swaps).
 proc path_data_cells {path_end} {
   set cells {}
   set names {}
@@ -163,6 +164,82 @@ proc check_threshold_swaps {before after} {
   return $swapped
 }
 
+# Worst hold slack at the scan inputs with scan_en free, the shift paths
+proc worst_shift_hold {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]/SI
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set worst [worst_of_pins [get_pins $names] slack_min]
+  set_case_analysis 0 [get_ports scan_en]
+  return $worst
+}
+
+# Where only the registers are left on a path under the margin, its
+# capturing and then its launching register are tried at a faster flavor,
+# kept as in the rounds. A faster register also shortens the shift path
+# from its output, so the round is undone whole if the worst shift hold
+# falls below the hold margin, or below where it was if lower already.
+proc register_swaps {margin ends_per_round hold_floor_margin} {
+  set ends [find_timing_paths -path_delay max -group_path_count $ends_per_round \
+    -endpoint_path_count 1 -sort_by_slack -slack_max $margin]
+  if {[llength $ends] == 0} {
+    return
+  }
+  set shift_was [worst_shift_hold]
+  set swapped {}
+  foreach path_end $ends {
+    set end_pin [$path_end pin]
+    set registers {}
+    foreach pin [list $end_pin [lindex [[$path_end path] pins] 0]] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne "" && [regexp {^SDF} [get_property $inst ref_name]]} {
+        lappend registers $inst
+      }
+    }
+    foreach cell $registers {
+      set master [get_property $cell ref_name]
+      set twin [faster_twin $master]
+      set setup_was [get_property $end_pin slack_max]
+      if {$twin eq "" || $setup_was >= $margin} {
+        continue
+      }
+      set outputs [output_pins $cell]
+      set hold_was [worst_of_pins $outputs slack_min]
+      replace_cell $cell $twin
+      set setup_now [get_property $end_pin slack_max]
+      set hold_now  [worst_of_pins $outputs slack_min]
+      set hold_floor $hold_floor_margin
+      if {$hold_was ne "" && $hold_was < $hold_floor} {
+        set hold_floor $hold_was
+      }
+      if {$setup_now > $setup_was && ($hold_now eq "" || $hold_now >= $hold_floor)} {
+        lappend swapped [list $cell $master]
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+
+  set shift_now [worst_shift_hold]
+  set shift_floor $hold_floor_margin
+  if {$shift_was ne "" && $shift_was < $shift_floor} {
+    set shift_floor $shift_was
+  }
+  if {$shift_now ne "" && $shift_now < $shift_floor} {
+    foreach item [lreverse $swapped] {
+      replace_cell {*}$item
+    }
+    puts [format "ECO: register round undone, shift hold %.1f ps against %.1f ps" $shift_now $shift_floor]
+    return
+  }
+  puts [format "ECO: register round: %d ends under %.1f ps, %d register swaps kept, worst setup %.1f ps" \
+    [llength $ends] $margin [llength $swapped] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 # Rounds over the ends under the margin. A swap stays only where the
 # path's end gains setup slack and the worst hold slack through the cell
 # stays at or above the hold margin (or where it was, if lower already).
@@ -214,6 +291,7 @@ proc threshold_swaps {margin rounds ends_per_round hold_floor_margin report_file
       break
     }
   }
+  register_swaps $margin $ends_per_round $hold_floor_margin
 
   set swapped [check_threshold_swaps $before [cell_snapshot $block]]
   set kinds [dict create]
