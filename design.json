@@ -86,8 +86,7 @@
       "+test=management",
       "+test=stream_reset_decode",
       "+test=stream_stale_words",
-      "+test=stream_stale_silent",
-      "+test=stream_stale_foreign",
+      "+test=stream_stale_stop",
       "+test=stream_rate"
     ]
   },

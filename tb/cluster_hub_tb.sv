@@ -2859,7 +2859,7 @@ module cluster_hub_tb;
   endtask
 
   // ==========================================================================
-  // Tests: a write ended by mem_rst_n, then its tag again
+  // Test: writes ended by mem_rst_n, then their tags again
   // ==========================================================================
 
   // A write of 32 blocks of 4 beats from requester to source, 512 words
@@ -2868,14 +2868,22 @@ module cluster_hub_tb;
   // word pushed before the reset. The write must end with status 2.
   task automatic stale_first_write(string label, int requester, int source, longint unsigned address,
                                    output bit ok, output int serial, output int pushed_before);
+    longint accepted_at;
+    stale_first_accept(label, requester, source, address, ok, serial, accepted_at);
+    pushed_before = 0;
+    if (!ok)
+      return;
+    stale_first_reset(label, source, accepted_at, ok, pushed_before);
+  endtask
+
+  task automatic stale_first_accept(string label, int requester, int source, longint unsigned address,
+                                    output bit ok, output int serial, output longint accepted_at);
     int from;
-    int status;
-    int waited;
     bit found;
     accept_record_t answer;
     ok = 0;
     serial = -1;
-    pushed_before = 0;
+    accepted_at = cycle;
     cores[source].write_push_interval = 20;
     cores[source].clear_word_counts();
     from = reference.accept_log.size();
@@ -2889,9 +2897,18 @@ module cluster_hub_tb;
       return;
     end
     serial = reference.transfers[0].serial;
+    accepted_at = answer.cycle;
+    ok = 1;
+  endtask
 
+  task automatic stale_first_reset(string label, int source, longint accepted_at, output bit ok,
+                                   output int pushed_before);
+    int status;
+    int waited;
+    ok = 0;
+    pushed_before = 0;
     waited = 0;
-    while (cycle < answer.cycle + 200 || cores[source].service_queue.size() == 0 ||
+    while (cycle < accepted_at + 200 || cores[source].service_queue.size() == 0 ||
            cores[source].service_queue[0].not_before != cycle + 10) begin
       tick();
       if (++waited > 1000) begin
@@ -3013,7 +3030,7 @@ module cluster_hub_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Test: a source that stops pushing for its ended write
+  // Case 1: a source that stops pushing for its ended write
   // --------------------------------------------------------------------------
 
   // Core 38 writes its own scratchpad and is the write's only source, so
@@ -3022,7 +3039,7 @@ module cluster_hub_tb;
   // 00 and core 28 writes on engine 1. Both writes must send their
   // STREAM_START, take their 16 words and end with status 0, although no
   // word of the ended write will come.
-  task automatic test_stream_stale_silent();
+  task automatic stale_case_silent();
     string label;
     bit ok;
     bit seen;
@@ -3085,7 +3102,7 @@ module cluster_hub_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Test: words of an ended write's tag from another port
+  // Case 2: words of an ended write's tag from another port
   // --------------------------------------------------------------------------
 
   // Core 3 writes to core 17, which pushes at one word in 20 cycles. After
@@ -3098,7 +3115,7 @@ module cluster_hub_tb;
   // discarded and counted.
   localparam int FOREIGN_CORE = 9;
 
-  task automatic test_stream_stale_foreign();
+  task automatic stale_case_foreign();
     string label;
     bit ok;
     bit seen;
@@ -3159,6 +3176,192 @@ module cluster_hub_tb;
     tick(400);
     reference.stray_words_pushed(cores[17].words_pushed[0] - pushed_before - 16);
     end_run("stream stale foreign");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 3: a source that reads its STREAM_DONE late
+  // --------------------------------------------------------------------------
+
+  // Core 6 writes to core 22, which pushes at one word in 20 cycles. Once
+  // core 22 has its STREAM_START it stops reading its service messages,
+  // and six sync errors fill its buffer, so that its STREAM_DONE with
+  // [2] = 1 waits in the hub after the memory reset. Core 22 pushes for the
+  // whole seven cycles after that DONE. After fifteen reads on engine 0,
+  // core 6 writes to core 22 again with tag 00, and 300 cycles later core
+  // 22 reads again and pushes at full pace. The STREAM_START of that write
+  // must reach core 22 at least 8 cycles after its STREAM_DONE, and memory
+  // must receive exactly the 16 words that core 22 pushed for it.
+  localparam int LATE_REQUESTER = 6;
+  localparam int LATE_SOURCE = 22;
+  localparam int LATE_FILL = 6;
+
+  // Cycle in which the STREAM_DONE with [2] = 1 of tag 00 reached the
+  // source's pins, read or not, else -1
+  function automatic longint late_done_cycle(int first_log);
+    received_message_t seen [$];
+    for (int i = first_log; i < cores[LATE_SOURCE].service_log.size(); i++)
+      seen.push_back(cores[LATE_SOURCE].service_log[i]);
+    foreach (cores[LATE_SOURCE].service_buffer[i])
+      seen.push_back(cores[LATE_SOURCE].service_buffer[i]);
+    foreach (seen[i])
+      if (seen[i].kind == TYPE_STREAM_DONE && seen[i].index == 0 && seen[i].data[2])
+        return seen[i].cycle;
+    return -1;
+  endfunction
+
+  task automatic stale_case_late_done();
+    string label;
+    bit ok;
+    bit seen;
+    int serial;
+    int pushed_before;
+    int status;
+    int first_log;
+    longint accepted_at;
+    longint done_at;
+    longint start_at;
+    longint beats_before;
+    label = "stale late done";
+    first_log = cores[LATE_SOURCE].service_log.size();
+
+    stale_first_accept(label, LATE_REQUESTER, LATE_SOURCE, 64'h0600_0000, ok, serial, accepted_at);
+    if (!ok)
+      return;
+    cores[LATE_SOURCE].abort_push_cycles = 7;
+    wait_start(label, 'h00, LATE_SOURCE, 400, seen);
+    if (!seen)
+      return;
+
+    // releases of a FREE object go out ahead of the queued words, and
+    // their sync errors fill the buffer that the core no longer reads
+    tick(5);
+    cores[LATE_SOURCE].service_read_interval = 1000000;
+    cores[LATE_SOURCE].last_service_read = cycle;
+    for (int k = 0; k < LATE_FILL; k++)
+      cores[LATE_SOURCE].send_first(TYPE_LOCK_RELEASE, 0, 64'd900);
+    stale_first_reset(label, LATE_SOURCE, accepted_at, ok, pushed_before);
+    if (!ok)
+      return;
+    if (cores[LATE_SOURCE].service_buffer.size() < cores[LATE_SOURCE].service_depth)
+      report_error($sformatf("%s: core %0d holds %0d unread service messages at the memory reset, not %0d", label,
+                             LATE_SOURCE, cores[LATE_SOURCE].service_buffer.size(),
+                             cores[LATE_SOURCE].service_depth));
+    wait_reset_status(2'b10, 2000, label);
+    reference.memory_side_down = 0;
+
+    stale_reads(label);
+
+    // the second write while the DONE still waits, then core 22 reads again
+    beats_before = u_memory.beats_written;
+    stale_second_write(label, LATE_REQUESTER, LATE_SOURCE, 64'h0610_0000, 'h00, ok);
+    if (!ok)
+      return;
+    done_at = late_done_cycle(first_log);
+    if (done_at >= 0)
+      report_error($sformatf("%s: core %0d had its STREAM_DONE of the ended write at cycle %0d, before the next write was accepted",
+                             label, LATE_SOURCE, done_at));
+    tick(300);
+    $display("%s: core %0d pushed %0d words after the memory reset before it reads again", label, LATE_SOURCE,
+             cores[LATE_SOURCE].words_pushed[0] - pushed_before);
+    cores[LATE_SOURCE].service_read_interval = 1;
+    cores[LATE_SOURCE].write_push_interval = 0;
+    foreach (cores[LATE_SOURCE].service_queue[i])
+      cores[LATE_SOURCE].service_queue[i].not_before = 0;
+    wait_start(label, 'h00, LATE_SOURCE, 3000, seen);
+    if (!seen)
+      return;
+
+    // the START at the pins at least 8 cycles after the DONE
+    done_at = late_done_cycle(first_log);
+    start_at = -1;
+    for (int i = first_log; i < cores[LATE_SOURCE].service_log.size(); i++) begin
+      received_message_t message;
+      message = cores[LATE_SOURCE].service_log[i];
+      if (done_at >= 0 && message.index == 0 && message.kind == TYPE_STREAM_START && message.cycle > done_at)
+        start_at = message.cycle;
+    end
+    if (done_at < 0 || start_at < 0)
+      report_error($sformatf("%s: core %0d got no STREAM_DONE with [2] = 1 of tag 00 and then a STREAM_START of the tag",
+                             label, LATE_SOURCE));
+    else begin
+      $display("%s: core %0d got its STREAM_DONE at cycle %0d and the next STREAM_START at cycle %0d", label,
+               LATE_SOURCE, done_at, start_at);
+      if (start_at < done_at + 8)
+        report_error($sformatf("%s: STREAM_START of tag 00 reached core %0d %0d cycles after its STREAM_DONE with [2] = 1, less than 8",
+                               label, LATE_SOURCE, start_at - done_at));
+    end
+
+    wait_done(label, 'h00, 3000, status);
+    if (status != DONE_OK)
+      report_error($sformatf("%s: write of tag 00 ended with status %0d, not 0", label, status));
+    check_second_write(label, 'h00, LATE_SOURCE, serial);
+    if (u_memory.beats_written - beats_before != 4)
+      report_error($sformatf("%s: memory took %0d write beats for the write of 4", label,
+                             u_memory.beats_written - beats_before));
+
+    // all that core 22 pushed with tag 00 after the reset, but the second
+    // write's 16 words, is discarded
+    wait_pushes_done(4000);
+    tick(400);
+    reference.stray_words_pushed(cores[LATE_SOURCE].words_pushed[0] - pushed_before - 16);
+    end_run("stream stale late done");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: the three cases, each from an idle hub
+  // --------------------------------------------------------------------------
+
+  // Each case needs engine 0 at sequence number 0, so a core reset parts
+  // one case from the next. It also clears the tag holds and the ports,
+  // and every core goes back to its default pace.
+  task automatic stale_case_reset(string label);
+    #(core_period_ns * 0.2);
+    core_rst_n = 0;
+    core_model_rst_n = 0;
+    feed_clear();
+    agents_clear();
+    reference.reset_core_domain();
+    mgmt.reset();
+    for (int p = 0; p < CORES; p++) begin
+      cores[p].write_push_delay = 0;
+      cores[p].write_push_interval = 0;
+      cores[p].push_enable = 1;
+      cores[p].service_read_interval = 1;
+      cores[p].abort_push_cycles = 0;
+      cores[p].clear_word_counts();
+    end
+    tick(8);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1;
+    core_model_rst_n = 1;
+    wait_credits(label);
+    wait_reset_status(2'b10, 3000, label);
+  endtask
+
+  task automatic test_stream_stale_stop();
+    string names [3] = '{"silent source", "foreign words", "late STREAM_DONE"};
+    int errors_before [3];
+    for (int number = 1; number <= 3; number++) begin
+      errors_before[number - 1] = error_count;
+      if (number > 1)
+        stale_case_reset($sformatf("stale stop, reset before case %0d", number));
+      case (number)
+        1: stale_case_silent();
+        2: stale_case_foreign();
+        3: stale_case_late_done();
+      endcase
+    end
+
+    // one line for each case
+    for (int number = 1; number <= 3; number++) begin
+      int unsigned last;
+      last = number < 3 ? errors_before[number] : error_count;
+      if (last == errors_before[number - 1])
+        $display("stale stop: case %0d (%s) PASS", number, names[number - 1]);
+      else
+        $display("stale stop: case %0d (%s) FAIL, %0d errors, first: %s", number, names[number - 1],
+                 last - errors_before[number - 1], error_texts[errors_before[number - 1]]);
+    end
   endtask
 
   // ==========================================================================
@@ -3614,8 +3817,7 @@ module cluster_hub_tb;
       "management":           test_management();
       "stream_reset_decode":  test_stream_reset_decode();
       "stream_stale_words":   test_stream_stale_words();
-      "stream_stale_silent":  test_stream_stale_silent();
-      "stream_stale_foreign": test_stream_stale_foreign();
+      "stream_stale_stop":    test_stream_stale_stop();
       "stream_rate":          test_stream_rate();
       default:                report_error($sformatf("unknown test %s", test_name));
     endcase

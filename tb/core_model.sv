@@ -167,6 +167,17 @@ package core_model_pkg;
         operand_queue.push_back(message);
     endfunction
 
+    // ahead of every queued service message, write words included
+    function void send_first(logic [3:0] kind, logic [5:0] index, logic [63:0] data);
+      link_message_t message;
+      message.kind = kind;
+      message.index = index;
+      message.data = data;
+      message.not_before = 0;
+      message.serial = queued_serial++;
+      service_queue.push_front(message);
+    endfunction
+
     function bit idle();
       return operand_queue.size() == 0 && service_queue.size() == 0 &&
              operand_buffer.size() == 0 && service_buffer.size() == 0;

@@ -13,12 +13,14 @@ package hub_reference_model_pkg;
 
   int unsigned error_count;
   string       first_error;
+  string       error_texts [$];
   longint      current_cycle;
 
   function automatic void report_error(string text);
     error_count++;
     if (error_count == 1)
       first_error = text;
+    error_texts.push_back(text);
     if (error_count <= 40)
       $display("[cycle %0d] ERROR: %s", current_cycle, text);
   endfunction
