@@ -168,12 +168,14 @@ of section 16.1 of the specification.
      - high
      - Each write transfer has a tag, sent in STREAM_START and carried by
        every write word. Words with another tag are discarded and counted.
-       A tag comes round after 16 transfers of an engine. Every core of a
-       write ended by mem_rst_n gets STREAM_DONE with status 2 and stops
-       pushing its words; each port marks the words of that tag still in
-       its buffer for discard, and the tags of ended writes are held until
-       every such STREAM_DONE has reached its core and the marks are made.
-     - ``test=stream`` (case 4), ``test=mem_reset``
+       A tag comes round after 16 transfers of an engine. The requester
+       and every source core of a write ended by mem_rst_n get STREAM_DONE
+       with status 2, and the sources stop pushing its words; each port
+       marks the words of that tag still in its buffer for discard, and the
+       tags of ended writes are held until every such STREAM_DONE has
+       reached its core and the marks are made.
+     - ``test=stream`` (case 4), ``test=mem_reset``,
+       ``test=stream_stale_words``, ``test=stream_stale_stop``
    * - C5
      - A second barrier completes while the walker releases the first. Its
        set replaces the walker's set, and the cores of the first that were
@@ -266,8 +268,11 @@ target.
    * - C3
      - Passes in ``test=bus_rules``.
    * - C4
-     - Passes in ``test=stream`` and ``test=mem_reset``, where 1,012 write
-       words of the ended transfers were discarded.
+     - Passes in ``test=stream``, ``test=mem_reset``, where 205 write words
+       of the ended transfers were discarded, ``test=stream_stale_words``
+       and the three cases of ``test=stream_stale_stop``: a source that
+       stops pushing, words of another port with the ended write's tag,
+       and a source that gets its STREAM_DONE late (run bench-0ddbec7).
    * - C5
      - Passes in the pipeline model and in ``test=sync``. In case 5, 6
        releases of the first barrier went before the second joined, and 42
@@ -288,29 +293,36 @@ all nine switched-off checks gave a counterexample.
 
 The testbench has the runs below, named by their plusargs.
 
-====================  ===========================================================
-Run                   Contents
-====================  ===========================================================
-``test=workload``     sustained operand workload, throughput figures and the
-                      activity for power
-``test=latency``      uncontended latency figure
-``test=bus_rules``    unicast and multicast on rows and columns, neighbour
-                      exchange, multicast against two unicast streams, stalled
-                      receiver, illegal destinations from every port,
-                      round-robin fairness of every lane, queue lists with
-                      multicasts on every bus, C2, C3 and C6
-``test=sync``         lock FIFO order, barriers farthest first, back-to-back
-                      rounds, full operand buffers, errors, C5 and the model
-                      counterexamples
-``test=stream``       the seven patterns in both directions where they exist,
-                      AXI errors, 4 KB boundaries, C1 and C4
-``test=core_reset``   core_rst_n alone in mid-traffic, an access in the first
-                      cycle after it, and an object read after the sweep
-``test=mem_reset``    mem_rst_n alone in mid-traffic, an access in the first cycle
-                      after it, and C4
-``test=management``   registers, object writes and reads beside lock traffic,
-                      events and the round-robin order of drop events
-====================  ===========================================================
+============================  ===========================================================
+Run                           Contents
+============================  ===========================================================
+``test=workload``             sustained operand workload, throughput figures and the
+                              activity for power
+``test=latency``              uncontended latency figure
+``test=bus_rules``            unicast and multicast on rows and columns, neighbour
+                              exchange, multicast against two unicast streams, stalled
+                              receiver, illegal destinations from every port,
+                              round-robin fairness of every lane, queue lists with
+                              multicasts on every bus, C2, C3 and C6
+``test=sync``                 lock FIFO order, barriers farthest first, back-to-back
+                              rounds, full operand buffers, errors, C5 and the model
+                              counterexamples
+``test=stream``               the seven patterns in both directions where they exist,
+                              AXI errors, 4 KB boundaries, C1 and C4
+``test=core_reset``           core_rst_n alone in mid-traffic, an access in the first
+                              cycle after it, and an object read after the sweep
+``test=mem_reset``            mem_rst_n alone in mid-traffic, an access in the first cycle
+                              after it, and C4
+``test=management``           registers, object writes and reads beside lock traffic,
+                              events and the round-robin order of drop events
+``test=stream_reset_decode``  mem_rst_n at each step of a descriptor's decode and answer
+``test=stream_stale_words``   C4 with the ended write's words pushed up to the end of
+                              the allowance and its tag reused
+``test=stream_rate``          word rate of the delivery channels to one port, two
+                              ports and a broadcast
+``test=stream_stale_stop``    C4 with a source that stops pushing, with another port's
+                              words of the tag, and with a late STREAM_DONE
+============================  ===========================================================
 
 The layout runs that cover findings are synth-complete-1, place-0 and
 place-release with their global routes, and the first clock tree run, which
