@@ -151,9 +151,14 @@ $(FINAL_GDS): $(FINAL_DB) flow/merge_gds.py
 	mv $@.new $@
 	@tail -3 $(LAYOUT_DIR)/merge_gds.log
 
+# A utilization over the checks' window passes only as far as the row of
+# signoff/pending named below lists it, with its figure
+UTILIZATION_ROW = $(if $(filter final,$(1)),final,placed)_utilization$(subst -,_,$(REVISION_SUFFIX))
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
-	$(LAYOUT_ENV) CHECK_DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) CHECK_DEF=$(PLACED_DEF) PENDING_KEY=$(call UTILIZATION_ROW,2_place) \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The check must fail on a design with a pin moved off its edge
 test-check-floorplan: $(PLACE_DB)
@@ -194,7 +199,7 @@ check-clock: $(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE).odb
 	done; exit $$status
 
 check-utilization: $(PLACE_DB)
-	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(UTILIZATION_STAGE).def \
+	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/$(UTILIZATION_STAGE).def PENDING_KEY=$(call UTILIZATION_ROW,$(UTILIZATION_STAGE)) \
 	  openroad -exit -no_init scripts/check_utilization.tcl 2>&1 | sed -n '/^Utilization of/,$$p'
 
 check-slvt: $(CLOCK_DB)
@@ -231,7 +236,7 @@ test-check-utilization: $(PLACE_DB)
 	@mkdir -p $(CHECK_TEST)
 	$(LAYOUT_ENV) CASE_INPUT_DEF=$(PLACED_DEF) CASE_DEF=$(CHECK_TEST)/overfull.def \
 	  openroad -exit -no_init tests/cases/utilization_overfull.tcl > $(CHECK_TEST)/make_overfull.log 2>&1
-	$(call expect_miss,scripts/check_utilization.tcl,$(CHECK_TEST)/overfull.def,,overfull,utilization)
+	$(call expect_miss,scripts/check_utilization.tcl,$(CHECK_TEST)/overfull.def,PENDING_KEY=$(call UTILIZATION_ROW,2_place),overfull,utilization)
 
 test-check-slvt: $(CLOCK_DB)
 	@mkdir -p $(CHECK_TEST)

@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source scripts/views.tcl
+source scripts/limits.tcl
 set def_file [env_or CHECK_DEF $results_dir/2_place.def]
 
 read_physical_views
@@ -78,8 +79,16 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {($cell_area + $macro_area) / ($width * $height)}]
-verdict utilization [expr {$used >= $target - 0.01 && $used <= $target + 0.04}] \
-  [format "%.1f%% of the core (target %.1f%%, from -1 to +4 points)" [expr {100 * $used}] [expr {100 * $target}]]
+set used_detail [format "%.1f%% of the core (target %.1f%%, from -1 to +4 points)" [expr {100 * $used}] [expr {100 * $target}]]
+set listed [listed_utilization [env_or PENDING_KEY ""]]
+set listed_misses 0
+if {$used > $target + 0.04 && $listed ne "" && round(1000 * $used) <= round(1000 * $listed)} {
+  incr listed_misses
+  puts [format "LISTED utilization: %s, within the %.1f%% of the %s row of signoff/pending" \
+    $used_detail [expr {100 * $listed}] $::env(PENDING_KEY)]
+} else {
+  verdict utilization [expr {$used >= $target - 0.01 && $used <= $target + 0.04}] $used_detail
+}
 verdict placed [expr {[llength $unplaced] == 0 && [llength $outside] == 0}] \
   "[llength $unplaced] unplaced, [llength $outside] outside the core [lrange [concat $unplaced $outside] 0 4]"
 
@@ -560,5 +569,9 @@ if {$misses > 0} {
   puts "check_floorplan: $misses misses in $def_file"
   exit 1
 }
-puts "check_floorplan: all targets met in $def_file"
+if {$listed_misses > 0} {
+  puts "check_floorplan: all targets met in $def_file but $listed_misses listed in signoff/pending"
+} else {
+  puts "check_floorplan: all targets met in $def_file"
+}
 exit 0

@@ -101,6 +101,14 @@ if {[llength [$block getInsts]] == 0} {
   puts "MISS cells: no instance in $def_file"
   exit 1
 }
+# Over the limit, the check holds the layout to a miss that the pending
+# list gives with its figure
+set listed [listed_utilization [env_or PENDING_KEY ""]]
+if {$utilization > $limit && $listed ne "" && round(1000 * $utilization) <= round(1000 * $listed)} {
+  puts [format "LISTED utilization: %.1f%% of the core, over the limit of %.1f%%, within the %.1f%% of the %s row of signoff/pending" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $limit}] [expr {100.0 * $listed}] $::env(PENDING_KEY)]
+  exit 0
+}
 if {$utilization > $limit} {
   puts [format "MISS utilization: %.1f%% of the core, over the limit of %.1f%%" \
     [expr {100.0 * $utilization}] [expr {100.0 * $limit}]]

@@ -24,5 +24,28 @@ set clock_slew_corner          tt
 # Starting utilization and the floorplan check's window above it
 set utilization_limit          0.56
 
+# A utilization miss that signoff/pending lists: the figure that opens the
+# row of the key, as a fraction, or "" without a row. A row that opens with
+# no figure stops the check.
+proc listed_utilization {key} {
+  if {$key eq ""} {
+    return ""
+  }
+  set pending [open signoff/pending]
+  set listed ""
+  while {[gets $pending line] >= 0} {
+    if {[lindex [split [string trim $line]] 0] ne $key} {
+      continue
+    }
+    if {![regexp "^$key\\s+(\[0-9\]+\\.\[0-9\])%" $line -> figure]} {
+      close $pending
+      error "the $key row of signoff/pending does not open with a utilization figure"
+    }
+    set listed [expr {$figure / 100.0}]
+  }
+  close $pending
+  return $listed
+}
+
 # Share of SLVT among the standard cells, by count
 set slvt_share_limit           0.35
