@@ -983,8 +983,8 @@ response, and clears its pointers once no AXI transaction is open. The core
 side holds its own ready bit low for 8 cycles after its reset and until its
 engines are idle, then raises it. The memory side answers with its ready bit,
 and the core side starts transfers once it sees that bit (finding R6). Until
-then every descriptor is answered busy and RESET_STATUS [1] reads 0. With no
-AXI transaction open, the handshake takes about 15 core_clk cycles.
+then every descriptor decoded is answered busy and RESET_STATUS [1] reads 0.
+With no AXI transaction open, the handshake takes about 15 core_clk cycles.
 
 In the first cycle after the reset ends, a core cannot send, because it has
 no credit until the hub's first credit pulses 8 cycles later. The first sync
@@ -1016,7 +1016,9 @@ mem_clk cycles, so that the core side sees it low in every case, and raises
 it when the core side's ready bit is high. The AXI valid outputs stay low until
 then. The core side sees the bit two core_clk
 cycles later, and the first descriptor accepted after that starts at once.
-Descriptors that arrive earlier are answered busy.
+Descriptors decoded earlier are answered busy. A descriptor that reached
+the pins earlier but is decoded after that, from its port's service buffer,
+is accepted as usual.
 
 11.4 Both resets
 ----------------
