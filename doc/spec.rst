@@ -1506,6 +1506,16 @@ weakness, and software or the system must allow for it.
   that other cores' words precede. If one of those cores waits at the
   barrier before it pushes its own words, neither can go on. The same holds
   for a lock release that those cores wait for.
+* The tags of writes ended by mem_rst_n stay held until each of their
+  STREAM_DONEs has left its port on core_out (section 7.3). A core that
+  leaves its service messages unread therefore delays the next write that
+  its engine accepts with a held tag, and the writes accepted after it,
+  until it reads them. In the bench, a source core that read nothing for
+  300 cycles delayed the next write with the tag by about as long.
+* A read ended by mem_rst_n whose target core leaves its service messages
+  unread keeps its engine busy, and RESET_STATUS [1] low, until the core
+  reads them, so every descriptor is answered busy meanwhile. This was
+  seen in a probe of the bench and not analysed further.
 * A core's operands to itself keep no order between the row bus (unicasts
   and row multicasts) and the column bus (column multicasts), as section 5.4
   states.
