@@ -7,6 +7,11 @@ include = "signoff/cluster_hub.limits.toml"
 name    = "cluster_hub$revision_suffix"
 design  = "design.json"
 
+# Each tool's time-out is multiplied by the patience. At 4, the activity
+# build of the flat final netlist that power and ir share, which ran past
+# 60 minutes at 3 on the layout of flow-8016165, gets 80 minutes
+patience = 4
+
 # signoff run ... -D revision=short -D revision_suffix=-short judges the
 # short revision under the name cluster_hub-short, so that each revision has
 # its own rows in signoff/pending and its own figures in runs/signoff.csv
