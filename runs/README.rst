@@ -110,6 +110,16 @@ clktrial-t2b       none      global route     -9.7       not read      +3.7    2
 clktrial-t2c       none      global route     -7.7       not read      +2.1    2,448       --     not read    24,674 hold cells        clock-trials
 clktrial-t1s       none      global route     -8.9       not read      +2.9    2,402       --     not read    34,116 hold cells        clock-trials
 clktrial-t1r       none      clock tree       +0.1       not read      +9.2    not read    --     not read    24,213 hold cells        clock-trials
+flow-9cdb1d6       9cdb1d6   GDS              +3.3       0.0           +6.0    4,092       0      not read    not read                 stale-write-stop
+short-9cdb1d6      9cdb1d6   GDS              -49.0      -295.2        +1.0    7,489       0      not read    not read                 stale-write-stop
+flow-1164fd3       1164fd3   GDS              -13.5      not read      +4.9    3,682       0      not read    not read                 stale-write-stop
+short-1164fd3      1164fd3   GDS              +3.2       0.0           +7.0    5,702       0      not read    not read                 stale-write-stop
+regswap-1164fd3    none      ECO stage        +0.2       0.0           +4.9    --          --     not read    not read                 stale-write-stop
+flow-8016165       8016165   GDS              +5.0       0.0           +3.6    3,180       0      59,554      325,161 with 11,194      stale-write-stop
+                                                                                                              taps and 44 macros
+short-8016165      8016165   GDS              +5.2       0.0           +5.5    7,361       0      not read    not read                 stale-write-stop
+flow-76ef300       76ef300   GDS              +5.0       0.0           +3.6    3,180       0      59,554      as flow-8016165          stale-write-stop
+slewround-57b85b2  none      ECO stage        +5.0       0.0           +3.6    --          --     not read    not read                 stale-write-stop
 =================  ========  ===============  =========  ============  ======  ==========  =====  ==========  =======================  ======================
 
 Runs marked "none" were made, and mutants-1 was made, on copies of the RTL taken while it was being
@@ -181,6 +191,17 @@ database of main with the changes listed in their record, on scripts on a
 side branch and not in main; their slack and overflow are on the global
 routes after the regroute stage's repairs (clktrial-t1r: the clock stage
 alone). clktrial-b is the clock and regroute stages of flow-8da91ab.
+The flow and short runs at 9cdb1d6, 1164fd3 and 8016165 are ``make final``
+and ``make final REVISION=short`` (8 and 6 threads) from synthesis on the
+commit named; flow-8016165 and short-8016165 are the layouts of main.
+flow-76ef300 rebuilt flow-8016165 after the machine's restart, figure
+for figure, with the same flow scripts, and is the layout that
+whole-57b85b2 judged. slewround-57b85b2 is the ECO stage with the slew
+round of runs/patches/slew-round.patch on the routed database of
+flow-76ef300 (not in the flow).
+regswap-1164fd3 is a session on the routed database of flow-1164fd3 that
+tried its failing paths' registers at a faster threshold, on a script that
+was not committed; the ECO stage of commit 8016165 took the step.
 
 Verification runs
 =================
@@ -442,6 +463,52 @@ reset-root-short-so    none      signoff run -D revision=short -D revision_suffi
                                  --only electrical,slack (-j 2) on reset-root-short,
                                  stopped after func at SS, no verdict: no reset tree pin
                                  over the slew limit, setup +1.4 ps, recovery +137.6 ps
+bench-0ddbec7          0ddbec7   the twelve bench runs in the simulator and in Verilator,
+                                 all pass (16 s in Verilator after a build of 22 minutes);
+                                 signoff run --only lock,design,bench,coverage,mutants,
+                                 gatesim,goals: design 14 of 14, bench 16 of 16, coverage
+                                 3 of 3 and gatesim 24 of 24 pass; mutants and goals had
+                                 not ended when the machine was restarted
+checks-8016165         8016165   the project's checks of make signoff on flow-8016165 and
+                                 short-8016165: check-route, check-slack, check-slvt,
+                                 equivalence-routed (EQUIVALENT), scan-shift (80 chains)
+                                 and compare-pins pass; floorplan and utilization pass
+                                 their listed rows; check-clock misses insertion delay,
+                                 derated skew and clock-gate slew, as listed
+layout-8016165         8016165   signoff run --only lock,size,equiv,rtl,structure,
+                                 crossings,placement,macros,grid,routing,power,ir,drc,
+                                 lvs,corners,parasitics,slack,electrical (-j 3) on
+                                 flow-8016165: lock, structure, equiv, placement, grid,
+                                 rtl and lvs pass, size open; the rest had not ended when
+                                 the machine was restarted; its func SS slew report has
+                                 hold252891/Y at 0.3345 ns against 0.32 ns
+layout-short-8016165   8016165   signoff run -D revision=short -D revision_suffix=-short
+                                 on parts of short-8016165 beside layout-8016165: lock,
+                                 structure, equiv and grid pass and size is open; then
+                                 stopped by the out-of-memory killer, no verdict
+timing-short-8016165   8016165   signoff run -D revision=short -D revision_suffix=-short
+                                 --only electrical,slack on short-8016165, cut off by the
+                                 machine's restart with no result
+ci-594003b             594003b   .ci/run on a fresh clone with its own empty HOME, 67
+                                 minutes beside the layout of flow-76ef300 and the whole
+                                 sign-off: 27 passed, 0 failed; bench 790 s, early 1,219 s,
+                                 route 207 s, ECO stage 133 s (setup +5.0 ps, hold +3.6 ps
+                                 at FF, as in flow-8016165)
+whole-57b85b2          57b85b2   signoff run signoff/cluster_hub.toml -j 4 --record on the
+                                 layout of flow-8016165 (rebuilt as flow-76ef300), from
+                                 20:00, stopped at the session's end after 4 hours 55
+                                 minutes, no verdict: 18 checks pass (slack 42 of 42, setup
+                                 +2.5 ps, hold +2.7 ps; drc, lvs, macros, crossings, mutants
+                                 and the rest), size and electrical open on their rows, power
+                                 and ir ended in the activity build's 60-minute time-out,
+                                 routing, the audit, goals and record not judged
+                                 (excerpts/whole-57b85b2.txt)
+powerir-57b85b2        57b85b2   signoff run --only power,ir (-j 2) on the same layout beside
+                                 the whole run: SIGNOFF FAIL, both in the same time-out
+powerir-p4             0ef4b24   signoff run --only power,ir (-j 2) with patience 4 beside
+                                 the whole run: the activity build ended after 63 minutes
+                                 and its compile at 00:34; stopped at the session's end
+                                 in the activity simulation
 =====================  ========  ==========================================================
 
 signoff.csv holds the figures that ``signoff run signoff/cluster_hub.toml
@@ -477,3 +544,4 @@ Records
 * 2026-12-23-whole-signoff.rst: the whole sign-off of revision full on the layout of flow-42c1ebf.
 * 2026-12-23-clock-trials.rst: the clock tree of the final layout, and trials of tree clusters, long net splits and hold repair passes.
 * 2026-12-23-short-signoff.rst: sign-off of revision short in parts, its electrical miss at the reset tree's root, and the root buffer trial.
+* 2026-12-23-stale-write-stop.rst: the STREAM_DONEs to the source cores of a write ended by mem_rst_n, the marks of stale words, their bench cases, and the layouts and sign-off of both revisions that carry them.

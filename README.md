@@ -11,14 +11,14 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the routed and filled layout of run `flow-42c1ebf` (made
-by `make picture`). The placed design of run `flow-028b411` is
+The picture shows the routed and filled layout of run `flow-8016165` (made
+by `make picture`). The placed design of the same run is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
 end, bus queue macros in the middle band, north and south pins in
 core-column order. The router's overflow map of the same run is
 [doc/images/cluster_hub_groute_overflow.png](doc/images/cluster_hub_groute_overflow.png).
-The routed layout of revision short, run `short-2f449ce`, is
+The routed layout of revision short, run `short-8016165`, is
 [doc/images/cluster_hub_short_final.png](doc/images/cluster_hub_short_final.png)
 (made by `make picture REVISION=short`).
 
@@ -33,62 +33,65 @@ each run and a record of each.
 |---|---|---|---|---|
 | Sustained operands per lane and cycle | at least 0.98 | 0.9944 (15.91 operands a cycle on 16 lanes) | met | bench-42c1ebf, `test=workload` |
 | Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | bench-42c1ebf, `test=latency` |
-| Bench runs, all together | at most 40 s | 15.9 s for all eleven runs | met | mutants-0ce385c |
-| Line and branch coverage of the RTL | at least 90% | 99.36% of lines, 98.22% of branches | met | bench-42c1ebf |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 96 argued harmless in runs/2026-12-20-mutants.rst | met | mutants-0ce385c |
+| Bench runs, all together | at most 40 s | all twelve runs within sign-off's 40 s (16 s in Verilator after the build) | met | bench-0ddbec7 |
+| Line and branch coverage of the RTL | at least 90% | 99.36% of lines, 98.22% of branches on the RTL before the stale-word mend; sign-off's coverage check passes 3 of 3 items on main's RTL, whose percentages were not printed before its run was stopped | met | bench-42c1ebf, whole-57b85b2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 (hung runs counted as caught); survivors 23 and 98 (96 in the earlier draw) argued harmless in runs/2026-12-20-mutants.rst; survivors 92, 99 and 102 lie in the stale-word mend and have no better test yet (listed) | open | whole-57b85b2 |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
-| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 230,251 (229,750 by sign-off's count, buffers and ties aside), with 74,359 flip-flops and 2,971 clock gates | missed | flow-42c1ebf, rest-42c1ebf |
-| Placed cells | about 88,000 | 318,904 cells, 11,194 taps and 44 macros after routing | missed | flow-42c1ebf |
-| Core, aspect, starting utilization | about 3:1, 52% | 537.4 x 179.3 um (the outline kept since the first full-size layouts), 3.0:1, 52.4% at the floorplan, 55.9% after placement with the port buffers | met | flow-42c1ebf |
-| SLVT share of cells | at most 35% | 19.8% in the final layout | met | flow-42c1ebf |
+| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 236,351 (235,706 by sign-off's count, buffers and ties aside), with 74,964 flip-flops and 3,047 clock gates | missed | flow-8016165, whole-57b85b2 |
+| Placed cells | about 88,000 | 325,161 cells, 11,194 taps and 44 macros after routing | missed | flow-8016165 |
+| Core, aspect, starting utilization | about 3:1, 52% | 537.4 x 179.3 um (the outline kept since the first full-size layouts), 3.0:1, 54% at the floorplan by the floorplan stage's count, 56.6% after placement with the port buffers, over the checks' window of 56% (listed) | open | flow-8016165, checks-8016165 |
+| SLVT share of cells | at most 35% | 13.5% in the final layout | met | checks-8016165 |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
-| Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 48% | met | flow-42c1ebf |
-| Global route overflow | none before detailed routing | 2,161 gcell edges after the repair on the global routes | open | flow-42c1ebf |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 454 threshold swaps in the ECO stage; hold +0.4 ps at FF; sign-off's timing: setup +5.2 ps (func, SS) and hold +1.1 ps (FF) at worst over both modes and all corners, 42 of 42 items | met | flow-42c1ebf, whole-bf8478b |
-| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 475.1 ps at SS, 340.4 ps at FF, 385.5 ps at TT | open | flow-42c1ebf |
-| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 42.4 ps at SS, 40.6 ps at FF, 38.6 ps at TT | met | flow-42c1ebf |
-| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 91.3 ps at SS, 68.7 ps at FF, 74.6 ps at TT | open | flow-42c1ebf |
-| Port registers of core_clk from the mean arrival | at most 30 ps | 19.1 ps at SS, 14.4 ps at FF, 14.3 ps at TT | met | flow-42c1ebf |
-| Clock pin slew of core_clk at TT | at most 60 ps | 44.3 ps at registers and macros, 92.4 ps at clock gates (16 of 2,799 over) | open | flow-42c1ebf |
-| Detailed routing | no violation | no violation, no router wire on M1 | met | flow-42c1ebf |
+| Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 49% | met | flow-8016165 |
+| Global route overflow | none before detailed routing | 3,180 gcell edges after the repair on the global routes | open | flow-8016165 |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +5.0 ps, TNS 0 after 1,400 threshold swaps in the ECO stage, 6 of them registers; hold +3.6 ps at FF; sign-off's slack check passes 42 of 42 items, setup +2.5 ps at SS and hold +2.7 ps at FF at worst over both modes | met | flow-8016165, whole-57b85b2 |
+| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 419.7 ps at SS, 301.0 ps at FF, 339.0 ps at TT | open | checks-8016165 |
+| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 43.7 ps at SS, 38.2 ps at FF, 33.3 ps at TT | met | checks-8016165 |
+| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 97.7 ps at SS, 76.1 ps at FF, 74.9 ps at TT | open | checks-8016165 |
+| Port registers of core_clk from the mean arrival | at most 30 ps | 21.6 ps at SS, 16.1 ps at FF, 14.2 ps at TT | met | checks-8016165 |
+| Clock pin slew of core_clk at TT | at most 60 ps | 45.2 ps at registers and macros, 60.8 ps at clock gates (4 of 2,875 over) | open | checks-8016165 |
+| Detailed routing | no violation | no violation | met | flow-8016165 |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist in 57 s; sign-off's equivalence check passes | met | flow-42c1ebf, rest-42c1ebf |
-| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, 77 on core_clk and 3 on mem_clk, at most 936 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | flow-42c1ebf |
-| Floorplan, pins, macros, layers (own check) | no miss | no miss; fails on a moved pin and a moved macro as it must | met | flow-42c1ebf |
-| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the final layouts of both revisions; fails on a moved west pin and a moved south pin as it must | met | flow-42c1ebf, checks-short-2f449ce |
-| Revision short: height, utilization | 93% of the height, utilization about 58% | 537.4 x 166.3 um, 56.4% at the floorplan, 60.3% after placement (the floorplan check's window ends at 60.1%), 65.1% in the final layout | open | short-2f449ce, checks-short-2f449ce |
-| Revision short: routing, setup and hold on the extracted wires | no violation, no miss | no violation from 5,072 gcell edges of overflow; setup +4.8 ps at SS after 80 threshold swaps, hold +6.8 ps at FF; sign-off's timing: setup +6.6 ps (func, SS) and hold +5.7 ps (FF), 42 of 42 items | met | short-2f449ce, slack-short-2f449ce |
-| Revision short: sign-off's DRC and LVS | no marker, no mismatch | DRC 3 of 3 items, LVS 7 of 7 | met | drclvs-short-2f449ce |
-| Revision short: static IR drop per rail | at most 3% | VDD 2.39% (16.7 mV), VSS 2.53% (17.7 mV) | met | ir-short-2f449ce |
-| Revision short: sign-off's other checks | as for revision full | lock, design, bench, coverage, mutants, structure, equivalence, gate simulation, crossings, placement, power, grid, corners, macros and routing pass; electrical misses at the first two reset tree buffers, slew 0.3388 and 0.3275 ns against 0.32 ns at SS; size open as for revision full; the audit of sdc, constrained, exceptions and clocks times out; no whole run has given a verdict or written the record | open | whole-short-8da91ab, rest-short-887103e, audit-short-887103e |
-| Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 12.3% | met | checks-short-2f449ce |
-| Revision short: clock of core_clk on the final layout | as for revision full | insertion 427.8 ps at SS; skew midway 48.8 ps at SS, with derates 93.3 ps at SS; clock pin slew at TT 58.4 ps at most; port registers 21.6 ps from the mean at most | open | checks-short-2f449ce |
-| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.5% of the core without fill (55.9% after placement) | open | flow-42c1ebf |
-| Static IR drop per rail | at most 3% | VDD 2.15% (15.1 mV, at macro_clock_buffer_62), VSS 2.12% (14.9 mV), with the specification's macro powers | met | whole-bf8478b |
-| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; SIGNOFF OPEN: 23 checks pass (DRC, LVS, slack, IR, routing, electrical, macros, power and the rest), and size, SDC, constrained, exceptions and clocks are open, all listed (the last four as tool:, their audit session times out) | open | whole-bf8478b |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist; sign-off's equivalence check passes | met | checks-8016165, layout-8016165 |
+| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, at most 944 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | checks-8016165 |
+| Floorplan, pins, macros, layers (own check) | no miss | no miss but the listed utilization after placement; fails on a moved pin and a moved macro as it must | met | checks-8016165 |
+| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the final layouts of both revisions; fails on a moved west pin and a moved south pin as it must | met | checks-8016165 |
+| Revision short: height, utilization | 93% of the height, utilization about 58% | 537.4 x 166.3 um, 58% at the floorplan by the floorplan stage's count, 60.9% after placement (the floorplan check's window ends at 60.1%, listed), 66.6% in the final layout | open | short-8016165, checks-8016165 |
+| Revision short: routing, setup and hold on the extracted wires | no violation, no miss | no violation from 7,361 gcell edges of overflow; setup +5.2 ps at SS after 77 threshold swaps, hold +5.5 ps at FF by the flow's timing; sign-off's slack check has not judged this layout (its run was cut off by the machine's restart) | open | short-8016165, timing-short-8016165 |
+| Revision short: sign-off's DRC and LVS | no marker, no mismatch | not run on the layout of short-8016165; DRC 3 of 3 items and LVS 7 of 7 on the earlier layout of short-2f449ce | open | drclvs-short-2f449ce |
+| Revision short: static IR drop per rail | at most 3% | not run on the layout of short-8016165; VDD 2.39% (16.7 mV) and VSS 2.53% (17.7 mV) on the earlier layout of short-2f449ce | open | ir-short-2f449ce |
+| Revision short: sign-off's other checks | as for revision full | on the layout of short-8016165 lock, structure, equiv and grid pass and size is open (235,706 cells); the other checks have not judged it | open | layout-short-8016165 |
+| Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 17.6% | met | checks-8016165 |
+| Revision short: clock of core_clk on the final layout | as for revision full | insertion 426.4 ps at SS; skew midway 42.0 ps at SS (45.0 ps at FF), with derates 86.5 ps at SS; clock pin slew at TT 62.6 ps at clock gates (4 over 60 ps) and 42.8 ps at registers and macros; port registers 20.1 ps from the mean at most | open | checks-8016165 |
+| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.8% of the core without fill (56.6% after placement) | open | checks-8016165 |
+| Static IR drop per rail | at most 3% | not judged on the layout of flow-8016165: the activity build that power and ir share ran past its 60-minute time-out (listed); VDD 2.15% and VSS 2.12% on the earlier layout of flow-42c1ebf | open | whole-57b85b2, powerir-57b85b2, powerir-p4, whole-bf8478b |
+| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no verdict: the whole run whole-57b85b2 was stopped at the session's end after 4 hours 38 minutes, with 18 checks passed (DRC, LVS, slack, macros, crossings, corners, parasitics, gate simulation, mutants and the rest), size and electrical open on their rows, power and ir ended by a time-out (listed), and routing, the constraint audit (sdc, constrained, exceptions, clocks), goals and record not judged | open | whole-57b85b2 |
 
 ## What is closed and what is open
 
 Closed: the whole RTL at full size (64 core ports, 16 buses, 1,024 sync
 objects, 4 engines, 256-bit AXI, all 44 macros behind wrappers), the
 specification, interface and review table, the two Murphi models, the
-reference model and the self-checking bench with all eleven runs passing,
-coverage, the mutant check, the four-state simulation from X through both
-resets, the scan shift through every chain of the final netlist, constraints
-for both modes, synthesis with equivalence, and placement within the placed
-timing goal, with the middle cut inside its budget
-(runs/2026-12-20-placement-timing.rst). The routed layout of `flow-42c1ebf`
-reaches a merged GDS with no violation left by detailed routing, setup and
-hold met on the extracted wires, port registers within 30 ps of the mean
-clock arrival, and its netlist proved equal to the RTL. Its whole
-sign-off passes DRC, LVS, timing, routing and the IR drop with the
-specification's macro powers, and ends SIGNOFF OPEN with only the listed
-items open (whole-bf8478b). Detailed routing draws no wire on M1 and reaches the cells' pins through V1, and the ECO stage repairs the
-last setup misses by threshold swaps, which need no new wire. The three
-stream unit faults of a memory reset during decode, stale write words with a
-reused tag and the delivery rate are repaired, each with a bench run that
-failed before its repair.
+reference model and the self-checking bench with all twelve runs passing,
+coverage, the four-state simulation from X through both resets, the scan
+shift through every chain of the final netlist, constraints for both modes,
+synthesis with equivalence, and placement with the middle cut inside its
+budget (runs/2026-12-20-placement-timing.rst). The routed layouts of
+`flow-8016165` and `short-8016165` are the layouts of main. Both reach a
+merged GDS with no violation left by detailed routing, setup and hold met
+on the extracted wires, port registers within 30 ps of the mean clock
+arrival, and netlists proved equal to the RTL. Detailed routing reaches
+the cells' pins through V1, and the ECO stage repairs the last setup
+misses by threshold swaps, which need no new wire, the registers of the
+paths still short last.
+
+The stream unit faults of a memory reset during decode, the delivery rate
+and stale write words are repaired, each with a bench run that failed
+before its repair. For stale words, every source core of a write ended by
+mem_rst_n now gets a STREAM_DONE with status 2 and stops pushing, the
+ports mark the stale words still in their buffers, and the ended tags are
+held only until then (runs/2026-12-23-stale-write-stop.rst).
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
@@ -96,78 +99,94 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* The whole sign-off of revision full (whole-bf8478b, 4 hours 47 minutes
-  at -j 4, on the layout of `flow-42c1ebf`) ended SIGNOFF OPEN: 23 checks
-  pass, and only size, sdc, constrained, exceptions and clocks are open,
-  each listed (runs/2026-12-23-whole-signoff.rst).
+* No whole sign-off has judged the layouts of main to the end. The whole
+  run whole-57b85b2 on `flow-8016165` passed 18 checks, among them DRC, LVS,
+  slack (setup +2.5 ps, hold +2.7 ps), macros and crossings, and was
+  stopped at the session's end before routing, the constraint audit,
+  goals and record were judged (signoff/pending, whole_signoff).
+* One pin misses the slew limit: the hold buffer hold252891 drives the
+  read address of both queue macros of operand bus 5 with 0.3345 ns at SS
+  in both modes, against 0.32 ns. The ECO stage swaps thresholds for setup
+  only. A slew round that swaps the driver to its SL twin takes it to
+  229.7 ps with setup and hold unchanged (run slewround-57b85b2); it is
+  kept as runs/patches/slew-round.patch for the next layout.
+* Power and IR drop were not judged on the layout of main: the build of
+  the flat final netlist for the activity count took 63 minutes, past the
+  60 minutes that the default patience of 3 allows. The configuration now
+  sets patience 4; the run with it (powerir-p4) got past the build and
+  was stopped at the session's end in the activity simulation.
 * sdc, constrained, exceptions and clocks end in an error: their shared
   audit session, one a mode, runs to sign-off's time-out of 60 minutes at
   the run's patience of 3, having done about 1,450 (func) and 1,528 (shift)
   of the design's 10,853 ports in whole-bf8478b, so it would need about 7
-  hours a mode.
+  hours a mode. They were not run on the layouts of main.
   They are listed with reasons that start with 'tool:'; sign-off's early
   mode on the placed design (`make early`, in CI) passes sdc, constrained
   and exceptions, and the project's clock check (`make check-clock`)
   stands in for clocks.
 * On the extracted wires of the final layout, the core_clk tree reaches
-  its latest sink 475.1 ps after the pin at SS and 385.5 ps at TT, against
-  380 ps. The trunk of the plan is not built, since no trunk trial was
+  its latest sink 419.7 ps after the pin at SS, against 380 ps (339.0 ps
+  at TT). The trunk of the plan is not built, since no trunk trial was
   shorter than the tree builder's own tree.
-* The core_clk skew with the 5% derates misses at every corner (91.3 ps at
-  SS against 60 ps), because the worst pair parts at a third-level buffer,
-  whose own spread of early and late (21.5 ps at SS) is the only credit, so
+* The core_clk skew with the 5% derates misses at every corner (97.7 ps at
+  SS against 60 ps), because the worst pair parts at a first-level buffer,
+  whose own spread of early and late (8.8 ps at SS) is the only credit, so
   the derates on the rest of both paths take more than the 15 ps that the
   specification allows for on-chip variation. Midway between early and
   late the skew is within its 45 ps.
-* At TT the clock pins of 16 of the 2,799 clock gates of core_clk see more
-  than 60 ps of slew, at most 92.4 ps (`u_stream_unit.g_group[6]`).
-  Registers and macros see at most 44.3 ps.
-* The global route overflows by 2,161 gcell edges when detailed routing
+* At TT the clock pins of 4 of the 2,875 clock gates of core_clk see more
+  than 60 ps of slew, at most 60.8 ps. Registers and macros see at most
+  45.2 ps.
+* The global route overflows by 3,180 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
   violation; the grid that holds the IR drop takes M4 and M6 tracks for
   its stacks. The ECO stage changes no
   wire on the routed database, since every change of wires tried there made
   the route worse; the timing repairs that change wires run on the global
   routes instead.
-* The final layout fills 61.5% of the core without fill cells, over the
-  utilization check's window of 56%, which is drawn around the starting
-  52% (55.9% after placement).
-* The size target is missed: the design is about 3.6 times the required
-  88,000 placed cells (318,904 cells after routing in `flow-42c1ebf`,
-  41,460 of them hold cells), and sign-off's size check fails at 229,750
-  synthesized cells against its bar of 132,000. The buffers that the
-  specification requires at 64 ports hold 46,720 flip-flops in the ports
-  alone (runs/2026-12-20-size-decision.rst).
+* The placed design fills 56.6% of the core, over the floorplan and
+  utilization checks' window of 56% around the starting 52%, since the
+  stale word marks added 6,100 synthesized cells in the fixed outline, and
+  the final layout fills 61.8% without fill cells. Both checks pass these
+  figures as listed, and no further.
+* The size target is missed: the design is about 3.7 times the required
+  88,000 placed cells (325,161 cells after routing in `flow-8016165`,
+  42,203 of them hold cells), and sign-off's size check fails at
+  235,706 synthesized cells against its bar of 132,000. The buffers
+  that the specification requires at 64 ports hold 46,720 flip-flops in
+  the ports alone (runs/2026-12-20-size-decision.rst).
 * Revision short is routed with no violation and meets setup and hold on
-  its extracted wires (short-2f449ce), and the project's part of
-  `make signoff` ran on it (checks-short-2f449ce). Its utilization (60.3%
-  after placement, 0.2 points over the floorplan check's window, and 65.1%
-  at the end) and its clock tree miss as revision full's do. No whole
-  sign-off of it has given a verdict. Run in parts, every check passes
-  except size and the audit, as on revision full, and electrical, where
-  the first two reset tree buffers see 0.3388 and 0.3275 ns of slew at SS
-  against 0.32 ns (rest-short-887103e); a buffer beside the reset gate is
-  the repair for the next layout (runs/2026-12-23-short-signoff.rst). No
-  run has yet written revision short's record.
+  its extracted wires (`short-8016165`), but sign-off has judged its
+  layout only in part (lock, structure, equiv and grid pass, size open),
+  and its DRC, LVS, IR drop and electrical checks were last run on the
+  earlier layout of `short-2f449ce`. A whole run of revision full took
+  more than the session's time here, so each revision's whole run needs a
+  session of its own.
+* Three survivors of the mutant check lie in the logic of the stale-word
+  mend and have no better test yet: the fence registers of one port with
+  their reset inverted, the fence of another port held off, and the start
+  block of engine 2 held off. The stale-tag run ends writes on engine 0
+  only and fences a few fixed ports.
 
 The power grid climbs from the M1 and M2 rails to the M8 and M9 straps
 through M5 ladders and M5 straps over the macros, because the grid
 generator did not build the plan's direct via stacks. The stacks from M5 to
 M8 are held to six rows of cuts, so that their M6 pads stay within M6's
 width limit. Ladders and M9 straps stand 10.8 um apart for each net, M8
-straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl).
-Sign-off's IR check reads VDD 2.15% and VSS 2.12% on the layout of
-flow-42c1ebf, against 3% (run whole-bf8478b). Its stacks take M4 and M6
-tracks from the router, and the global route ends with 2,161 gcell edges of
-overflow, although detailed routing leaves no violation.
+straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl). The
+IR drop stayed within 3% on the layout of `flow-42c1ebf` (whole-bf8478b);
+on the layouts of main it is not judged yet. The grid's stacks take M4 and
+M6 tracks from the router, and the global route ends with 3,180 gcell edges
+of overflow, although detailed routing leaves no violation.
 
 Known limitations of the design are listed in the specification's section
-on them. Two mutants survive the mutant check, with the reason in
-runs/2026-12-20-mutants.rst. The block is one flat level, so flat timing
-across levels is the level's own timing. Figures that rest on the macros'
-typical-only views are estimates. The stacked macros of the `short`
-revision keep two halos between them, since the router could not reach
-the pins at the seam of two abutted macros
+on them. Of the five mutants that survive the mutant check, two are argued
+harmless in runs/2026-12-20-mutants.rst, and three are listed for better
+tests (signoff/pending, mutant_survivors). The block is one flat level, so
+flat timing across levels is the level's own timing. Figures that rest on
+the macros' typical-only views are estimates. The stacked macros of the
+`short` revision keep two halos between them, since the router could not
+reach the pins at the seam of two abutted macros
 (runs/2026-12-22-short-revision.rst).
 
 ## Building
@@ -178,19 +197,19 @@ its inputs change.
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator, Yosys and the synthesis tool's lint at LANES = 1 and 2 |
-| `make bench` | sign-off's lock, design, bench, coverage and mutant checks (the eleven testbench runs) |
+| `make bench` | sign-off's lock, design, bench, coverage and mutant checks (the twelve testbench runs) |
 | `make four-state`, `make test-four-state` | a four-state simulation from X through both resets, and its failing cases |
 | `make synth` | synthesis to `build/synth/cluster_hub.v` |
 | `make placement` | floorplan, macros, pins, power grid, scan, placement, reset tree and setup repair |
 | `make place` | the same, then a first global route with its congestion report |
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan and scan targets on the placed design, and its failing case |
-| `make check-utilization`, `make test-check-utilization` | utilization of the core by cell class, and its failing case |
+| `make check-utilization`, `make test-check-utilization` | utilization of the core by cell class, over the window only as far as `signoff/pending` lists it, and its failing case |
 | `make scan-shift`, `make test-scan-shift` | a pattern shifted through every scan chain of a netlist (`SCAN_STAGE`, by default the final netlist; CI shifts the ECO stage's `7_eco`), each chain on its own clock, and its failing cases |
 | `make clock` | clock trees of both clocks, then setup and hold repair |
 | `make check-clock`, `make test-check-clock` | insertion delay, skew midway and with derates, port register spread and clock pin slew of core_clk, on the final DEF with the extracted SPEF of each corner at SS, FF and TT, and its failing cases |
 | `make check-slvt`, `make test-check-slvt` | the SLVT share of the cells, and its failing case |
 | `make regroute` | the global route after the clock trees, with antenna repair, the last setup repair, an electrical repair with `scan_en` free, and the last hold repair |
-| `make route`, `make eco`, `make final` | detailed routing, extraction, threshold swaps for the last setup misses and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
+| `make route`, `make eco`, `make final` | detailed routing, extraction, threshold swaps for the last setup misses (registers last) and timing of the routed design with its leftover violations, then fill, SPEF, netlist, DEF and the merged GDS |
 | `make test-vt-swap` | the ECO stage's check that only threshold swaps changed the routed design, on its good and bad cases |
 | `make check-route`, `make test-check-route` | the router's leftover violations against `signoff/pending`, and its failing cases |
 | `make check-slack`, `make test-check-slack` | the worst setup and hold slack on the extracted wires against `signoff/pending`, and its failing case |
@@ -220,7 +239,8 @@ The project needs:
   check (`make check-clock`) for clocks. Its routing check passes on the
   layout of `flow-42c1ebf` in version 1.6d (whole-bf8478b).
   A whole run of this design needs -j 4 (more runs out of memory) and
-  about 5 hours. `make signoff` runs it once for each revision, as
+  5 hours or more (4 hours 47 minutes in whole-bf8478b; whole-57b85b2 had
+  not ended after 4 hours 38 minutes). `make signoff` runs it once for each revision, as
   `signoff run signoff/cluster_hub.toml -D revision=short -D
   revision_suffix=-short` for the short one, which runs under the name
   `cluster_hub-short`, so each revision has its own rows in
