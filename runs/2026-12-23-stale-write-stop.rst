@@ -114,9 +114,10 @@ took off the pins. flow-1164fd3 missed on operand bus arbitration paths
 all SLVT already and whose capture register was clocked 60 ps before the
 launch. A trial on its routed database (regswap-1164fd3) swapped 13 such
 registers to a faster threshold and reached +0.2 ps of setup, +4.9 ps of
-hold at FF and 6.6 ps of shift hold, as before the swaps, so the ECO stage took the step. The
-runs at 8016165 are the layouts of main: ``make final`` at 8 threads for
-revision full and 6 for revision short, from synthesis.
+hold at FF and 6.6 ps of shift hold, as before the swaps, so the ECO
+stage took the step. The runs at 8016165 are the layouts of main: ``make
+final`` at 8 threads for revision full and 6 for revision short, from
+synthesis.
 
 The machine was restarted before the sign-off of these layouts, and its
 build folder was lost. ``make final`` on commit 76ef300 from synthesis
@@ -139,8 +140,9 @@ pass, the final netlist is EQUIVALENT to the RTL with scan_en low, all 80
 scan chains shift (1,040 shifts on core_clk and 867 on mem_clk) and the
 SLVT share is 13.5%; the floorplan and utilization checks pass the
 utilization after placement (56.6%, over their window of 51% to 56%) only
-as the pending list gives it, and the final utilization is 61.8%. On revision short, routing violations and slack
-pass and the SLVT share is 17.6%.
+as the pending list gives it, and the final utilization is 61.8%. On
+revision short, routing violations and slack pass and the SLVT share is
+17.6%.
 
 Sign-off
 ========
@@ -181,8 +183,8 @@ run, at a load of about 6 of the machine's 15 cores, so the build needs
 more than the 60 minutes that the default patience of 3 gives it. Commit
 0ef4b24 sets patience 4. Run powerir-p4 on it finished the Verilator
 build in 63 minutes (23:09 to 00:12) and its compile at 00:34, and was
-stopped at the session's end in the activity simulation, so neither power nor IR drop has been
-judged on the layouts of main.
+stopped at the session's end in the activity simulation, so neither
+power nor IR drop has been judged on the layouts of main.
 
 The mutant check's control draw has five survivors. Two are the old ones
 (23, and 98, which was 96 in the earlier draw), argued harmless in
@@ -232,5 +234,3 @@ Not run
   timing-short-8016165, cut off by the machine's restart). Revision short
   was not rebuilt after the restart.
 * Better tests for the mutant survivors 92, 99 and 102.
-* The slew round in the flow: it changes the layout, and a new layout
-  would have needed a new whole sign-off.

@@ -496,7 +496,7 @@ ci-594003b             594003b   .ci/run on a fresh clone with its own empty HOM
                                  at FF, as in flow-8016165)
 whole-57b85b2          57b85b2   signoff run signoff/cluster_hub.toml -j 4 --record on the
                                  layout of flow-8016165 (rebuilt as flow-76ef300), from
-                                 20:00, stopped at the session's end after 4 hours 55
+                                 20:00, stopped at the session's end after 4 hours 38
                                  minutes, no verdict: 18 checks pass (slack 42 of 42, setup
                                  +2.5 ps, hold +2.7 ps; drc, lvs, macros, crossings, mutants
                                  and the rest), size and electrical open on their rows, power

@@ -7,9 +7,9 @@ include = "signoff/cluster_hub.limits.toml"
 name    = "cluster_hub$revision_suffix"
 design  = "design.json"
 
-# Each tool's time-out is multiplied by the patience. At 4, the activity
-# build of the flat final netlist that power and ir share, which ran past
-# 60 minutes at 3 on the layout of flow-8016165, gets 80 minutes
+# Each tool's time-out is multiplied by the patience. The activity build of
+# the flat final netlist, which power and ir share, needs more than the 60
+# minutes that 3 gives
 patience = 4
 
 # signoff run ... -D revision=short -D revision_suffix=-short judges the

@@ -117,9 +117,10 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   was stopped at the session's end in the activity simulation.
 * sdc, constrained, exceptions and clocks end in an error: their shared
   audit session, one a mode, runs to sign-off's time-out of 60 minutes at
-  the run's patience of 3, having done about 1,450 (func) and 1,528 (shift)
-  of the design's 10,853 ports in whole-bf8478b, so it would need about 7
-  hours a mode. They were not run on the layouts of main.
+  a patience of 3, having done about 1,450 (func) and 1,528 (shift) of the
+  design's 10,853 ports in whole-bf8478b, so it would need about 7 hours a
+  mode, far beyond the 80 minutes of the patience of 4 now set. On the
+  layouts of main, whole-57b85b2 was stopped before the session ended.
   They are listed with reasons that start with 'tool:'; sign-off's early
   mode on the placed design (`make early`, in CI) passes sdc, constrained
   and exceptions, and the project's clock check (`make check-clock`)
@@ -180,9 +181,9 @@ M6 tracks from the router, and the global route ends with 3,180 gcell edges
 of overflow, although detailed routing leaves no violation.
 
 Known limitations of the design are listed in the specification's section
-on them. Of the five mutants that survive the mutant check, two are argued
-harmless in runs/2026-12-20-mutants.rst, and three are listed for better
-tests (signoff/pending, mutant_survivors). The block is one flat level, so
+on them. Two of the mutant check's five survivors are argued harmless in
+runs/2026-12-20-mutants.rst; the other three are in the open list above.
+The block is one flat level, so
 flat timing across levels is the level's own timing. Figures that rest on
 the macros' typical-only views are estimates. The stacked macros of the
 `short` revision keep two halos between them, since the router could not
