@@ -75,6 +75,96 @@ if {$shorts > 0} {
 }
 
 # -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+# Cells that drive a pin over its slew limit, from the slew section of
+# report_check_types
+proc slew_drivers {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set names {}
+  set cells {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {$name ni $names} {
+        lappend names $name
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+# Each driver of a pin over its slew limit goes to its faster twin, as far
+# as the fastest flavor, while hold through it stays at the hold margin (or
+# where it was, if lower already). The round is undone whole if it leaves
+# more slew violations, a worse setup slack under the setup margin, or a
+# worse shift hold under the hold margin.
+proc slew_swaps {setup_margin hold_floor_margin report_file} {
+  set block [ord::get_db_block]
+  set before [cell_snapshot $block]
+  set count_was [sta::max_slew_violation_count]
+  set setup_was [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set shift_was [worst_shift_hold]
+  set swapped {}
+  foreach cell [slew_drivers] {
+    set outputs [output_pins $cell]
+    set hold_was [worst_of_pins $outputs slack_min]
+    set hold_floor $hold_floor_margin
+    if {$hold_was ne "" && $hold_was < $hold_floor} {
+      set hold_floor $hold_was
+    }
+    while {[set twin [faster_twin [set master [get_property $cell ref_name]]]] ne ""} {
+      replace_cell $cell $twin
+      set hold_now [worst_of_pins $outputs slack_min]
+      if {$hold_now ne "" && $hold_now < $hold_floor} {
+        replace_cell $cell $master
+        break
+      }
+      lappend swapped [list $cell $master]
+    }
+  }
+  set count_now [sta::max_slew_violation_count]
+  set setup_now [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set shift_now [worst_shift_hold]
+  set setup_floor [expr {min($setup_margin, $setup_was)}]
+  set shift_floor $hold_floor_margin
+  if {$shift_was ne "" && $shift_was < $shift_floor} {
+    set shift_floor $shift_was
+  }
+  if {$count_now > $count_was || ($setup_now < $setup_was && $setup_now < $setup_floor) ||
+      ($shift_now ne "" && $shift_now < $shift_floor)} {
+    foreach item [lreverse $swapped] {
+      replace_cell {*}$item
+    }
+    puts [format "ECO: slew round undone: %d slew violations (%d before), setup %.1f ps, shift hold %.1f ps" \
+      $count_now $count_was $setup_now $shift_now]
+    set swapped {}
+  }
+  set changes [check_threshold_swaps $before [cell_snapshot $block]]
+  set report [open $report_file w]
+  puts $report "slew violations $count_was before, [sta::max_slew_violation_count] after"
+  foreach item $changes {
+    puts $report [join $item " "]
+  }
+  close $report
+  puts [format "ECO: slew round: %d slew violations before, %d after, %d threshold swaps, worst setup %.1f ps" \
+    $count_was [sta::max_slew_violation_count] [llength $changes] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+# -----------------------------------------------------------------------------
 # Timing on the extracted wires
 # -----------------------------------------------------------------------------
 
@@ -84,6 +174,7 @@ extract_corners $results_dir/7_eco
 read_sdc $sdc_file
 threshold_swaps $vt_swap_setup_margin $vt_swap_rounds $vt_swap_ends $hold_margin \
   $reports_dir/vt_swap.rpt
+slew_swaps $vt_swap_setup_margin $hold_margin $reports_dir/slew_swap.rpt
 stage_report 7_eco
 shift_hold_report 7_eco
 
