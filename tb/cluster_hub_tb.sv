@@ -3308,10 +3308,307 @@ module cluster_hub_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Run: the three cases, each from an idle hub
+  // Case 4: held tags on every engine, with sources on every port
   // --------------------------------------------------------------------------
 
-  // Each case needs engine 0 at sequence number 0, so a core reset parts
+  // One write on each engine, over one row each (rows 0 to 3, or 4 to 7),
+  // is ended by mem_rst_n while its 32 source cores have their STREAM_START
+  // but push nothing yet. The sources then stop reading their service
+  // messages, so that their STREAM_DONEs with [2] = 1 wait in the hub. The
+  // other four rows take every engine's sequence number round with fifteen
+  // rounds of reads, and the same requesters write the same rows again with
+  // the held tags. The engine given first gets its write accepted ahead of
+  // the others, while the lower engines still run long reads, so that its
+  // write heads the order of write STARTs during the hold. The sources then
+  // read again, each pushes the words that the interface allows after its
+  // STREAM_DONE, and the other rows push words of a tag that no write has.
+  // Every STREAM_START of a held tag must reach its core 8 cycles or more
+  // after the last STREAM_DONE of the ended write, and memory must receive
+  // only the words pushed for the later writes.
+  localparam int HELD_JUNK_TAG = 'h08;
+  localparam int HELD_JUNK_WORDS = 4;
+
+  function automatic bit held_source(int core, int late_base);
+    return core / 8 >= late_base && core / 8 < late_base + ENGINES;
+  endfunction
+
+  // cycle of the first message of the kind with the tag at the core's pins
+  // from the given position of its log on, read or not, else -1
+  function automatic longint message_cycle(int core, int first_log, logic [3:0] kind, int tag,
+                                           bit source_done);
+    received_message_t seen [$];
+    for (int i = first_log; i < cores[core].service_log.size(); i++)
+      seen.push_back(cores[core].service_log[i]);
+    foreach (cores[core].service_buffer[i])
+      seen.push_back(cores[core].service_buffer[i]);
+    foreach (seen[i])
+      if (seen[i].kind == kind && int'(seen[i].index) == tag && (!source_done || seen[i].data[2]))
+        return seen[i].cycle;
+    return -1;
+  endfunction
+
+  task automatic held_accept(string label, int requester, longint unsigned address, int pattern,
+                             bit write, int blocks, int beats, int target, int tag, output bit ok);
+    int from;
+    bit found;
+    accept_record_t answer;
+    ok = 0;
+    from = reference.accept_log.size();
+    send_descriptor(requester, address, pattern, write, blocks, beats, 64'h20 * beats, 16'h0100, target);
+    wait_answer(label, requester, from, 400, found, answer);
+    if (!found)
+      return;
+    if (!answer.accepted || answer.tag != tag) begin
+      report_error($sformatf("%s: %s of core %0d answered %0d with tag %0h, not accepted with tag %0h", label,
+                             write ? "write" : "read", requester, answer.accepted, answer.tag, tag));
+      return;
+    end
+    ok = 1;
+  endtask
+
+  // Words of a finished write at every source, pushed for it and for no
+  // earlier write of the tag
+  function automatic void check_held_write(string label, int tag, int old_serial);
+    stream_transfer transfer;
+    transfer = finished_transfer(tag);
+    if (transfer == null) begin
+      report_error($sformatf("%s: no finished write of tag %0h", label, tag));
+      return;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (!transfer.touched[core])
+        continue;
+      for (int word = 0; word < transfer.word_count[core]; word++) begin
+        logic [63:0] stored;
+        int old_word;
+        stored = memory_read_word(transfer.word_address[core][word]);
+        if (stored === mix64({16'hC0DE, 16'(transfer.serial), 8'(core), 24'(word)}))
+          continue;
+        old_word = -1;
+        for (int k = 0; k < transfer.word_count[core] && old_word < 0; k++)
+          if (stored === mix64({16'hC0DE, 16'(old_serial), 8'(core), 24'(k)}))
+            old_word = k;
+        if (old_word >= 0)
+          report_error($sformatf("%s: memory %h, word %0d of core %0d in the write of tag %0h, holds word %0d of the ended write",
+                                 label, transfer.word_address[core][word], word, core, tag, old_word));
+        else
+          report_error($sformatf("%s: memory %h, word %0d of core %0d in the write of tag %0h, holds %h",
+                                 label, transfer.word_address[core][word], word, core, tag, stored));
+        break;
+      end
+    end
+  endfunction
+
+  task automatic stale_case_held(int lead_engine, int late_base);
+    string label;
+    int requesters [ENGINES];
+    int readers [ENGINES];
+    int serials [ENGINES];
+    int first_log [CORES];
+    int waited;
+    int status;
+    int stray;
+    int fewest_cycles;
+    int gap_core;
+    bit ok;
+    longint beats_before;
+    label = $sformatf("stale held, engine %0d first", lead_engine);
+    for (int e = 0; e < ENGINES; e++) begin
+      requesters[e] = 8 * ((late_base + ENGINES + e) % 8);
+      readers[e] = requesters[e] + 1;
+    end
+
+    // sources that queue their words and push none until their STREAM_DONE
+    for (int p = 0; p < CORES; p++) begin
+      first_log[p] = cores[p].service_log.size();
+      if (held_source(p, late_base)) begin
+        cores[p].write_push_delay = 1000000;
+        cores[p].abort_push_cycles = 7;
+      end
+    end
+
+    // ended writes, 16 blocks of 1 beat, 8 words at each core of the row
+    for (int e = 0; e < ENGINES; e++) begin
+      held_accept(label, requesters[e], 64'h0700_0000 + 64'h1_0000 * e, PATTERN_ROW, 1, 16, 1,
+                  8 * (late_base + e), 16 * e, ok);
+      if (!ok)
+        return;
+      serials[e] = reference.transfers[16 * e].serial;
+    end
+    waited = 0;
+    for (int p = 0; p < CORES; p++)
+      while (held_source(p, late_base) && !start_reached(16 * (p / 8 - late_base), p) && waited < 400) begin
+        tick();
+        waited++;
+      end
+
+    // four sync errors fill each source's receive buffer
+    for (int p = 0; p < CORES; p++)
+      if (held_source(p, late_base)) begin
+        cores[p].service_read_interval = 1000000;
+        cores[p].last_service_read = cycle;
+        for (int k = 0; k < 4; k++)
+          cores[p].send_first(TYPE_LOCK_RELEASE, 0, 64'd900);
+      end
+    waited = 0;
+    for (int p = 0; p < CORES; p++)
+      while (held_source(p, late_base) && cores[p].service_buffer.size() < cores[p].service_depth &&
+             waited < 400) begin
+        tick();
+        waited++;
+      end
+    tick(20);
+    for (int p = 0; p < CORES; p++)
+      if (held_source(p, late_base) && cores[p].service_buffer.size() < cores[p].service_depth)
+        report_error($sformatf("%s: core %0d holds %0d unread service messages at the memory reset, not %0d",
+                               label, p, cores[p].service_buffer.size(), cores[p].service_depth));
+
+    memory_reset_pulse(0.3, 3);
+    for (int e = 0; e < ENGINES; e++) begin
+      wait_done(label, 16 * e, 1000, status);
+      if (status != DONE_RESET_ABORT) begin
+        report_error($sformatf("%s: write of tag %0h ended with status %0d, not 2", label, 16 * e, status));
+        return;
+      end
+    end
+    wait_reset_status(2'b10, 2000, label);
+    reference.memory_side_down = 0;
+
+    // reads from the other rows, 15 rounds of one on each engine
+    for (int round = 1; round < 15; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        held_accept(label, readers[e] + round % 7, 64'h0730_0000 + 64'h1000 * (4 * round + e), PATTERN_SINGLE, 0,
+                    1, 4, readers[e] + round % 7, 16 * e + round, ok);
+        if (!ok)
+          return;
+      end
+      waited = 0;
+      while (reference.active_transfers() > 0 && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (waited >= 2000)
+        report_error($sformatf("%s: the reads of round %0d did not end within 2000 cycles", label, round));
+    end
+
+    // last round: long reads below the first engine, whose write then goes
+    // ahead of the rest
+    for (int e = 0; e < lead_engine; e++) begin
+      held_accept(label, readers[e] + 6, 64'h0780_0000 + 64'h1_0000 * e, PATTERN_SINGLE, 0, 4, 16,
+                  readers[e] + 6, 16 * e + 15, ok);
+      if (!ok)
+        return;
+    end
+    held_accept(label, readers[lead_engine] + 1, 64'h0770_0000 + 64'h1000 * lead_engine, PATTERN_SINGLE, 0, 1,
+                4, readers[lead_engine] + 1, 16 * lead_engine + 15, ok);
+    if (!ok)
+      return;
+    wait_done(label, 16 * lead_engine + 15, 2000, status);
+    beats_before = u_memory.beats_written;
+    held_accept(label, requesters[lead_engine], 64'h0710_0000 + 64'h1_0000 * lead_engine, PATTERN_ROW, 1, 16,
+                1, 8 * (late_base + lead_engine), 16 * lead_engine, ok);
+    if (!ok)
+      return;
+    for (int e = lead_engine + 1; e < ENGINES; e++) begin
+      held_accept(label, readers[e] + 1, 64'h0770_0000 + 64'h1000 * e, PATTERN_SINGLE, 0, 1, 4,
+                  readers[e] + 1, 16 * e + 15, ok);
+      if (!ok)
+        return;
+    end
+    waited = 0;
+    while (reference.active_transfers() > 1 && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 4000)
+      report_error($sformatf("%s: the reads of round 15 did not end within 4000 cycles", label));
+    reference.check_reads_delivered(label);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (e == lead_engine)
+        continue;
+      held_accept(label, requesters[e], 64'h0710_0000 + 64'h1_0000 * e, PATTERN_ROW, 1, 16, 1,
+                  8 * (late_base + e), 16 * e, ok);
+      if (!ok)
+        return;
+    end
+
+    // the sources still wait for their STREAM_DONEs
+    for (int p = 0; p < CORES; p++)
+      if (held_source(p, late_base) &&
+          message_cycle(p, first_log[p], TYPE_STREAM_DONE, 16 * (p / 8 - late_base), 1) >= 0)
+        report_error($sformatf("%s: core %0d had its STREAM_DONE of the ended write before the later writes were accepted",
+                               label, p));
+
+    // foreign words from the other rows, and the sources read again
+    for (int p = 0; p < CORES; p++)
+      if (!held_source(p, late_base))
+        for (int k = 0; k < HELD_JUNK_WORDS; k++)
+          cores[p].send(TYPE_WRITE_DATA, HELD_JUNK_TAG, mix64({32'hF1E2_0000 | 32'(p), 32'(k)}));
+    reference.stray_words_pushed(HELD_JUNK_WORDS * (CORES - 8 * ENGINES));
+    for (int p = 0; p < CORES; p++)
+      if (held_source(p, late_base)) begin
+        cores[p].service_read_interval = 1;
+        cores[p].write_push_delay = 0;
+      end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      wait_done(label, 16 * e, 4000, status);
+      if (status != DONE_OK)
+        report_error($sformatf("%s: write of tag %0h ended with status %0d, not 0", label, 16 * e, status));
+      else
+        check_held_write(label, 16 * e, serials[e]);
+    end
+    if (u_memory.beats_written - beats_before != 16 * ENGINES)
+      report_error($sformatf("%s: memory took %0d write beats for the later writes, not %0d", label,
+                             u_memory.beats_written - beats_before, 16 * ENGINES));
+
+    // the shortest wait from a source's STREAM_DONE to its next START
+    fewest_cycles = -1;
+    gap_core = -1;
+    for (int p = 0; p < CORES; p++) begin
+      longint done_at;
+      longint start_at;
+      int tag;
+      if (!held_source(p, late_base))
+        continue;
+      tag = 16 * (p / 8 - late_base);
+      done_at = message_cycle(p, first_log[p], TYPE_STREAM_DONE, tag, 1);
+      start_at = -1;
+      for (int i = first_log[p]; i < cores[p].service_log.size(); i++)
+        if (done_at >= 0 && cores[p].service_log[i].kind == TYPE_STREAM_START &&
+            int'(cores[p].service_log[i].index) == tag && cores[p].service_log[i].cycle > done_at)
+          start_at = cores[p].service_log[i].cycle;
+      if (done_at < 0 || start_at < 0) begin
+        report_error($sformatf("%s: core %0d got no STREAM_DONE with [2] = 1 of tag %0h and then a STREAM_START of the tag",
+                               label, p, tag));
+        continue;
+      end
+      if (fewest_cycles < 0 || start_at - done_at < fewest_cycles) begin
+        fewest_cycles = int'(start_at - done_at);
+        gap_core = p;
+      end
+    end
+    $display("%s: shortest wait from a STREAM_DONE with [2] = 1 to the next STREAM_START, %0d cycles (core %0d)",
+             label, fewest_cycles, gap_core);
+
+    // all that the sources pushed with the held tags, but the later writes'
+    // 8 words each, is discarded
+    wait_pushes_done(4000);
+    tick(400);
+    stray = 0;
+    for (int p = 0; p < CORES; p++)
+      if (held_source(p, late_base))
+        stray += cores[p].words_pushed[16 * (p / 8 - late_base)] - 8;
+    $display("%s: the sources pushed %0d words after their STREAM_DONEs", label, stray);
+    reference.stray_words_pushed(stray);
+    end_run(label);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: the cases, each from an idle hub
+  // --------------------------------------------------------------------------
+
+  // Each case needs every engine at sequence number 0, so a core reset parts
   // one case from the next. It also clears the tag holds and the ports,
   // and every core goes back to its default pace.
   task automatic stale_case_reset(string label);
@@ -3338,24 +3635,33 @@ module cluster_hub_tb;
     wait_reset_status(2'b10, 3000, label);
   endtask
 
+  // Case 4 runs once with each engine first, on rows 0 to 3 and 4 to 7 in
+  // turn
+  localparam int STALE_CASES = 7;
+
   task automatic test_stream_stale_stop();
-    string names [3] = '{"silent source", "foreign words", "late STREAM_DONE"};
-    int errors_before [3];
-    for (int number = 1; number <= 3; number++) begin
+    string names [STALE_CASES] = '{"silent source", "foreign words", "late STREAM_DONE",
+                                   "held tags, engine 0 first, rows 0 to 3",
+                                   "held tags, engine 1 first, rows 4 to 7",
+                                   "held tags, engine 2 first, rows 0 to 3",
+                                   "held tags, engine 3 first, rows 4 to 7"};
+    int errors_before [STALE_CASES];
+    for (int number = 1; number <= STALE_CASES; number++) begin
       errors_before[number - 1] = error_count;
       if (number > 1)
         stale_case_reset($sformatf("stale stop, reset before case %0d", number));
       case (number)
-        1: stale_case_silent();
-        2: stale_case_foreign();
-        3: stale_case_late_done();
+        1:       stale_case_silent();
+        2:       stale_case_foreign();
+        3:       stale_case_late_done();
+        default: stale_case_held(number - 4, 4 * (number % 2));
       endcase
     end
 
     // one line for each case
-    for (int number = 1; number <= 3; number++) begin
+    for (int number = 1; number <= STALE_CASES; number++) begin
       int unsigned last;
-      last = number < 3 ? errors_before[number] : error_count;
+      last = number < STALE_CASES ? errors_before[number] : error_count;
       if (last == errors_before[number - 1])
         $display("stale stop: case %0d (%s) PASS", number, names[number - 1]);
       else
