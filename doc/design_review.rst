@@ -270,9 +270,16 @@ target.
    * - C4
      - Passes in ``test=stream``, ``test=mem_reset``, where 205 write words
        of the ended transfers were discarded, ``test=stream_stale_words``
-       and the three cases of ``test=stream_stale_stop``: a source that
-       stops pushing, words of another port with the ended write's tag,
-       and a source that gets its STREAM_DONE late (run bench-0ddbec7).
+       and the first three cases of ``test=stream_stale_stop``: a source
+       that stops pushing, words of another port with the ended write's
+       tag, and a source that gets its STREAM_DONE late (run
+       bench-0ddbec7). Its four held-tag cases pass in run bench-59d27ec.
+       Each ends one write on every engine, over 32 sources that hold
+       their STREAM_DONEs unread, and writes the same rows again with the
+       held tags, with each engine once at the head of the write START
+       order. In each case the 32 sources pushed 64 words after their
+       STREAM_DONEs and none reached memory, and the shortest wait from a
+       source's STREAM_DONE to its next STREAM_START was 27 cycles.
    * - C5
      - Passes in the pipeline model and in ``test=sync``. In case 5, 6
        releases of the first barrier went before the second joined, and 42
@@ -321,7 +328,8 @@ Run                           Contents
 ``test=stream_rate``          word rate of the delivery channels to one port, two
                               ports and a broadcast
 ``test=stream_stale_stop``    C4 with a source that stops pushing, with another port's
-                              words of the tag, and with a late STREAM_DONE
+                              words of the tag, with a late STREAM_DONE, and with held
+                              tags on every engine over sources on every port
 ============================  ===========================================================
 
 The layout runs that cover findings are synth-complete-1, place-0 and
