@@ -64,8 +64,12 @@ Fail-before evidence
 
 Each mutant was applied to its one instance, under a condition on the
 port index or the engine number, in a scratch copy of the RTL outside the
-repository. The twelve runs of the bench of commit 5b646b4 pass on each
-of the three copies. The new run fails on each, as listed below.
+repository. In the simulator, the twelve runs of the bench of commit
+5b646b4 pass on each of the three copies, and the new run fails on each
+as listed below. A further copy, with the three mutants switched on by
+plusargs, was built in sign-off's shape with both benches. There too the
+old bench passes all twelve runs with each mutant on, and the new run
+fails with the same first errors and passes with no mutant on.
 
 ========  =============  ===========================================================================
 Mutant    Cases failed   First error
@@ -78,7 +82,11 @@ Mutant    Cases failed   First error
                          the ended write, less than 8``
 ========  =============  ===========================================================================
 
-The same checks fail in a probe with fence_active stuck at 0 at each of
+Below each memory error the case's own check names the word, for example
+``stale held, engine 0 first: memory 00000000071000a0, word 0 of core 5 in
+the write of tag 0, holds word 0 of the ended write``. For mutant 102 the
+error is repeated at the other seven sources of row 2. The same checks
+fail in a probe with fence_active stuck at 0 at each of
 the 64 ports in turn (each in the two cases over its row), and with the
 start block stuck off at each of the four engines in turn (each in the
 case where its write goes first).
