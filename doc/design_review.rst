@@ -273,7 +273,7 @@ target.
        and the first three cases of ``test=stream_stale_stop``: a source
        that stops pushing, words of another port with the ended write's
        tag, and a source that gets its STREAM_DONE late (run
-       bench-0ddbec7). Its four held-tag cases pass in run bench-59d27ec.
+       bench-0ddbec7). Its four held-tag cases pass in run bench-9bda6fc.
        Each ends one write on every engine, over 32 sources that hold
        their STREAM_DONEs unread, and writes the same rows again with the
        held tags, with each engine once at the head of the write START

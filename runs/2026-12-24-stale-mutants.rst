@@ -94,34 +94,45 @@ case where its write goes first).
 Results
 =======
 
-Run bench-59d27ec is the bench's twelve runs on commit 59d27ec, whose RTL
+Run bench-9bda6fc is the bench's twelve runs on commit 9bda6fc, whose RTL
 is that of 5b646b4, in the simulator and in a build of the bench in
-sign-off's shape. All twelve pass in both, and so do the four new cases.
-In each case the 32 sources pushed 64 words after their STREAM_DONEs, and
-the shortest wait from a source's STREAM_DONE to its next STREAM_START was
-27 cycles. The run stream_stale_stop takes 25,801 cycles, against 7,744
-before. In sign-off's build it took 10.6 s, and the twelve runs 35.7 s
-together, while the machine ran a compile and a layout beside them (load
-about 9). In the simulator the run took 5.7 s with its build from the
-cache.
+sign-off's shape (the same tree was first committed as 59d27ec on a
+branch, and the runs were made there). All twelve pass in both, and so do
+the four new cases. In each case the 32 sources pushed 64 words after
+their STREAM_DONEs, and the shortest wait from a source's STREAM_DONE to
+its next STREAM_START was 27 cycles. The run stream_stale_stop takes
+25,801 cycles, against 7,744 before. In sign-off's build it took 10.6 s,
+and the twelve runs 35.7 s together, while the machine ran a compile and
+a layout beside them (load about 9). In the simulator the run took 5.7 s
+with its build from the cache.
 
-=========  ==============================  ==============================
-Survivor   Mutant check of whole-57b85b2    Mutant check on commit 59d27ec
-=========  ==============================  ==============================
-92         survived                        not yet run
-99         survived                        not yet run
-102        survived                        not yet run
-=========  ==============================  ==============================
+Sign-off's mutant check then ran on commit 103dd8f (run mutants-9bda6fc,
+``signoff run signoff/cluster_hub.toml --only mutants -j 2``, 2,007 s,
+beside a whole sign-off). It caught 29 of 30 mutants over all modules and
+19 of 20 in control logic, and each of the three survivors was caught by
+``test=stream_stale_stop``. Its bench build ran the twelve runs in 33.9 s
+together (stream_stale_stop 7.6 s), and again in 33.4 s.
+
+=========  ===============================  ================================
+Survivor   Mutant check of whole-57b85b2    Mutant check of mutants-9bda6fc
+=========  ===============================  ================================
+92         survived                         caught, test=stream_stale_stop
+99         survived                         caught, test=stream_stale_stop
+102        survived                         caught, test=stream_stale_stop
+=========  ===============================  ================================
+
+The two survivors left, 23 and 98, are those argued harmless in
+runs/2026-12-20-mutants.rst.
 
 Not run
 =======
 
-* The mutant check itself. The evidence above comes from the scratch
-  copies, not from sign-off's own mutated copy of the RTL, so the row
-  mutant_survivors of signoff/pending stays until the check has run.
 * Gate-level simulation of the longer run. Sign-off repeats every run on
-  two netlists from four starts, and the twelve runs now come close to the
-  40 s that sign-off asks of them together.
+  two netlists from four starts; the whole run whole-c4ae0c2 simulated the
+  bench of the commit before these cases, whose stream_stale_stop took
+  about 290 s a start on the final netlist, so the new run may take about
+  three times that. The twelve runs now come close to the 40 s that
+  sign-off asks of them together.
 
 The fence cases rest on the gather being slow enough that a port's stale
 words outlast the hold, which the other ports' words ensure here. A
