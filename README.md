@@ -108,8 +108,10 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   run whole-c4ae0c2 on `flow-fed47e9` passed 19 checks, among them
   electrical (no pin over the slew limit), power, slack (setup +2.5 ps,
   hold +2.7 ps), gate simulation, mutants and crossings, with size open,
-  and was stopped at the session's end after about 5 hours 40 minutes before macros, routing, ir, the constraint audit (sdc, constrained, exceptions, clocks), goals and record
-  were judged (signoff/pending, whole_signoff).
+  and was stopped at the session's end after about 5 hours 40 minutes,
+  before macros, routing, ir, the constraint audit (sdc, constrained,
+  exceptions, clocks), goals and record were judged (signoff/pending,
+  whole_signoff).
 * sdc, constrained, exceptions and clocks end in an error: their shared
   audit session, one a mode, runs to sign-off's time-out of 60 minutes at
   a patience of 3, having done about 1,450 (func) and 1,528 (shift) of the
