@@ -3366,6 +3366,17 @@ module cluster_hub_tb;
     ok = 1;
   endtask
 
+  // ended is 0 when more than most transfers still run after limit cycles
+  task automatic wait_active_at_most(int most, int limit, output bit ended);
+    int waited;
+    waited = 0;
+    while (reference.active_transfers() > most && waited < limit) begin
+      tick();
+      waited++;
+    end
+    ended = waited < limit;
+  endtask
+
   // Words of a finished write at every source, pushed for it and for no
   // earlier write of the tag
   function automatic void check_held_write(string label, int tag, int old_serial);
@@ -3411,6 +3422,7 @@ module cluster_hub_tb;
     int fewest_cycles;
     int gap_core;
     bit ok;
+    bit ended;
     longint beats_before;
     label = $sformatf("stale held, engine %0d first", lead_engine);
     for (int e = 0; e < ENGINES; e++) begin
@@ -3482,12 +3494,8 @@ module cluster_hub_tb;
         if (!ok)
           return;
       end
-      waited = 0;
-      while (reference.active_transfers() > 0 && waited < 2000) begin
-        tick();
-        waited++;
-      end
-      if (waited >= 2000)
+      wait_active_at_most(0, 2000, ended);
+      if (!ended)
         report_error($sformatf("%s: the reads of round %0d did not end within 2000 cycles", label, round));
     end
 
@@ -3515,12 +3523,8 @@ module cluster_hub_tb;
       if (!ok)
         return;
     end
-    waited = 0;
-    while (reference.active_transfers() > 1 && waited < 4000) begin
-      tick();
-      waited++;
-    end
-    if (waited >= 4000)
+    wait_active_at_most(1, 4000, ended);
+    if (!ended)
       report_error($sformatf("%s: the reads of round 15 did not end within 4000 cycles", label));
     reference.check_reads_delivered(label);
     for (int e = 0; e < ENGINES; e++) begin
