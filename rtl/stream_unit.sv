@@ -583,18 +583,18 @@ module stream_unit
   end
 
   // --------------------------------------------------------------------------
-  // Tags of ended writes
+  // Tags of ended transfers
   // --------------------------------------------------------------------------
 
-  // A tag comes round after 16 transfers of an engine. The tags of writes
-  // ended by a memory reset are held until every engine has sent its
-  // STREAM_DONEs, every port has sent them on and marked the stale words
-  // behind them, and the port flags have been quiet for QUIET_CYCLES. The
-  // flags reach here up to four cycles after a STREAM_DONE leaves its
-  // engine, which the quiet count covers. The abort itself restarts the
-  // count, since the tags it holds would otherwise be released by a count
-  // that ended before it. A transfer loaded with a held tag sends no write
-  // START and gathers nothing until then.
+  // A tag comes round after 16 transfers of an engine. The tags of transfers
+  // ended by a memory reset, reads as well as writes, are held until every
+  // engine has sent its STREAM_DONEs, every port has sent them on and marked
+  // the stale words behind them, and the port flags have been quiet for
+  // QUIET_CYCLES. The flags reach here up to four cycles after a STREAM_DONE
+  // leaves its engine, which the quiet count covers. The abort itself
+  // restarts the count, since the tags it holds would otherwise be released
+  // by a count that ended before it. A transfer loaded with a held tag sends
+  // no write START and gathers nothing until then.
   localparam int QUIET_CYCLES = 8;
 
   logic [15:0]        held_tags [ENGINES];
@@ -621,16 +621,17 @@ module stream_unit
   assign release_tags = (quiet_cycles == 4'(QUIET_CYCLES));
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_held
-    logic write_ended;
+    logic transfer_ended;
 
     // The abort may come before the last STARTs have left, and the engine
-    // sends its STREAM_DONEs after them.
-    assign write_ended = abort && hold_write[e] && !engine_idle[e];
+    // sends its STREAM_DONEs after them. A read's STREAM_DONE starts a port
+    // fence too, which must not fall on a later write's words.
+    assign transfer_ended = abort && !engine_idle[e];
 
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         notifying[e] <= 1'b0;
-      end else if (write_ended) begin
+      end else if (transfer_ended) begin
         notifying[e] <= 1'b1;
       end else if (engine_idle[e]) begin
         notifying[e] <= 1'b0;
@@ -640,7 +641,7 @@ module stream_unit
     always_ff @(posedge core_clk) begin
       if (!reset_n) begin
         held_tags[e] <= '0;
-      end else if (write_ended) begin
+      end else if (transfer_ended) begin
         held_tags[e][sequence_number[e] - 4'd1] <= 1'b1;
       end else if (release_tags) begin
         held_tags[e] <= '0;
