@@ -440,13 +440,15 @@ core that has been sent its STREAM_START thus get one STREAM_DONE with
 status 2 each. A core that gets it for a write whose words
 it pushes stops pushing them: it may still send words of the tag in the
 cycle in which the STREAM_DONE is on core_out and in the seven cycles after
-it, and sends none later. The hub discards every word of the tag that the
-core has sent by then, wherever it waits in the port's service buffer, and
-counts it in DISCARDED_WORDS. A later transfer with the same tag sends its
-STREAM_STARTs only once every such STREAM_DONE has reached its core and
-those eight cycles have passed, so no word of an ended write becomes data
-of a later transfer, and no later transfer waits for words that an ended
-write's cores do not push.
+it, and sends none later. After every STREAM_DONE with status 2, of a
+read or a write, the hub discards each word of the tag that the core has
+sent by then, wherever it waits in the port's service buffer, and counts
+it in DISCARDED_WORDS. The tag of every transfer ended by mem_rst_n is
+held. A later write with the same tag sends its STREAM_STARTs only once
+every such STREAM_DONE has reached its core and those eight cycles have
+passed. No word of an ended write thus becomes data of a later transfer,
+no discard falls on a word of a running write, and no later transfer waits
+for words that an ended write's cores do not push.
 
 A status of 1 or 2 at the requester is counted in STREAM_ERRORS and reported
 by an event packet with code 0x03 that names the requester. A STREAM_DONE

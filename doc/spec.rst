@@ -745,9 +745,10 @@ until their block comes.
 The STREAM_STARTs of write transfers are sent one transfer at a time, in the
 order in which the writes were accepted. A write's STARTs begin only after
 every START of the write accepted before it has left its engine for a
-delivery channel. Reads are not held. A core that takes part in several
-writes pushes their words in the order of their STREAM_STARTs, so the oldest
-write always finds its words at the head of each of its ports. Without this
+delivery channel. A read's STARTs wait for no other transfer. A core that
+takes part in several writes pushes their words in the order of their
+STREAM_STARTs, so the oldest write always finds its words at the head of
+each of its ports. Without this
 order, two writes over the same cores could reach two of them in opposite
 orders, and each would wait for the other for good.
 
@@ -762,11 +763,13 @@ has been sent its STREAM_START, and a source core stops pushing the write's
 words within eight cycles of receiving it. Each core port that sends a
 STREAM_DONE with status 2 waits those eight cycles and then marks every
 write word of that tag in its service buffer, and a marked word is
-discarded when it reaches the head, whatever transfer runs then. The tags
-of ended writes are held until no engine has a STREAM_DONE left to send, no
-port has one left to send on or a mark left to make, and eight more cycles
-have passed; a write accepted with a held tag sends its STREAM_STARTs and
-takes words only after that. The hold does not depend on what the cores
+discarded when it reaches the head, whatever transfer runs then. A read's
+STREAM_DONE with status 2 starts such a mark as well, so the tags of all
+transfers ended by mem_rst_n, reads and writes, are held until no engine
+has a STREAM_DONE left to send, no port has one left to send on or a mark
+left to make, and eight more cycles have passed. A write accepted with a
+held tag sends its STREAM_STARTs and takes words only after that, so no
+mark falls on its words. The hold does not depend on what the cores
 push, so it always ends, within the time that the STREAM_DONEs take to
 reach their cores. Words left over from an aborted transfer therefore never
 become data of a later one (case C4). The transfer ends with STREAM_DONE to
@@ -1506,16 +1509,18 @@ weakness, and software or the system must allow for it.
   that other cores' words precede. If one of those cores waits at the
   barrier before it pushes its own words, neither can go on. The same holds
   for a lock release that those cores wait for.
-* The tags of writes ended by mem_rst_n stay held until each of their
-  STREAM_DONEs has left its port on core_out (section 7.3). A core that
-  leaves its service messages unread therefore delays the next write that
-  its engine accepts with a held tag, and the writes accepted after it,
-  until it reads them. In the bench, a source core that read nothing for
-  300 cycles delayed the next write with the tag by about as long.
+* The tags of transfers ended by mem_rst_n stay held until each of their
+  STREAM_DONEs has left its port on core_out (section 7.3), and all held
+  tags are released together. A core that leaves its service messages
+  unread therefore delays every write accepted with a held tag, on any
+  engine, and the writes accepted after it, until it reads them. In the
+  bench, a source core that read nothing for 300 cycles delayed the next
+  write with the tag by about as long.
 * A read ended by mem_rst_n whose target core leaves its service messages
   unread keeps its engine busy, and RESET_STATUS [1] low, until the core
-  reads them, so every descriptor is answered busy meanwhile. This was
-  seen in a probe of the bench and not analysed further.
+  reads them, so every descriptor is answered busy meanwhile, and the held
+  tags of every engine stay held. This was seen in a probe of the bench and
+  not analysed further.
 * A core's operands to itself keep no order between the row bus (unicasts
   and row multicasts) and the column bus (column multicasts), as section 5.4
   states.
