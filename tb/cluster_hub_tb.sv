@@ -3609,6 +3609,154 @@ module cluster_hub_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 8: a read's STREAM_DONE held for credit, then its tag on a write
+  // --------------------------------------------------------------------------
+
+  // Core 39 reads 32 blocks of 4 beats into core 36 and then stops reading
+  // its service messages. The answers to descriptor errors take every credit
+  // that the hub holds for core 39, so the read's STREAM_DONE with status 2
+  // from mem_rst_n waits in port 39's stream slot. Fifteen reads take engine
+  // 0 round, and core 3 writes 16 words from core 39 with tag 00, whose
+  // STREAM_START queues behind that STREAM_DONE. Core 39 then frees its
+  // entries and pushes at full pace. Memory must get the 16 words in order,
+  // no word may be discarded, and core 3 must get STREAM_DONE with status 0.
+  localparam int READ_REQUESTER = 39;
+  localparam int READ_TARGET = 36;
+  localparam int WRITE_REQUESTER = 3;
+
+  task automatic stale_case_read_done();
+    string label;
+    stream_transfer ended_read;
+    stream_transfer write;
+    logic [31:0] discarded;
+    bit ok;
+    int waited;
+    int status;
+    int first_log;
+    longint beats_before;
+    label = "stale read done";
+    first_log = cores[READ_REQUESTER].service_log.size();
+
+    // The reference expects a stream error event when the core reads the
+    // answer or STREAM_DONE, long after the hub has sent the event here, so
+    // stream error events are turned off for the case.
+    register_write(REG_EVENT_ENABLE, 32'h3);
+    tick(10);
+
+    // the read, then core 39 stops reading
+    held_accept(label, READ_REQUESTER, 64'h0800_0000, PATTERN_SINGLE, 0, 32, 4, READ_TARGET, 'h00, ok);
+    if (!ok)
+      return;
+    ended_read = reference.transfers['h00];
+    cores[READ_REQUESTER].service_read_interval = 1000000;
+    cores[READ_REQUESTER].last_service_read = cycle;
+
+    // descriptor errors, one at a time, until the hub has no credit left
+    for (int k = 0; k < cores[READ_REQUESTER].service_depth; k++) begin
+      send_descriptor(READ_REQUESTER, 64'h0800_0000, 7, 0, 1, 1, 64'h20, 16'h0000, READ_REQUESTER);
+      waited = 0;
+      while (cores[READ_REQUESTER].service_buffer.size() <= k && waited < 400) begin
+        tick();
+        waited++;
+      end
+      if (cores[READ_REQUESTER].service_buffer.size() <= k) begin
+        report_error($sformatf("%s: descriptor error %0d got no answer at core %0d within 400 cycles", label, k,
+                               READ_REQUESTER));
+        return;
+      end
+    end
+
+    // mem_rst_n ends the read
+    $display("%s: core %0d had %0d of 512 words of the read at the memory reset", label, READ_TARGET,
+             ended_read.delivered[READ_TARGET]);
+    memory_reset_pulse(0.3, 3);
+    wait_reset_status(2'b10, 2000, label);
+    reference.memory_side_down = 0;
+
+    // The reference keys transfers by tag and hears of a STREAM_DONE only
+    // when the core reads it, so it cannot hold the read and the write of
+    // tag 00 at once. The read's record is set aside while engine 0 goes
+    // round, and stands in for the write until core 39 has read the read's
+    // STREAM_DONE.
+    reference.transfers.delete('h00);
+    stale_reads(label);
+
+    // the write with tag 00 while the read's STREAM_DONE waits
+    register_read(REG_DISCARDED_WORDS, discarded);
+    if (discarded != 32'(reference.expected_discarded))
+      report_error($sformatf("%s: DISCARDED_WORDS %0d before the write, expected %0d", label, discarded,
+                             reference.expected_discarded));
+    reference.expected_discarded = 0;
+    beats_before = u_memory.beats_written;
+    held_accept(label, WRITE_REQUESTER, 64'h0810_0000, PATTERN_SINGLE, 1, 2, 2, READ_REQUESTER, 'h00, ok);
+    if (!ok)
+      return;
+    write = reference.transfers['h00];
+    tick(50);
+
+    // Core 39 frees all its entries in one cycle and then reads each message
+    // as it arrives. Read one a cycle, its backlog would hold the write's
+    // words back until the port had marked the stale words of the read's
+    // STREAM_DONE, and no word would be in the buffer to be marked.
+    reference.transfers['h00] = ended_read;
+    while (cores[READ_REQUESTER].service_buffer.size() > 0)
+      cores[READ_REQUESTER].read_service(cores[READ_REQUESTER].service_buffer.pop_front());
+    cores[READ_REQUESTER].service_read_interval = 1;
+    waited = 0;
+    while (reference.transfers.exists('h00) && reference.transfers['h00] == ended_read && waited < 400) begin
+      tick();
+      waited++;
+    end
+    reference.transfers['h00] = write;
+    if (!ended_read.done) begin
+      report_error($sformatf("%s: no STREAM_DONE of the read at core %0d within 400 cycles of its credits",
+                             label, READ_REQUESTER));
+      return;
+    end
+    if (ended_read.status != DONE_RESET_ABORT)
+      report_error($sformatf("%s: the read ended with status %0d, not 2", label, ended_read.status));
+
+    wait_done(label, 'h00, 2000, status);
+    $display("%s: core %0d got the read's STREAM_DONE at cycle %0d and the write's STREAM_START at cycle %0d, and pushed %0d words",
+             label, READ_REQUESTER, ended_read.last_done_cycle,
+             message_cycle(READ_REQUESTER, first_log, TYPE_STREAM_START, 'h00, 0),
+             cores[READ_REQUESTER].words_pushed['h00]);
+    if (status >= 0 && status != DONE_OK)
+      report_error($sformatf("%s: write of tag 00 ended with status %0d, not 0", label, status));
+
+    // the 16 words in order, and none discarded
+    for (int word = 0; word < 16; word++) begin
+      logic [63:0] stored;
+      int pushed_word;
+      stored = memory_read_word(write.word_address[READ_REQUESTER][word]);
+      pushed_word = -1;
+      for (int k = 0; k < 16 && pushed_word < 0; k++)
+        if (stored === mix64({16'hC0DE, 16'(write.serial), 8'(READ_REQUESTER), 24'(k)}))
+          pushed_word = k;
+      if (pushed_word == word)
+        continue;
+      if (pushed_word >= 0)
+        report_error($sformatf("%s: memory %h, word %0d of the write, holds word %0d", label,
+                               write.word_address[READ_REQUESTER][word], word, pushed_word));
+      else
+        report_error($sformatf("%s: memory %h, word %0d of the write, holds %h, no word that core %0d pushed",
+                               label, write.word_address[READ_REQUESTER][word], word, stored, READ_REQUESTER));
+    end
+    if (u_memory.beats_written - beats_before != 4)
+      report_error($sformatf("%s: memory took %0d write beats for the write of 4", label,
+                             u_memory.beats_written - beats_before));
+    register_read(REG_DISCARDED_WORDS, discarded);
+    if (discarded != 0)
+      report_error($sformatf("%s: DISCARDED_WORDS grew by %0d during the write", label, discarded));
+
+    // A write that never ended keeps engine 0, and the drain would only
+    // wait for it.
+    if (status < 0)
+      return;
+    end_run(label);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: the cases, each from an idle hub
   // --------------------------------------------------------------------------
 
@@ -3641,14 +3789,15 @@ module cluster_hub_tb;
 
   // Case 4 runs once with each engine first, on rows 0 to 3 and 4 to 7 in
   // turn
-  localparam int STALE_CASES = 7;
+  localparam int STALE_CASES = 8;
 
   task automatic test_stream_stale_stop();
     string names [STALE_CASES] = '{"silent source", "foreign words", "late STREAM_DONE",
                                    "held tags, engine 0 first, rows 0 to 3",
                                    "held tags, engine 1 first, rows 4 to 7",
                                    "held tags, engine 2 first, rows 0 to 3",
-                                   "held tags, engine 3 first, rows 4 to 7"};
+                                   "held tags, engine 3 first, rows 4 to 7",
+                                   "read's STREAM_DONE held for credit"};
     int errors_before [STALE_CASES];
     for (int number = 1; number <= STALE_CASES; number++) begin
       errors_before[number - 1] = error_count;
@@ -3658,6 +3807,7 @@ module cluster_hub_tb;
         1:       stale_case_silent();
         2:       stale_case_foreign();
         3:       stale_case_late_done();
+        8:       stale_case_read_done();
         default: stale_case_held(number - 4, 4 * (number % 2));
       endcase
     end
