@@ -80,6 +80,27 @@ def main():
     if not ports or int(ports.group(1)) + 1 != options.chains:
         sys.exit(f"scan chains: the netlist has no scan_in[{options.chains - 1}:0]")
 
+    # Flops whose D a scan mux drives. Hold repair may put buffers between
+    # them.
+    def mux_flops(net):
+        flops = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, inversions = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in sinks.get(current, []):
+                master, pins = cells[name]
+                if pin == "D":
+                    flops.append((name, inversions))
+                elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
+                    pending.append((pins["Y"], inversions))
+                elif pin == "A" and re.match(r"(INV|CKINV)", master) and "Y" in pins:
+                    pending.append((pins["Y"], inversions + 1))
+        return flops
+
     # The cells that hand the chain on from a net, through buffers and
     # inverters, with the inversions on the way
     def next_stages(net):
@@ -99,9 +120,9 @@ def main():
                 if master.startswith("SDF") and pin == "SI":
                     found.append(("flop", name, inversions + 1))
                 elif name.endswith("_scan_mux") and pin == "B2":
-                    flops = [n for n, p in sinks.get(pins.get("Y"), []) if p == "D"]
+                    flops = mux_flops(pins.get("Y"))
                     if len(flops) == 1:
-                        found.append(("flop", flops[0], inversions + 1))
+                        found.append(("flop", flops[0][0], inversions + flops[0][1] + 1))
                     else:
                         found.append(("mux without one flop", name, inversions))
                 elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
