@@ -280,6 +280,11 @@ target.
        order. In each case the 32 sources pushed 64 words after their
        STREAM_DONEs and none reached memory, and the shortest wait from a
        source's STREAM_DONE to its next STREAM_START was 27 cycles.
+       Case 8 passes in run bench-faac37c: a read ended by mem_rst_n
+       whose STREAM_DONE waits in its requester's stream slot for service
+       credit, and a write with its tag that takes 16 words from that
+       requester, all of which reach memory in order with none
+       discarded.
    * - C5
      - Passes in the pipeline model and in ``test=sync``. In case 5, 6
        releases of the first barrier went before the second joined, and 42
@@ -328,8 +333,10 @@ Run                           Contents
 ``test=stream_rate``          word rate of the delivery channels to one port, two
                               ports and a broadcast
 ``test=stream_stale_stop``    C4 with a source that stops pushing, with another port's
-                              words of the tag, with a late STREAM_DONE, and with held
-                              tags on every engine over sources on every port
+                              words of the tag, with a late STREAM_DONE, with held
+                              tags on every engine over sources on every port, and
+                              with a read's STREAM_DONE held for credit ahead of a
+                              write with its tag
 ============================  ===========================================================
 
 The layout runs that cover findings are synth-complete-1, place-0 and
