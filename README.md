@@ -11,15 +11,14 @@ plan review is kept in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed cluster_hub, revision full](doc/images/cluster_hub_final.png)
 
-The picture shows the routed and filled layout of run `flow-fed47e9` (made
-by `make picture`), which is the routed design of `flow-8016165` after the
-ECO stage of commit fed47e9. The placed design of `flow-8016165` is
+The picture shows the routed and filled layout of run `flow-d7d50fe` (made
+by `make picture`). The placed design of the same run is
 [doc/images/cluster_hub_place.png](doc/images/cluster_hub_place.png) (made by
 `make pictures`): sync tables at the west end, stream buffers at the east
 end, bus queue macros in the middle band, north and south pins in
 core-column order. The router's overflow map of the same run is
 [doc/images/cluster_hub_groute_overflow.png](doc/images/cluster_hub_groute_overflow.png).
-The routed layout of revision short, run `short-fed47e9`, is
+The routed layout of revision short, run `short-d7d50fe`, is
 [doc/images/cluster_hub_short_final.png](doc/images/cluster_hub_short_final.png)
 (made by `make picture REVISION=short`).
 
@@ -34,25 +33,25 @@ each run and a record of each.
 |---|---|---|---|---|
 | Sustained operands per lane and cycle | at least 0.98 | 0.9944 (15.91 operands a cycle on 16 lanes) | met | bench-42c1ebf, `test=workload` |
 | Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | bench-42c1ebf, `test=latency` |
-| Bench runs, all together | at most 40 s | 33.9 s for the twelve runs in sign-off's Verilator build after the build, with a whole sign-off beside them; `test=stream_stale_stop` takes 7.6 s of it | met | mutants-9bda6fc |
+| Bench runs, all together | at most 40 s | 33.9 s for the twelve runs in sign-off's Verilator build after the build, with a whole sign-off beside them; `test=stream_stale_stop` takes 7.6 s of it; its case 8, added since, has not been timed in that build | met | mutants-9bda6fc |
 | Line and branch coverage of the RTL | at least 90% | 99.36% of lines, 98.22% of branches on the RTL before the stale-word mend; sign-off's coverage check passes 3 of 3 items on main's RTL, whose percentages were not printed before its run was stopped | met | bench-42c1ebf, whole-57b85b2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 98 argued harmless in runs/2026-12-20-mutants.rst; the three survivors of whole-57b85b2 in the stale-word mend (92, 99, 102) are caught by the held-tag cases of `test=stream_stale_stop` (runs/2026-12-24-stale-mutants.rst) | met | mutants-9bda6fc |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
 | Synthesized netlist equal to the RTL | proved | EQUIVALENT | met | ci-a4bec7d |
-| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 236,351 (235,706 by sign-off's count, buffers and ties aside), with 74,964 flip-flops and 3,047 clock gates | missed | flow-8016165, whole-c4ae0c2 |
+| Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 236,146, with 74,964 flip-flops and 3,047 clock gates; sign-off's count (buffers and ties aside) was 235,706 on the netlist before d7d50fe and has not run on this one | missed | flow-d7d50fe, whole-c4ae0c2 |
 | Placed cells | about 88,000 | 325,161 cells, 11,194 taps and 44 macros after routing | missed | flow-8016165 |
-| Core, aspect, starting utilization | about 3:1, 52% | 537.4 x 179.3 um (the outline kept since the first full-size layouts), 3.0:1, 54% at the floorplan by the floorplan stage's count, 56.6% after placement with the port buffers, over the checks' window of 56% (listed) | open | flow-8016165, checks-fed47e9 |
+| Core, aspect, starting utilization | about 3:1, 52% | 537.4 x 179.3 um (the outline kept since the first full-size layouts), 3.0:1, 54% at the floorplan by the floorplan stage's count, 56.7% after placement with the port buffers, over the checks' window of 56% (listed) | open | flow-d7d50fe |
 | SLVT share of cells | at most 35% | 13.5% in the final layout | met | checks-fed47e9 |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 49% | met | flow-8016165 |
-| Global route overflow | none before detailed routing | 3,180 gcell edges after the repair on the global routes | open | flow-8016165 |
+| Global route overflow | none before detailed routing | 3,318 gcell edges after the repair on the global routes | open | flow-d7d50fe |
 | Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +5.0 ps, TNS 0 after 1,400 threshold swaps in the ECO stage, 6 of them registers; hold +3.6 ps at FF; sign-off's slack check passes 42 of 42 items, setup +2.5 ps at SS and hold +2.7 ps at FF at worst over both modes | met | flow-fed47e9, whole-c4ae0c2 |
 | Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 419.7 ps at SS, 301.0 ps at FF, 339.0 ps at TT | open | checks-fed47e9 |
 | Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 43.7 ps at SS, 38.2 ps at FF, 33.3 ps at TT | met | checks-fed47e9 |
 | Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 97.7 ps at SS, 76.1 ps at FF, 74.9 ps at TT | open | checks-fed47e9 |
 | Port registers of core_clk from the mean arrival | at most 30 ps | 21.6 ps at SS, 16.1 ps at FF, 14.2 ps at TT | met | checks-fed47e9 |
 | Clock pin slew of core_clk at TT | at most 60 ps | 45.2 ps at registers and macros, 60.8 ps at clock gates (4 of 2,875 over) | open | checks-fed47e9 |
-| Detailed routing | no violation | no violation | met | flow-fed47e9 |
+| Detailed routing | no violation | no violation | met | flow-d7d50fe |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
 | Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist; sign-off's equivalence check passes | met | checks-fed47e9, layout-8016165 |
 | Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, at most 944 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | checks-fed47e9 |
@@ -65,7 +64,7 @@ each run and a record of each.
 | Revision short: sign-off's other checks | as for revision full | lock, structure, equiv and grid pass and size is open (235,706 cells) on short-8016165, whose figures short-fed47e9 repeats; the other checks have not judged it | open | layout-short-8016165 |
 | Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 17.6% | met | checks-fed47e9 |
 | Revision short: clock of core_clk on the final layout | as for revision full | insertion 426.4 ps at SS; skew midway 42.0 ps at SS (45.0 ps at FF), with derates 86.5 ps at SS; clock pin slew at TT 62.6 ps at clock gates (4 over 60 ps) and 42.8 ps at registers and macros; port registers 20.1 ps from the mean at most | open | checks-fed47e9 |
-| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 61.8% of the core without fill (56.6% after placement) | open | checks-fed47e9 |
+| Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 60.7% of the core without fill (56.7% after placement) | open | flow-d7d50fe |
 | Static IR drop per rail | at most 3% | not judged on the layout of flow-fed47e9: whole-c4ae0c2 was stopped before its ir check ended; VDD 2.15% and VSS 2.12% on the earlier layout of flow-42c1ebf | open | whole-c4ae0c2, whole-bf8478b |
 | GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no verdict: the whole run whole-c4ae0c2 was stopped at the session's end after about 5 hours 40 minutes, with 19 checks passed (lock, design, structure, equiv, coverage, bench, placement, rtl, mutants, gatesim, crossings, grid, power, electrical, parasitics, slack, corners, lvs and drc), size open on its row, and macros, routing, ir, the constraint audit (sdc, constrained, exceptions, clocks), goals and record not judged | open | whole-c4ae0c2 |
 
@@ -79,24 +78,28 @@ coverage, the four-state simulation from X through both resets, the scan
 shift through every chain of the final netlist, constraints for both modes,
 synthesis with equivalence, and placement with the middle cut inside its
 budget (runs/2026-12-20-placement-timing.rst). The routed layouts of
-`flow-fed47e9` and `short-fed47e9` are the layouts of main. Both reach a
-merged GDS with no violation left by detailed routing, setup and hold met
-on the extracted wires, port registers within 30 ps of the mean clock
-arrival, and netlists proved equal to the RTL. Detailed routing reaches
+`flow-d7d50fe` and `short-d7d50fe` are the layouts of main. Both reach a
+merged GDS with no violation left by detailed routing, and setup and hold
+met on the extracted wires by the flow's timing (setup +0.7 ps at SS on
+revision full, +5.1 ps on revision short). Detailed routing reaches
 the cells' pins through V1, and the ECO stage repairs the last setup
 misses by threshold swaps, which need no new wire, the registers of the
 paths still short last. A slew round follows, which swaps each driver of
 a pin over its slew limit to a faster threshold while its hold stays at
-the margin. In `flow-fed47e9` it swapped hold252891, which missed the
-limit at 0.3345 ns, and sign-off's electrical check passes with no pin
-over 0.32 ns (whole-c4ae0c2, runs/2026-12-24-slew-round-signoff.rst).
+the margin. It found nothing to swap in `flow-d7d50fe`; in `flow-fed47e9`
+it swapped hold252891, and sign-off's electrical check then passed with
+no pin over 0.32 ns (whole-c4ae0c2, runs/2026-12-24-slew-round-signoff.rst).
 
 The stream unit faults of a memory reset during decode, the delivery rate
 and stale write words are repaired, each with a bench run that failed
 before its repair. For stale words, every source core of a write ended by
 mem_rst_n now gets a STREAM_DONE with status 2 and stops pushing, the
 ports mark the stale words still in their buffers, and the ended tags are
-held only until then (runs/2026-12-23-stale-write-stop.rst).
+held only until then (runs/2026-12-23-stale-write-stop.rst). Since commit
+d7d50fe the tags of ended reads are held as well, since a read's
+STREAM_DONE with status 2 also starts a port's mark, and case 8 of
+`test=stream_stale_stop` failed before that commit and passes after it
+(runs/2026-12-24-read-tag-hold.rst).
 
 RTL freeze: the RTL is frozen at commit 087c1db. From then on an RTL change
 needs a reason from a report, a review or a failing test, written in its
