@@ -37,8 +37,19 @@ RTL with the stream unit of bb94661, at LANES = 1:
           and the write's STREAM_START at cycle 27696, and pushed 16 words
   after:  stale stop: case 8 (read's STREAM_DONE held for credit) PASS
 
-Cases 1 to 7 pass on both. LANES = 2 was not run. The mutant check and the
-gate-level simulation have not run on this bench.
+Cases 1 to 7 pass on both. At LANES = 2, set by a defparam outside the
+repository, case 8 also fails before and passes after, while the bench's
+own cross-check of SIZES against its default of LANES = 1 reports an error
+there. The mutant check and the gate-level simulation have not run on this
+bench.
+
+The failure before the mend depends on a word of core 39 waiting in its
+service buffer in the cycle in which the port marks. With core 39's first
+push delayed by 2 or 3 cycles in a probe, the case passed on the faulty
+RTL, so core 39 frees all its entries in one cycle in the case. A check of
+the gap from the read's STREAM_DONE to the write's STREAM_START would catch
+the fault at any timing, but the interface specification sets that gap
+for ended writes only, so no such check was added.
 
 Layouts
 =======
@@ -104,11 +115,36 @@ Port registers, spread from mean          15.4 ps       30 ps
 Sign-off
 ========
 
-No whole sign-off has run on these layouts. Runs decks-d7d50fe and
-decks-short-d7d50fe (``--only drc,lvs -j 2``, one a revision) started at
-14:27, and timing-d7d50fe (``--only slack,electrical,parasitics,corners -j
-2``) at 14:50. The README gives what each had judged when the session
-ended.
+No whole sign-off has run on these layouts. The runs in parts, on
+commit d7d50fe's layouts:
+
+=====================  ==========================================  ==================
+Run                    Checks                                      Outcome
+=====================  ==========================================  ==================
+lvs-d7d50fe            lvs, -j 1                                   7 of 7 items, 976 s
+bench-213658a          lock, design, bench, -j 2                   all pass, bench 16 of 16
+timing-d7d50fe         slack, electrical, parasitics, corners      stopped, no verdict
+decks-d7d50fe          drc, lvs, -j 2                              stopped after 57 of
+                                                                   206 drc windows
+decks-short-d7d50fe    drc, lvs, -j 2, revision short              stopped after 54 of
+                                                                   184 drc windows
+=====================  ==========================================  ==================
+
+The deck runs were stopped at 15:20 to free memory for the other two, since
+they could not end within the session. The func SS session of
+timing-d7d50fe had written its reports when the session ended:
+
+::
+
+  -0.0030 Startpoint: g_port[15].u_core_port.order_entry[0]$_DFFE_PP_
+          Endpoint: g_bus[1].u_operand_bus.u_queue.copy_data[7]$_DFF_P_
+  hold275240/Y    0.320000    0.284896    0.035104 (MET)
+
+Sign-off reads the path that the ECO stage left at +0.7 ps as -3.0 ps, so
+the slack check would miss it (listed as cluster_hub:slack). Hold at SS is
++15.6 ps. The bench's twelve runs took 38.0 s of walltime together in
+sign-off's build, with the other runs beside them, and stream_stale_stop
+9.4 s of it.
 
 The constraint audit was read again in whole-c4ae0c2. Its func session
 logged 254 warnings STA-1010 (no common period between core_clk at 680 ps

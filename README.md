@@ -33,7 +33,7 @@ each run and a record of each.
 |---|---|---|---|---|
 | Sustained operands per lane and cycle | at least 0.98 | 0.9944 (15.91 operands a cycle on 16 lanes) | met | bench-42c1ebf, `test=workload` |
 | Uncontended latency, send to receive port | at most 5 cycles | 5 register stages, 6 cycles pin to pin | met | bench-42c1ebf, `test=latency` |
-| Bench runs, all together | at most 40 s | 33.9 s for the twelve runs in sign-off's Verilator build after the build, with a whole sign-off beside them; `test=stream_stale_stop` takes 7.6 s of it; its case 8, added since, has not been timed in that build | met | mutants-9bda6fc |
+| Bench runs, all together | at most 40 s | 38.0 s for the twelve runs in sign-off's Verilator build after the build, with three sign-off runs beside them; `test=stream_stale_stop`, with case 8, takes 9.4 s of it | met | bench-213658a |
 | Line and branch coverage of the RTL | at least 90% | 99.36% of lines, 98.22% of branches on the RTL before the stale-word mend; sign-off's coverage check passes 3 of 3 items on main's RTL, whose percentages were not printed before its run was stopped | met | bench-42c1ebf, whole-57b85b2 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; survivors 23 and 98 argued harmless in runs/2026-12-20-mutants.rst; the three survivors of whole-57b85b2 in the stale-word mend (92, 99, 102) are caught by the held-tag cases of `test=stream_stale_stop` (runs/2026-12-24-stale-mutants.rst) | met | mutants-9bda6fc |
 | Murphi models | each within 5 minutes | 83 s and 158 s, no error | met | models |
@@ -41,32 +41,32 @@ each run and a record of each.
 | Synthesized cells | at most 132,000 (sign-off's bar, 1.5 x the 88,000 planned) | 236,146, with 74,964 flip-flops and 3,047 clock gates; sign-off's count (buffers and ties aside) was 235,706 on the netlist before d7d50fe and has not run on this one | missed | flow-d7d50fe, whole-c4ae0c2 |
 | Placed cells | about 88,000 | 325,161 cells, 11,194 taps and 44 macros after routing | missed | flow-8016165 |
 | Core, aspect, starting utilization | about 3:1, 52% | 537.4 x 179.3 um (the outline kept since the first full-size layouts), 3.0:1, 54% at the floorplan by the floorplan stage's count, 56.7% after placement with the port buffers, over the checks' window of 56% (listed) | open | flow-d7d50fe |
-| SLVT share of cells | at most 35% | 13.5% in the final layout | met | checks-fed47e9 |
+| SLVT share of cells | at most 35% | 11.0% in the final layout | met | checks-d7d50fe |
 | Setup at SS after placement, core_clk 680 ps | within about 5% of the period, -34 ps | WNS -34.1 ps (5.0%), TNS -364 ps | met | place-006385e |
 | Middle cut at the first global route | at most 75% of usable tracks | M4 54%, M6 49% | met | flow-8016165 |
 | Global route overflow | none before detailed routing | 3,318 gcell edges after the repair on the global routes | open | flow-d7d50fe |
-| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +5.0 ps, TNS 0 after 1,400 threshold swaps in the ECO stage, 6 of them registers; hold +3.6 ps at FF; sign-off's slack check passes 42 of 42 items, setup +2.5 ps at SS and hold +2.7 ps at FF at worst over both modes | met | flow-fed47e9, whole-c4ae0c2 |
-| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 419.7 ps at SS, 301.0 ps at FF, 339.0 ps at TT | open | checks-fed47e9 |
-| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 43.7 ps at SS, 38.2 ps at FF, 33.3 ps at TT | met | checks-fed47e9 |
-| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 97.7 ps at SS, 76.1 ps at FF, 74.9 ps at TT | open | checks-fed47e9 |
-| Port registers of core_clk from the mean arrival | at most 30 ps | 21.6 ps at SS, 16.1 ps at FF, 14.2 ps at TT | met | checks-fed47e9 |
-| Clock pin slew of core_clk at TT | at most 60 ps | 45.2 ps at registers and macros, 60.8 ps at clock gates (4 of 2,875 over) | open | checks-fed47e9 |
+| Setup at SS and hold at FF on the extracted wires | no miss | setup WNS +0.7 ps, TNS 0 after 269 threshold swaps in the ECO stage, 5 of them registers; hold +6.4 ps at FF; sign-off's func SS timing session reads setup -3.0 ps on the same path (order_entry[0] of port 15 to copy_data[7] of bus 1) and hold +15.6 ps at SS, from its report, before the run was stopped | missed | flow-d7d50fe, timing-d7d50fe |
+| Clock insertion delay of core_clk, final layout on extracted wires | at most 380 ps | 393.6 ps at SS, 280.7 ps at FF, 318.1 ps at TT | open | checks-d7d50fe |
+| Clock skew of core_clk, arrivals midway between early and late | at most 45 ps (tree and clock-gate spread) | 38.9 ps at SS, 32.8 ps at FF, 31.2 ps at TT | met | checks-d7d50fe |
+| Clock skew of core_clk with the 5% derates, less the common path | at most 60 ps | 89.2 ps at SS, 64.1 ps at FF, 68.6 ps at TT | open | checks-d7d50fe |
+| Port registers of core_clk from the mean arrival | at most 30 ps | 15.4 ps at SS, 13.5 ps at FF, 11.2 ps at TT | met | checks-d7d50fe |
+| Clock pin slew of core_clk at TT | at most 60 ps | 43.4 ps at registers and macros, 52.2 ps at clock gates | met | checks-d7d50fe |
 | Detailed routing | no violation | no violation | met | flow-d7d50fe |
 | Scan enable slew on the extracted wires, scan_en free | at most 320 ps | 294.8 ps at worst (890.7 ps in flow-fb5a01b) | met by the flow's timing | flow-e3d1cd8 |
-| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist; sign-off's equivalence check passes | met | checks-fed47e9, layout-8016165 |
-| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, at most 944 flip-flops; every chain shifts its pattern on its own clock with the other clock still | met | checks-fed47e9 |
-| Floorplan, pins, macros, layers (own check) | no miss | no miss but the listed utilization after placement; fails on a moved pin and a moved macro as it must | met | checks-fed47e9 |
-| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the final layouts of both revisions; fails on a moved west pin and a moved south pin as it must | met | checks-fed47e9 |
-| Revision short: height, utilization | 93% of the height, utilization about 58% | 537.4 x 166.3 um, 58% at the floorplan by the floorplan stage's count, 60.9% after placement (the floorplan check's window ends at 60.1%, listed), 66.6% in the final layout | open | short-fed47e9, checks-fed47e9 |
-| Revision short: routing, setup and hold on the extracted wires | no violation, no miss | no violation from 7,361 gcell edges of overflow; setup +5.2 ps at SS after 77 threshold swaps, hold +5.5 ps at FF by the flow's timing; sign-off's slack check has not judged this layout | open | short-fed47e9 |
-| Revision short: sign-off's DRC and LVS | no marker, no mismatch | DRC 3 of 3 items on 184 of 918 windows, LVS 7 of 7 | met | drclvs-short-fed47e9 |
-| Revision short: static IR drop per rail | at most 3% | not run on the layouts of short-8016165 and short-fed47e9; VDD 2.39% (16.7 mV) and VSS 2.53% (17.7 mV) on the earlier layout of short-2f449ce | open | ir-short-2f449ce |
-| Revision short: sign-off's other checks | as for revision full | lock, structure, equiv and grid pass and size is open (235,706 cells) on short-8016165, whose figures short-fed47e9 repeats; the other checks have not judged it | open | layout-short-8016165 |
-| Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 17.6% | met | checks-fed47e9 |
-| Revision short: clock of core_clk on the final layout | as for revision full | insertion 426.4 ps at SS; skew midway 42.0 ps at SS (45.0 ps at FF), with derates 86.5 ps at SS; clock pin slew at TT 62.6 ps at clock gates (4 over 60 ps) and 42.8 ps at registers and macros; port registers 20.1 ps from the mean at most | open | checks-fed47e9 |
+| Routed netlist equal to the RTL | proved | EQUIVALENT with scan_en low, the final netlist; sign-off's equivalence check has not run on this layout | met | checks-d7d50fe |
+| Scan chains | about 1,000 flip-flops at most, one clock each | 80 chains in the final netlist, at most 944 flip-flops; every chain shifts its pattern on its own clock with the other clock still, with the trace of commit 533ed7f | met | checks-d7d50fe |
+| Floorplan, pins, macros, layers (own check) | no miss | no miss but the listed utilization after placement; fails on a moved pin and a moved macro as it must (its failing cases run in CI) | met | checks-d7d50fe |
+| Pins of revision short against revision full | north, east and west pins in place, south pins at their x and in their order | 4,928 north, 700 east and 295 west pins in place and 4,928 south pins at their x and in their order, 12.96 um north, on the final layouts of both revisions; fails on a moved west pin and a moved south pin as it must (its failing cases run in CI) | met | checks-d7d50fe |
+| Revision short: height, utilization | 93% of the height, utilization about 58% | 537.4 x 166.3 um, 58% at the floorplan by the floorplan stage's count, 60.9% after placement (the floorplan check's window ends at 60.1%, listed), 66.0% in the final layout | open | short-d7d50fe, checks-d7d50fe |
+| Revision short: routing, setup and hold on the extracted wires | no violation, no miss | no violation from 5,692 gcell edges of overflow; setup +5.1 ps at SS after 181 threshold swaps, hold +7.3 ps at FF by the flow's timing; sign-off's slack check has not judged this layout | open | short-d7d50fe |
+| Revision short: sign-off's DRC and LVS | no marker, no mismatch | not judged on short-d7d50fe (decks-short-d7d50fe was stopped after 54 of 184 drc windows); on the layout of short-fed47e9, DRC 3 of 3 items on 184 of 918 windows and LVS 7 of 7 | open | decks-short-d7d50fe, drclvs-short-fed47e9 |
+| Revision short: static IR drop per rail | at most 3% | not run on the layouts of short-8016165, short-fed47e9 and short-d7d50fe; VDD 2.39% (16.7 mV) and VSS 2.53% (17.7 mV) on the earlier layout of short-2f449ce | open | ir-short-2f449ce |
+| Revision short: sign-off's other checks | as for revision full | lock, structure, equiv and grid pass and size is open (235,706 cells) on short-8016165; the other checks have not judged it, and none has judged short-d7d50fe | open | layout-short-8016165 |
+| Revision short: scan chains, routed equivalence, SLVT share | as for revision full | 80 chains shift, EQUIVALENT, SLVT 11.1% | met | checks-d7d50fe |
+| Revision short: clock of core_clk on the final layout | as for revision full | not measured on short-d7d50fe; on the layout of short-fed47e9, insertion 426.4 ps at SS, skew midway 42.0 ps at SS (45.0 ps at FF), with derates 86.5 ps at SS, clock pin slew at TT 62.6 ps at clock gates (4 over 60 ps) and 42.8 ps at registers and macros | open | checks-fed47e9 |
 | Utilization of the final layout (own check) | at most 56%, the check's window above the starting 52% | 60.7% of the core without fill (56.7% after placement) | open | flow-d7d50fe |
-| Static IR drop per rail | at most 3% | not judged on the layout of flow-fed47e9: whole-c4ae0c2 was stopped before its ir check ended; VDD 2.15% and VSS 2.12% on the earlier layout of flow-42c1ebf | open | whole-c4ae0c2, whole-bf8478b |
-| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made; no verdict: the whole run whole-c4ae0c2 was stopped at the session's end after about 5 hours 40 minutes, with 19 checks passed (lock, design, structure, equiv, coverage, bench, placement, rtl, mutants, gatesim, crossings, grid, power, electrical, parasitics, slack, corners, lvs and drc), size open on its row, and macros, routing, ir, the constraint audit (sdc, constrained, exceptions, clocks), goals and record not judged | open | whole-c4ae0c2 |
+| Static IR drop per rail | at most 3% | not judged on the layouts of flow-fed47e9 and flow-d7d50fe: whole-c4ae0c2 was stopped before its ir check ended; VDD 2.15% and VSS 2.12% on the earlier layout of flow-42c1ebf | open | whole-c4ae0c2, whole-bf8478b |
+| GDS, whole sign-off, DRC, LVS, power | specification sections 15 and 16, SIGNOFF PASS | GDS made for flow-d7d50fe; no whole run on it: lvs 7 of 7 and bench 16 of 16 pass, setup -3.0 ps in the func SS timing session (listed), drc stopped after 57 of 206 windows; on the former layout flow-fed47e9 the whole run whole-c4ae0c2 was stopped after about 5 hours 40 minutes with 19 checks passed and size open | open | lvs-d7d50fe, bench-213658a, timing-d7d50fe, whole-c4ae0c2 |
 
 ## What is closed and what is open
 
@@ -107,13 +107,15 @@ commit and in runs/.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-* No whole sign-off has judged the layouts of main to the end. The whole
-  run whole-c4ae0c2 on `flow-fed47e9` passed 19 checks, among them
-  electrical (no pin over the slew limit), power, slack (setup +2.5 ps,
-  hold +2.7 ps), gate simulation, mutants and crossings, with size open,
-  and was stopped at the session's end after about 5 hours 40 minutes,
-  before macros, routing, ir, the constraint audit (sdc, constrained,
-  exceptions, clocks), goals and record were judged (signoff/pending,
+* No whole sign-off has run on the layouts of main, `flow-d7d50fe` and
+  `short-d7d50fe`. In parts on `flow-d7d50fe`, lvs passes 7 of 7 items
+  (lvs-d7d50fe) and bench 16 of 16 (bench-213658a); the func SS timing
+  session of timing-d7d50fe, stopped before any verdict, reads setup
+  -3.0 ps on one core port to bus queue path (listed as
+  cluster_hub:slack), and drc was stopped after 57 of 206 windows. The last whole run, whole-c4ae0c2 on the
+  former layout `flow-fed47e9`, passed 19 checks and was stopped at the
+  session's end after about 5 hours 40 minutes, before macros, routing,
+  ir, the constraint audit, goals and record were judged (signoff/pending,
   whole_signoff).
 * sdc, constrained, exceptions and clocks end in an error: their shared
   audit session, one a mode, runs to sign-off's time-out of 60 minutes at
@@ -121,48 +123,53 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   design's 10,853 ports in whole-bf8478b, so it would need about 7 hours a
   mode, far beyond the 80 minutes of the patience of 4 now set. On the
   layouts of main, whole-57b85b2 and whole-c4ae0c2 were stopped before
-  the session ended.
+  the session ended. The 254 warnings STA-1010 of the func session (no
+  common period of core_clk and mem_clk) do not set its pace: the shift
+  session, whose clocks share one period and which logs none, traces
+  ports no faster (runs/2026-12-24-read-tag-hold.rst).
   They are listed with reasons that start with 'tool:'; sign-off's early
   mode on the placed design (`make early`, in CI) passes sdc, constrained
   and exceptions, and the project's clock check (`make check-clock`)
   stands in for clocks.
 * On the extracted wires of the final layout, the core_clk tree reaches
-  its latest sink 419.7 ps after the pin at SS, against 380 ps (339.0 ps
+  its latest sink 393.6 ps after the pin at SS, against 380 ps (318.1 ps
   at TT). The trunk of the plan is not built, since no trunk trial was
   shorter than the tree builder's own tree.
-* The core_clk skew with the 5% derates misses at every corner (97.7 ps at
+* The core_clk skew with the 5% derates misses at every corner (89.2 ps at
   SS against 60 ps), because the worst pair parts at a first-level buffer,
-  whose own spread of early and late (8.8 ps at SS) is the only credit, so
+  whose own spread of early and late (10.1 ps at SS) is the only credit, so
   the derates on the rest of both paths take more than the 15 ps that the
   specification allows for on-chip variation. Midway between early and
   late the skew is within its 45 ps.
-* At TT the clock pins of 4 of the 2,875 clock gates of core_clk see more
-  than 60 ps of slew, at most 60.8 ps. Registers and macros see at most
-  45.2 ps.
-* The global route overflows by 3,180 gcell edges when detailed routing
+* Revision short's clock check has not run on `short-d7d50fe`. On
+  `short-fed47e9` the clock pins of 4 of its 2,875 clock gates saw more
+  than 60 ps of slew at TT, at most 62.6 ps; revision full meets the
+  limit on `flow-d7d50fe` (52.2 ps at clock gates).
+* The global route overflows by 3,318 gcell edges when detailed routing
   starts, nearly all horizontal, though detailed routing leaves no
   violation; the grid that holds the IR drop takes M4 and M6 tracks for
   its stacks. The ECO stage changes no
   wire on the routed database, since every change of wires tried there made
   the route worse; the timing repairs that change wires run on the global
   routes instead.
-* The placed design fills 56.6% of the core, over the floorplan and
+* The placed design fills 56.7% of the core, over the floorplan and
   utilization checks' window of 56% around the starting 52%, since the
   stale word marks added 6,100 synthesized cells in the fixed outline, and
-  the final layout fills 61.8% without fill cells. Both checks pass these
+  the final layout fills 60.7% without fill cells. Both checks pass these
   figures as listed, and no further.
 * The size target is missed: the design is about 3.7 times the required
   88,000 placed cells (325,161 cells after routing in `flow-8016165`,
   42,203 of them hold cells), and sign-off's size check fails at
-  235,706 synthesized cells against its bar of 132,000. The buffers
+  235,706 synthesized cells against its bar of 132,000 (whole-c4ae0c2;
+  the netlist of d7d50fe has 236,146 cells in all). The buffers
   that the specification requires at 64 ports hold 46,720 flip-flops in
   the ports alone (runs/2026-12-20-size-decision.rst).
 * Revision short is routed with no violation and meets setup and hold on
-  its extracted wires (`short-fed47e9`), but sign-off has judged its
-  layout only in part (DRC and LVS pass on `short-fed47e9`; lock,
-  structure, equiv and grid pass and size is open on `short-8016165`),
-  and its IR drop and electrical checks were last run on the earlier
-  layout of `short-2f449ce`. A whole run of revision full took
+  its extracted wires (`short-d7d50fe`), but sign-off has not judged that
+  layout (its drc and lvs run was stopped after 54 of 184 drc windows). On the former layouts, DRC and LVS
+  passed on `short-fed47e9`, lock, structure, equiv and grid passed and
+  size was open on `short-8016165`, and its IR drop and electrical checks
+  were last run on `short-2f449ce`. A whole run of revision full took
   more than the session's time here, so each revision's whole run needs a
   session of its own.
 
@@ -174,7 +181,7 @@ width limit. Ladders and M9 straps stand 10.8 um apart for each net, M8
 straps 5.4 um, and the macro straps are 0.312 um wide (flow/pdn.tcl). The
 IR drop stayed within 3% on the layout of `flow-42c1ebf` (whole-bf8478b);
 on the layouts of main it is not judged yet. The grid's stacks take M4 and
-M6 tracks from the router, and the global route ends with 3,180 gcell edges
+M6 tracks from the router, and the global route ends with 3,318 gcell edges
 of overflow, although detailed routing leaves no violation.
 
 Known limitations of the design are listed in the specification's section
