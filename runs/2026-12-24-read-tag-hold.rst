@@ -140,7 +140,9 @@ timing-d7d50fe had written its reports when the session ended:
           Endpoint: g_bus[1].u_operand_bus.u_queue.copy_data[7]$_DFF_P_
   hold275240/Y    0.320000    0.284896    0.035104 (MET)
 
-Sign-off reads the path that the ECO stage left at +0.7 ps as -3.0 ps, so
+The whole path is in excerpts/timing-d7d50fe-func-SS.txt, and the lvs log
+in excerpts/lvs-d7d50fe.txt. Sign-off reads the path that the ECO stage
+left at +0.7 ps as -3.0 ps, so
 the slack check would miss it (listed as cluster_hub:slack). Hold at SS is
 +15.6 ps. The bench's twelve runs took 38.0 s of walltime together in
 sign-off's build, with the other runs beside them, and stream_stale_stop
