@@ -80,10 +80,10 @@ def main():
     if not ports or int(ports.group(1)) + 1 != options.chains:
         sys.exit(f"scan chains: the netlist has no scan_in[{options.chains - 1}:0]")
 
-    # Flops whose D a scan mux drives. Hold repair may put buffers between
-    # them.
-    def mux_flops(net):
-        flops = []
+    # Nets reached from a net through buffers and inverters, with the
+    # inversions on the way
+    def buffered_nets(net):
+        reached = []
         pending = [(net, 0)]
         seen = set()
         while pending:
@@ -91,27 +91,25 @@ def main():
             if current in seen:
                 continue
             seen.add(current)
+            reached.append((current, inversions))
             for name, pin in sinks.get(current, []):
                 master, pins = cells[name]
-                if pin == "D":
-                    flops.append((name, inversions))
-                elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
+                if pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
                     pending.append((pins["Y"], inversions))
                 elif pin == "A" and re.match(r"(INV|CKINV)", master) and "Y" in pins:
                     pending.append((pins["Y"], inversions + 1))
-        return flops
+        return reached
 
-    # The cells that hand the chain on from a net, through buffers and
-    # inverters, with the inversions on the way
+    # Flops whose D a scan mux drives. Hold repair may put buffers between
+    # them.
+    def mux_flops(net):
+        return [(name, inversions) for current, inversions in buffered_nets(net)
+                for name, pin in sinks.get(current, []) if pin == "D"]
+
+    # The cells that hand the chain on from a net
     def next_stages(net):
         found = []
-        pending = [(net, 0)]
-        seen = set()
-        while pending:
-            current, inversions = pending.pop()
-            if current in seen:
-                continue
-            seen.add(current)
+        for current, inversions in buffered_nets(net):
             port = re.fullmatch(r"scan_out\[(\d+)\]", current)
             if port:
                 found.append(("port", int(port.group(1)), inversions))
@@ -125,10 +123,6 @@ def main():
                         found.append(("flop", flops[0][0], inversions + flops[0][1] + 1))
                     else:
                         found.append(("mux without one flop", name, inversions))
-                elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
-                    pending.append((pins["Y"], inversions))
-                elif pin == "A" and re.match(r"(INV|CKINV)", master) and "Y" in pins:
-                    pending.append((pins["Y"], inversions + 1))
         return found
 
     failed = False
